@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from dve_model import Block, Slot, tile_end, pack_beat, ENGINES  # noqa: E402
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+FIRST_LINE = "// made by tb/gen_cases.py from model/dve_model.py; do not edit\n"
+
+KIND_BEAT = 0
+KIND_PAUSE = 1
+KIND_END = 2
+
+
+class Case:
+    def __init__(self, name, less_equal=None, counters_enable=True):
+        self.name = name
+        self.block = Block()
+        for number, engine in enumerate(self.block.engines):
+            engine.counters_enable = counters_enable
+            if less_equal is not None and number in less_equal:
+                engine.depth_less_equal = True
+        self.words = []
+        self.rows = []
+        self.phase = 0
+
+    def beat(self, slot0, slot1=None, gap=0):
+        drained = len(self.block.drained)
+        self.block.beat(slot0, slot1)
+        for entry in self.block.drained[drained:]:
+            self.rows.append(entry + (self.phase,))
+        self.words.append((KIND_BEAT << 376) | (gap << 368) | pack_beat(slot0, slot1))
+
+    def pause(self):
+        self.words.append(KIND_PAUSE << 376)
+        self.phase += 1
+
+    def write(self):
+        self.words.append(KIND_END << 376)
+        with open(os.path.join(CASE_DIRECTORY, self.name + ".beats.hex"), "w") as beats:
+            beats.write(FIRST_LINE)
+            for word in self.words:
+                beats.write(f"{word:096x}\n")
+        with open(os.path.join(CASE_DIRECTORY, self.name + ".rows.hex"), "w") as rows:
+            rows.write(FIRST_LINE)
+            rows.write(f"{len(self.rows):080x}\n")
+            for engine, tile_x, tile_y, sample, row, last, phase in self.rows:
+                word = (phase << 288) | (int(last) << 283) | (engine << 280) | (tile_x << 272) | (tile_y << 264)
+                word |= (sample << 256) | row
+                rows.write(f"{word:080x}\n")
+        with open(os.path.join(CASE_DIRECTORY, self.name + ".counts.hex"), "w") as counts:
+            counts.write(FIRST_LINE)
+            for opaque, covered, merges in self.block.counts():
+                counts.write(f"{(merges << 64) | (covered << 32) | opaque:024x}\n")
+
+
+# FRAGMENT SOURCES
+
+def tile_of(engine):
+    return 3 * engine + 1, 2 * engine + 5
+
+
+def quad_position(index):
+    return index % 8, (index // 8) % 8
+
+
+class QuadSource:
+    def __init__(self, generator, opaque_share, partial_share, coverage_range, depth_range=(0, (1 << 24) - 1)):
+        self.generator = generator
+        self.opaque_share = opaque_share
+        self.partial_share = partial_share
+        self.coverage_range = coverage_range
+        self.depth_range = depth_range
+        self.next_quad = [0] * ENGINES
+        self.prim = 1
+
+    def quad(self, engine):
+        generator = self.generator
+        quad_x, quad_y = quad_position(self.next_quad[engine])
+        self.next_quad[engine] += 1
+        tile_x, tile_y = tile_of(engine)
+        self.prim = (self.prim + 1) % (1 << 20)
+        choice = generator.random()
+        if choice < self.opaque_share:
+            translucent = False
+            coverages = [255] * 4
+        elif choice < self.opaque_share + self.partial_share:
+            translucent = False
+            coverages = [generator.randint(1, 254) for _ in range(4)]
+        else:
+            translucent = True
+            coverages = [generator.randint(*self.coverage_range) for _ in range(4)]
+        samples = [(generator.randint(*self.depth_range), coverage) for coverage in coverages]
+        return Slot(engine, tile_x, tile_y, quad_x, quad_y, self.prim, translucent, samples)
+
+
+def close_tiles(case, engines):
+    for first in range(0, len(engines), 2):
+        pair = engines[first:first + 2]
+        slots = [tile_end(engine, *tile_of(engine)) for engine in pair]
+        case.beat(slots[0], slots[1] if len(slots) > 1 else None)
+
+
+# THROUGHPUT CASES
+
+def throughput(name, engines, order, beats, source):
+    case = Case(name)
+    schedule = order(engines)
+    for _ in range(beats):
+        first, second = next(schedule)
+        case.beat(source.quad(first), source.quad(second))
+    case.pause()
+    close_tiles(case, engines)
+    case.pause()
+    case.write()
+
+
+def round_robin(engines):
+    index = 0
+    while True:
+        yield engines[index % len(engines)], engines[(index + 1) % len(engines)]
+        index += 2
+
+
+def paired_beats(engines):
+    index = 0
+    while True:
+        yield engines[index % len(engines)], engines[index % len(engines)]
+        index += 1
+
+
+def row_runs(engines):
+    index = 0
+    while True:
+        for _ in range(4):
+            yield engines[index % len(engines)], engines[index % len(engines)]
+        index += 1
+
+
+# DISTANCE CASE
+
+def one_sample(engine, quad_x, quad_y, index, depth, prim, coverage, translucent=True):
+    samples = [(0, 0)] * 4
+    samples[index] = (depth, coverage)
+    tile_x, tile_y = tile_of(engine)
+    return Slot(engine, tile_x, tile_y, quad_x, quad_y, prim, translucent, samples)
+
+
+def distance_case():
+    case = Case("distance")
+    generator = random.Random(4)
+    engine = 3
+
+    # one lane, one sample, fragments 1, 2 and 3 cycles apart
+    for gap, quad_x in ((0, 0), (1, 1), (2, 2)):
+        for index in (0, 1, 3):
+            for step in range(7):
+                depth = generator.randint(100, 900)
+                coverage = generator.randint(20, 90)
+                case.beat(one_sample(engine, quad_x, 0, index, depth, 100 * quad_x + step, coverage), gap=gap)
+
+    # full quads back to back meet every second cycle
+    for step in range(6):
+        samples = [(generator.randint(100, 900), generator.randint(20, 90)) for _ in range(4)]
+        tile_x, tile_y = tile_of(engine)
+        case.beat(Slot(engine, tile_x, tile_y, 3, 0, 300 + step, True, samples))
+
+    # both slots on one sample
+    for step in range(3):
+        case.beat(one_sample(engine, 4, 0, 2, 500 - step, 400 + 2 * step, 30),
+                  one_sample(engine, 4, 0, 2, 500 - step, 401 + 2 * step, 30))
+
+    # partial opaque over opaque
+    case.beat(one_sample(engine, 0, 1, 0, 100, 11, 255, translucent=False), gap=3)
+    case.beat(one_sample(engine, 0, 1, 0, 10, 12, 128, translucent=False))
+
+    # insert then merge, then covered
+    for step, depth in enumerate((10, 20, 30, 40)):
+        case.beat(one_sample(engine, 1, 1, 0, depth, 21 + step, 20))
+    case.beat(one_sample(engine, 1, 1, 0, 50, 25, 200))
+    case.beat(one_sample(engine, 1, 1, 0, 45, 26, 10))
+
+    # equal depth goes behind
+    case.beat(one_sample(engine, 2, 1, 0, 30, 31, 40))
+    case.beat(one_sample(engine, 2, 1, 0, 30, 32, 40))
+    case.beat(one_sample(engine, 2, 1, 1, 50, 33, 255, translucent=False))
+    case.beat(one_sample(engine, 2, 1, 1, 50, 34, 40))
+
+    # opaque discard before covered discard
+    case.beat(one_sample(engine, 3, 1, 0, 30, 41, 255, translucent=False))
+    case.beat(one_sample(engine, 3, 1, 0, 10, 42, 200))
+    case.beat(one_sample(engine, 3, 1, 0, 20, 43, 100))
+    case.beat(one_sample(engine, 3, 1, 0, 40, 44, 10))
+    case.beat(one_sample(engine, 3, 1, 0, 25, 45, 10))
+
+    case.beat(tile_end(engine, *tile_of(engine)), gap=2)
+
+    # dense hazards on two quads of engine 7, every gap up to four cycles
+    engine = 7
+    tile_x, tile_y = tile_of(engine)
+    for step in range(240):
+        slots = []
+        for _ in range(2):
+            if generator.random() < 0.25:
+                slots.append(None)
+                continue
+            coverages = [generator.choice((0, 0, 16, 40, 90, 255)) for _ in range(4)]
+            samples = [(100000 - 300 * step + generator.randint(0, 900), coverage) for coverage in coverages]
+            slots.append(Slot(engine, tile_x, tile_y, generator.randint(0, 1), 0, 500 + step,
+                              generator.random() < 0.8, samples))
+        case.beat(slots[0], slots[1], gap=generator.choice((0, 0, 0, 1, 2, 3, 4)))
+    case.beat(tile_end(engine, tile_x, tile_y), gap=2)
+    case.pause()
+
+    # lone tile end, then a quad with its tile end in the same beat
+    case.beat(tile_end(6, *tile_of(6)))
+    case.pause()
+    tile_x, tile_y = tile_of(6)
+    quad = Slot(6, tile_x, tile_y, 0, 0, 77, False, [(1234, 255), (2345, 255), (3456, 255), (4567, 255)])
+    case.beat(quad, tile_end(6, tile_x, tile_y))
+    case.pause()
+    case.write()
+
+
+# RESET CASES
+
+def traffic(case, source, engines, beats, generator, idle_share, close, pause=True):
+    for _ in range(beats):
+        gap = 0
+        if generator.random() < idle_share:
+            gap = generator.randint(1, 3)
+        first = generator.choice(engines)
+        second = generator.choice(engines)
+        slot1 = source.quad(second) if generator.random() < 0.8 else None
+        case.beat(source.quad(first), slot1, gap=gap)
+    if pause:
+        case.pause()
+    if close:
+        close_tiles(case, engines)
+        case.pause()
+
+
+def probe(name, less_equal, engine=5):
+    case = Case(name, less_equal=[engine] if less_equal else [])
+    case.beat(one_sample(engine, 0, 0, 0, 1000, 1, 10), one_sample(engine, 0, 0, 0, 1000, 2, 10))
+    case.beat(one_sample(engine, 0, 0, 1, 500, 3, 255, translucent=False))
+    case.beat(one_sample(engine, 0, 0, 1, 500, 4, 10))
+    case.beat(one_sample(engine, 0, 0, 1, 600, 5, 10))
+    case.beat(tile_end(engine, *tile_of(engine)))
+    case.pause()
+    case.write()
+
+
+def main():
+    os.makedirs(CASE_DIRECTORY, exist_ok=True)
+
+    # sustained workload, merging translucent fragments on all tiles
+    generator = random.Random(1)
+    source = QuadSource(generator, opaque_share=0.04, partial_share=0.0, coverage_range=(8, 72))
+    throughput("workload", list(range(8)), round_robin, 2048, source)
+
+    generator = random.Random(2)
+    source = QuadSource(generator, opaque_share=0.2, partial_share=0.1, coverage_range=(1, 255))
+    throughput("round_robin", [0, 1, 2, 3], round_robin, 1024, source)
+
+    generator = random.Random(3)
+    source = QuadSource(generator, opaque_share=0.2, partial_share=0.1, coverage_range=(1, 255))
+    throughput("paired_beats", [4, 5, 6, 7], paired_beats, 1024, source)
+
+    generator = random.Random(5)
+    source = QuadSource(generator, opaque_share=0.2, partial_share=0.1, coverage_range=(1, 255))
+    throughput("row_runs", [1, 6, 3, 4], row_runs, 1024, source)
+
+    distance_case()
+
+    # resets alone: traffic across ring and TAP resets, then across a core reset
+    generator = random.Random(6)
+    source = QuadSource(generator, opaque_share=0.1, partial_share=0.1, coverage_range=(4, 120))
+    case = Case("alone_a")
+    traffic(case, source, [0, 7], 1600, generator, 0.2, close=True)
+    case.write()
+
+    # tile ends mid-way, so the core reset lands in a drain
+    case = Case("alone_b")
+    traffic(case, source, [0, 2, 5, 7], 120, generator, 0.0, close=False, pause=False)
+    close_tiles(case, [0, 2, 5, 7])
+    traffic(case, source, [0, 2, 5, 7], 400, generator, 0.0, close=False)
+    case.write()
+
+    generator = random.Random(7)
+    source = QuadSource(generator, opaque_share=0.1, partial_share=0.1, coverage_range=(4, 120))
+    case = Case("alone_c")
+    traffic(case, source, [0, 2, 5, 7], 300, generator, 0.1, close=True)
+    case.write()
+
+    # all engines after BIST and after resets together
+    generator = random.Random(8)
+    source = QuadSource(generator, opaque_share=0.1, partial_share=0.1, coverage_range=(4, 120))
+    case = Case("all_engines")
+    traffic(case, source, list(range(8)), 400, generator, 0.1, close=True)
+    case.write()
+
+    probe("probe_le0", False)
+    probe("probe_le1", True)
+    probe("probe_w0", False, engine=0)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
