@@ -109,9 +109,10 @@ class Engine:
 # SPINE
 
 class Spine:
-    def __init__(self, queue_depth, buffer_depth, count_pop):
+    def __init__(self, queue_depth, buffer_depth, count_pop, slot_queues=None):
         self.queue_depth = queue_depth
         self.count_pop = count_pop
+        self.slot_queues = slot_queues
         self.rast_ready = 1
         self.input_register = None
         self.queues = [deque() for _ in range(ENGINES)]
@@ -141,22 +142,28 @@ class Spine:
                 if slot is not None:
                     seen[slot[0]] += 1
         next_ready = 1 if all(count + UNSEEN_BEAT <= self.queue_depth for count in seen) else 0
+        if self.slot_queues is not None:
+            next_ready = self.slot_ready(accept, pins, pops)
 
         # engines take the queue heads
         for engine in range(ENGINES):
             coverage = None
             if pops[engine]:
-                coverage = self.queues[engine].popleft()
+                coverage = self.queues[engine].popleft()[1]
             self.samples += self.engines[engine].step(pops[engine], coverage)
 
         # queue writes, slot 0 before slot 1
         if self.input_register is not None:
-            for slot in self.input_register:
+            for number, slot in enumerate(self.input_register):
                 if slot is not None:
-                    self.queues[slot[0]].append(slot[1])
+                    self.queues[slot[0]].append((number, slot[1]))
         for queue in self.queues:
             if len(queue) > self.queue_depth:
                 raise OverflowError("top queue overflow")
+            if self.slot_queues is not None:
+                for slot in range(2):
+                    if self.held(queue, slot) > self.slot_queues[0]:
+                        raise OverflowError(f"slot {slot} queue overflow")
 
         # input register
         self.input_register = pins if accept else None
@@ -164,9 +171,33 @@ class Spine:
         self.rast_ready = next_ready
         return accept
 
+    # One queue per input slot, read in arrival order. Each keeps room for the
+    # unseen beat's slot of its own (at most one entry).
+    @staticmethod
+    def held(queue, slot):
+        return sum(1 for entry in queue if entry[0] == slot)
 
-def run(traffic, queue_depth, buffer_depth, count_pop, warmup, window):
-    spine = Spine(queue_depth, buffer_depth, count_pop)
+    def slot_ready(self, accept, pins, pops):
+        depth, reserve = self.slot_queues
+        for engine in range(ENGINES):
+            queue = self.queues[engine]
+            for slot in range(2):
+                count = self.held(queue, slot)
+                if self.count_pop and pops[engine] and queue[0][0] == slot:
+                    count -= 1
+                if self.input_register is not None:
+                    entry = self.input_register[slot]
+                    if entry is not None and entry[0] == engine:
+                        count += 1
+                if accept and pins[slot] is not None and pins[slot][0] == engine:
+                    count += 1
+                if count + reserve > depth:
+                    return 0
+        return 1
+
+
+def run(traffic, queue_depth, buffer_depth, count_pop, warmup, window, slot_queues=None):
+    spine = Spine(queue_depth, buffer_depth, count_pop, slot_queues)
     pins = next(traffic)
     start = 0
     for cycle in range(warmup + window):
@@ -177,9 +208,9 @@ def run(traffic, queue_depth, buffer_depth, count_pop, warmup, window):
     return Fraction(spine.samples - start, window)
 
 
-def measure(traffic, queue_depth, buffer_depth, count_pop, warmup, window):
+def measure(traffic, queue_depth, buffer_depth, count_pop, warmup, window, slot_queues=None):
     try:
-        return run(traffic, queue_depth, buffer_depth, count_pop, warmup, window), ""
+        return run(traffic, queue_depth, buffer_depth, count_pop, warmup, window, slot_queues), ""
     except OverflowError as error:
         return Fraction(0), str(error)
 
@@ -190,10 +221,18 @@ def passes(queue_depth, buffer_depth, arguments):
     for name, make, required in PATTERNS:
         if not required:
             continue
-        rate, error = measure(make(), queue_depth, buffer_depth, arguments.count_pop, arguments.warmup, arguments.window)
+        rate, error = measure(make(), queue_depth, buffer_depth, arguments.count_pop, arguments.warmup, arguments.window, slot_queues(arguments))
         if error or rate < 8:
             return False
     return True
+
+
+def search_slot_depth(arguments):
+    for slot_depth in range(1, 7):
+        arguments.slot_depth = slot_depth
+        if passes(2 * slot_depth, arguments.buffer_depth, arguments):
+            return slot_depth
+    return None
 
 
 def search(arguments):
@@ -204,6 +243,12 @@ def search(arguments):
     return None
 
 
+def slot_queues(arguments):
+    if not arguments.slot_queues:
+        return None
+    return (arguments.slot_depth, arguments.slot_reserve)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--queue-depth", type=int, default=8)
@@ -212,7 +257,18 @@ def main():
     parser.add_argument("--warmup", type=int, default=1024)
     parser.add_argument("--window", type=int, default=8192)
     parser.add_argument("--search", action="store_true")
+    parser.add_argument("--slot-queues", action="store_true")
+    parser.add_argument("--slot-depth", type=int, default=4)
+    parser.add_argument("--slot-reserve", type=int, default=1)
     arguments = parser.parse_args()
+
+    if arguments.search and arguments.slot_queues:
+        found = search_slot_depth(arguments)
+        if found is None:
+            print(f"no slot queue depth up to 6 reaches 8.0 samples/cycle with buffer_depth {arguments.buffer_depth}")
+            return 1
+        print(f"smallest slot queue depth {found} with buffer_depth {arguments.buffer_depth}")
+        return 0
 
     if arguments.search:
         found = search(arguments)
@@ -224,8 +280,10 @@ def main():
 
     failed = False
     print(f"queue_depth {arguments.queue_depth} buffer_depth {arguments.buffer_depth}")
+    if arguments.slot_queues:
+        print(f"slot queues of {arguments.slot_depth} entries, {arguments.slot_reserve} kept for the unseen beat")
     for name, make, required in PATTERNS:
-        rate, error = measure(make(), arguments.queue_depth, arguments.buffer_depth, arguments.count_pop, arguments.warmup, arguments.window)
+        rate, error = measure(make(), arguments.queue_depth, arguments.buffer_depth, arguments.count_pop, arguments.warmup, arguments.window, slot_queues(arguments))
         verdict = ""
         if error:
             verdict = f"  FAIL {error}"
@@ -236,13 +294,17 @@ def main():
         print(f"{name:16s} {float(rate):6.3f} samples/cycle{verdict}")
 
     # random traffic must never overflow a queue or buffer
-    for seed in range(4):
-        rate, error = measure(random_traffic(8, seed), arguments.queue_depth, arguments.buffer_depth, arguments.count_pop, 0, 20000)
-        verdict = ""
-        if error:
-            verdict = f"  FAIL {error}"
-            failed = True
-        print(f"random_8_seed{seed:<3d} {float(rate):6.3f} samples/cycle{verdict}")
+    # Traffic over one or two tiles keeps the queues full, so it exercises the
+    # rast_ready rule, which eight tiles hardly do.
+    for tiles in (8, 2, 1):
+        for seed in range(4):
+            rate, error = measure(random_traffic(tiles, seed), arguments.queue_depth, arguments.buffer_depth, arguments.count_pop, 0, 20000, slot_queues(arguments))
+            verdict = ""
+            if error:
+                verdict = f"  FAIL {error}"
+                failed = True
+            name = f"random_{tiles}_seed{seed}"
+            print(f"{name:16s} {float(rate):6.3f} samples/cycle{verdict}")
 
     return 1 if failed else 0
 

@@ -42,8 +42,9 @@ module dve (
   localparam int ENGINES = 8;
   localparam int SLOT = 176;
   localparam int STORED = 156;
-  localparam int QUEUE_DEPTH = 8;
-  localparam int UNSEEN_BEAT = 2;
+  localparam int SLOT_QUEUE_DEPTH = 4;
+  localparam int UNSEEN_SLOT = 1;
+  localparam int SLOT_COUNT = $clog2(SLOT_QUEUE_DEPTH + 1);
 
   // CORE RESET
   logic core_rst_n;
@@ -103,68 +104,58 @@ module dve (
   end
 
   // QUAD QUEUES
-  logic [ENGINES-1:0] quad_valid;
-  logic [ENGINES-1:0] quad_ready;
-  logic [SLOT-1:0]    quad_data [ENGINES];
-  logic [ENGINES-1:0] queue_pop;
-  logic [1:0]         queue_writes [ENGINES];
-  logic [3:0]         queue_entries [ENGINES];
+  logic [ENGINES-1:0]         quad_valid;
+  logic [ENGINES-1:0]         quad_ready;
+  logic [SLOT-1:0]            quad_data [ENGINES];
+  logic [1:0]                 slot_write [ENGINES];
+  logic [1:0]                 slot_pop [ENGINES];
+  logic [1:0][SLOT_COUNT-1:0] slot_entries [ENGINES];
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_queue
-    logic              slot0_write;
-    logic              slot1_write;
     logic [STORED-1:0] head;
 
-    assign slot0_write = slot_valid[0] && (slot_engine[0] == 3'(engine));
-    assign slot1_write = slot_valid[1] && (slot_engine[1] == 3'(engine));
-    assign queue_writes[engine] = {1'b0, slot0_write} + {1'b0, slot1_write};
-    assign queue_pop[engine] = quad_valid[engine] && quad_ready[engine];
+    assign slot_write[engine][0] = slot_valid[0] && (slot_engine[0] == 3'(engine));
+    assign slot_write[engine][1] = slot_valid[1] && (slot_engine[1] == 3'(engine));
 
     dve_quad_queue #(
-      .WIDTH (STORED)
+      .WIDTH (STORED),
+      .DEPTH (SLOT_QUEUE_DEPTH)
     ) u_queue (
-      .clk         (clk),
-      .core_rst_n  (core_rst_n),
-      .scan_en     (scan_en),
-      .slot0_write (slot0_write),
-      .slot0_data  (slot_stored[0]),
-      .slot1_write (slot1_write),
-      .slot1_data  (slot_stored[1]),
-      .quad_valid  (quad_valid[engine]),
-      .quad_ready  (quad_ready[engine]),
-      .quad_data   (head),
-      .entries     (queue_entries[engine])
+      .clk           (clk),
+      .core_rst_n    (core_rst_n),
+      .scan_en       (scan_en),
+      .slot0_write   (slot_write[engine][0]),
+      .slot0_data    (slot_stored[0]),
+      .slot1_write   (slot_write[engine][1]),
+      .slot1_data    (slot_stored[1]),
+      .quad_valid    (quad_valid[engine]),
+      .quad_ready    (quad_ready[engine]),
+      .quad_data     (head),
+      .slot_pop      (slot_pop[engine]),
+      .slot0_entries (slot_entries[engine][0]),
+      .slot1_entries (slot_entries[engine][1])
     );
 
     assign quad_data[engine] = {1'b1, head[155], 3'(engine), head[15:0], head[154:0]};
   end
 
   // RASTERIZER READY
-  // Room is kept for the beat on the pins by its engine fields and for one
-  // more beat not yet seen, because the ready is a register.
-  logic [ENGINES-1:0] engine_room;
+  // Each sub-queue keeps room for its slot of the beat on the pins and for
+  // one more slot not yet seen, because the ready is a register.
+  logic [2*ENGINES-1:0] slot_room;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_room
-    logic [3:0] committed;
-    logic       fits_none;
-    logic       fits_one;
-    logic       fits_two;
-    logic       pin_slot0;
-    logic       pin_slot1;
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic [SLOT_COUNT-1:0] committed;
+      logic                  pin_slot;
+      logic                  fits_none;
+      logic                  fits_one;
 
-    assign committed = queue_entries[engine] - {3'd0, queue_pop[engine]} + {2'd0, queue_writes[engine]};
-    assign fits_none = committed <= 4'(QUEUE_DEPTH - UNSEEN_BEAT);
-    assign fits_one = committed <= 4'(QUEUE_DEPTH - UNSEEN_BEAT - 1);
-    assign fits_two = committed <= 4'(QUEUE_DEPTH - UNSEEN_BEAT - 2);
-    assign pin_slot0 = beat_taken && rast_data[175] && (rast_data[173:171] == 3'(engine));
-    assign pin_slot1 = beat_taken && rast_data[351] && (rast_data[349:347] == 3'(engine));
-
-    always_comb begin
-      case ({pin_slot1, pin_slot0})
-        2'b00:   engine_room[engine] = fits_none;
-        2'b11:   engine_room[engine] = fits_two;
-        default: engine_room[engine] = fits_one;
-      endcase
+      assign committed = slot_entries[engine][slot] - SLOT_COUNT'(slot_pop[engine][slot]) + SLOT_COUNT'(slot_write[engine][slot]);
+      assign pin_slot = beat_taken && rast_data[SLOT*slot + 175] && (rast_data[SLOT*slot + 171 +: 3] == 3'(engine));
+      assign fits_none = committed <= SLOT_COUNT'(SLOT_QUEUE_DEPTH - UNSEEN_SLOT);
+      assign fits_one = committed <= SLOT_COUNT'(SLOT_QUEUE_DEPTH - UNSEEN_SLOT - 1);
+      assign slot_room[2*engine + slot] = pin_slot ? fits_one : fits_none;
     end
   end
 
@@ -172,7 +163,7 @@ module dve (
     if (!core_rst_n) begin
       ready_register <= 1'b0;
     end else begin
-      ready_register <= &engine_room;
+      ready_register <= &slot_room;
     end
   end
 

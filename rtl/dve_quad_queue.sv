@@ -1,104 +1,183 @@
-// Eight-entry quad queue in front of one engine, two writes and one read a cycle.
+// Quad queue in front of one engine, one sub-queue per input slot read in arrival order.
 module dve_quad_queue #(
-  parameter int WIDTH = 156
+  parameter int WIDTH = 156,
+  parameter int DEPTH = 4  // entries per slot, a power of two
 ) (
-  input  logic             clk,
-  input  logic             core_rst_n,
-  input  logic             scan_en,
-  input  logic             slot0_write,
-  input  logic [WIDTH-1:0] slot0_data,
-  input  logic             slot1_write,
-  input  logic [WIDTH-1:0] slot1_data,
-  output logic             quad_valid,
-  input  logic             quad_ready,
-  output logic [WIDTH-1:0] quad_data,
-  output logic [3:0]       entries
+  input  logic                       clk,
+  input  logic                       core_rst_n,
+  input  logic                       scan_en,
+  input  logic                       slot0_write,
+  input  logic [WIDTH-1:0]           slot0_data,
+  input  logic                       slot1_write,
+  input  logic [WIDTH-1:0]           slot1_data,
+  output logic                       quad_valid,
+  input  logic                       quad_ready,
+  output logic [WIDTH-1:0]           quad_data,
+  output logic [1:0]                 slot_pop,
+  output logic [$clog2(DEPTH+1)-1:0] slot0_entries,
+  output logic [$clog2(DEPTH+1)-1:0] slot1_entries
 );
 
-  localparam int DEPTH = 8;
+  localparam int COUNT = $clog2(DEPTH + 1);
+  localparam int POINTER = $clog2(DEPTH);
+  localparam int ORDER_DEPTH = 2 * DEPTH;
+  localparam int ORDER_POINTER = $clog2(ORDER_DEPTH);
 
-  // OCCUPANCY
-  logic       pop;
-  logic [3:0] next_entries;
+  // HEAD SLOT
+  logic head_slot;  // sub-queue of the oldest quad
+  logic pop;
 
   assign pop = quad_valid && quad_ready;
-  assign next_entries = entries - {3'd0, pop} + {3'd0, slot0_write} + {3'd0, slot1_write};
+  assign slot_pop[0] = pop && !head_slot;
+  assign slot_pop[1] = pop && head_slot;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      entries <= 4'd0;
-      quad_valid <= 1'b0;
-    end else begin
-      entries <= next_entries;
-      quad_valid <= (next_entries != 4'd0);
-    end
-  end
+  // OCCUPANCY
+  logic [1:0]       slot_write;
+  logic [COUNT-1:0] slot_entries [2];
+  logic [COUNT-1:0] next_slot_entries [2];
 
-  // POINTERS
-  // The read pointer is one-hot, so the read mux is a flat AND-OR
-  logic [2:0]       write_pointer;
-  logic [DEPTH-1:0] read_select;
+  assign slot_write = {slot1_write, slot0_write};
+  assign slot0_entries = slot_entries[0];
+  assign slot1_entries = slot_entries[1];
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      write_pointer <= 3'd0;
-      read_select <= DEPTH'(1);
-    end else begin
-      write_pointer <= write_pointer + {2'd0, slot0_write} + {2'd0, slot1_write};
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  for (genvar slot = 0; slot < 2; slot++) begin : g_count
+    assign next_slot_entries[slot] = slot_entries[slot] - COUNT'(slot_pop[slot]) + COUNT'(slot_write[slot]);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        slot_entries[slot] <= '0;
+      end else begin
+        slot_entries[slot] <= next_slot_entries[slot];
       end
     end
   end
 
-  // BANK WRITE DATA
-  // Even and odd entries alternate, so two writes in one cycle always land in
-  // different banks and each bank needs one select, not one per entry.
-  logic             two_writes;
-  logic             any_write;
-  logic [2:0]       second_pointer;
-  logic [WIDTH-1:0] bank_data [2];
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      quad_valid <= 1'b0;
+    end else begin
+      quad_valid <= (next_slot_entries[0] != '0) || (next_slot_entries[1] != '0);
+    end
+  end
 
+  // ORDER
+  // One bit per stored quad names its sub-queue. Slot 0 of a beat is
+  // written ahead of slot 1, so a lone slot 1 write takes the first place.
+  logic [ORDER_DEPTH-1:0]   order;
+  logic [ORDER_DEPTH-1:0]   next_order;
+  logic [ORDER_POINTER-1:0] order_write_pointer;
+  logic [ORDER_POINTER-1:0] order_second_pointer;
+  logic [ORDER_DEPTH-1:0]   order_read_select;
+  logic [ORDER_DEPTH-1:0]   next_order_read_select;
+  logic                     next_head_slot;
+  logic                     first_write;
+  logic                     two_writes;
+
+  assign first_write = slot0_write || slot1_write;
   assign two_writes = slot0_write && slot1_write;
-  assign any_write = slot0_write || slot1_write;
-  assign second_pointer = write_pointer + 3'd1;
+  assign order_second_pointer = order_write_pointer + ORDER_POINTER'(1);
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic take_slot0;
+  always_comb begin
+    next_order = order;
+    if (first_write) begin
+      next_order[order_write_pointer] = !slot0_write;
+    end
+    if (two_writes) begin
+      next_order[order_second_pointer] = 1'b1;
+    end
+  end
 
-    assign take_slot0 = slot0_write && (write_pointer[0] == 1'(bank));
-    assign bank_data[bank] = take_slot0 ? slot0_data : slot1_data;
+  assign next_order_read_select = pop ? {order_read_select[ORDER_DEPTH-2:0], order_read_select[ORDER_DEPTH-1]} : order_read_select;
+  assign next_head_slot = |(next_order & next_order_read_select);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order <= '0;
+      order_write_pointer <= '0;
+      order_read_select <= ORDER_DEPTH'(1);
+      head_slot <= 1'b0;
+    end else begin
+      order <= next_order;
+      order_write_pointer <= order_write_pointer + ORDER_POINTER'(slot0_write) + ORDER_POINTER'(slot1_write);
+      order_read_select <= next_order_read_select;
+      head_slot <= next_head_slot;
+    end
+  end
+
+  // READ SELECT
+  // The select over all entries is a register that already holds the head
+  // slot, so the read mux is a flat AND-OR with no decode in front of it.
+  logic [DEPTH-1:0]   slot_read_select [2];
+  logic [DEPTH-1:0]   next_slot_read_select [2];
+  logic [2*DEPTH-1:0] read_select;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_read_pointer
+    assign next_slot_read_select[slot] = slot_pop[slot] ? {slot_read_select[slot][DEPTH-2:0], slot_read_select[slot][DEPTH-1]} : slot_read_select[slot];
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        slot_read_select[slot] <= DEPTH'(1);
+      end else begin
+        slot_read_select[slot] <= next_slot_read_select[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_select <= (2 * DEPTH)'(1);
+    end else begin
+      read_select[DEPTH-1:0] <= next_slot_read_select[0] & {DEPTH{!next_head_slot}};
+      read_select[2*DEPTH-1:DEPTH] <= next_slot_read_select[1] & {DEPTH{next_head_slot}};
+    end
   end
 
   // ENTRIES
-  logic [WIDTH-1:0] read_terms [DEPTH];
+  // Each sub-queue loads only from its own slot, so an entry needs no data
+  // select and a held entry no feedback mux.
+  logic [WIDTH-1:0] slot_data [2];
+  logic [WIDTH-1:0] read_terms [2*DEPTH];
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic             load;
-    logic             entry_clock;
-    logic [WIDTH-1:0] value;
+  assign slot_data[0] = slot0_data;
+  assign slot_data[1] = slot1_data;
 
-    assign load = (any_write && write_pointer == 3'(entry)) || (two_writes && second_pointer == 3'(entry));
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [POINTER-1:0] write_pointer;
 
-    // Gated per entry, so a held entry needs no feedback mux
-    dve_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      value <= bank_data[entry % 2];
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        write_pointer <= '0;
+      end else if (slot_write[slot]) begin
+        write_pointer <= write_pointer + POINTER'(1);
+      end
     end
 
-    assign read_terms[entry] = {WIDTH{read_select[entry]}} & value;
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic             load;
+      logic             entry_clock;
+      logic [WIDTH-1:0] value;
+
+      assign load = slot_write[slot] && (write_pointer == POINTER'(entry));
+
+      dve_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        value <= slot_data[slot];
+      end
+
+      assign read_terms[DEPTH*slot + entry] = {WIDTH{read_select[DEPTH*slot + entry]}} & value;
+    end
   end
 
   // READ
   always_comb begin
     quad_data = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
+    for (int entry = 0; entry < 2 * DEPTH; entry++) begin
       quad_data = quad_data | read_terms[entry];
     end
   end
