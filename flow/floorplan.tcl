@@ -1,0 +1,295 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# DESIGN
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+if {$design eq "dve_engine"} {
+  read_lef $macro_lef
+} else {
+  read_lef $engine_lef
+}
+read_timing_views slow
+read_verilog $out_dir/1_synth.v
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# CELL AREA
+# Scan replaces every DFFHQN by SDFH after this step, so the outline is sized
+# for the scan flops.
+set cell_area 0.0
+set block_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flop_count
+  }
+}
+set scan_area [expr {$flop_count * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
+puts [format "cell area %.1f um2, scan allowance %.1f um2 (%d flops), macro area %.1f um2" \
+  $cell_area $scan_area $flop_count $block_area]
+
+# GRIDS
+# Outline corners sit on the site width, the row height and the M5 track pitch.
+set row_height 0.270
+set x_grid 0.432
+set y_grid 2.160
+set macro_y_grid 0.048
+set core_margin 1.080
+
+if {$design eq "dve_engine"} {
+
+  # ENGINE OUTLINE
+  # Four macros and their gaps set the height. The width gives the target
+  # utilization over the core, macros included.
+  set macro [[ord::get_db] findMaster $macro_name]
+  set macro_width [ord::dbu_to_microns [$macro getWidth]]
+  set macro_height [ord::dbu_to_microns [$macro getHeight]]
+  set die_height 140.400
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set core_width [expr {($cell_area + $scan_area + $block_area) / $target_utilization / $core_height}]
+  set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set utilization [expr {($cell_area + $scan_area + $block_area) / ($core_width * $core_height)}]
+  puts [format "engine outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
+
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  source $platform_dir/openRoad/make_tracks.tcl
+
+  # MACROS
+  # Bank 0 stands against the west edge, mirrored so that its pins face east.
+  # Bank 1 stands one lane channel further in, unmirrored, so that its pins
+  # face bank 0 across the channel.
+  set lane_channel 28.080
+  set bank_x [list $core_margin [snap_up [expr {$core_margin + $macro_width + $lane_channel}] $x_grid]]
+  set bank_orientation {MY R0}
+  set macro_gap [expr {($core_height - 4 * $macro_height) / 3.0}]
+  set macros [lsort -dictionary [get_cells -filter "ref_name == $macro_name" *]]
+  if {[llength $macros] != 8} {
+    error "expected 8 $macro_name macros, found [llength $macros]"
+  }
+  foreach macro_cell $macros {
+    set name [get_full_name $macro_cell]
+    if {![regexp {u_bank(\d).*u_word(\d)} $name -> bank word]} {
+      error "macro $name is not in a bank"
+    }
+    set x [lindex $bank_x $bank]
+    set y [snap_up [expr {$core_margin + $word * ($macro_height + $macro_gap)}] $macro_y_grid]
+    set y [expr {min($y, [snap_down [expr {$die_height - $core_margin - $macro_height}] $macro_y_grid])}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [lindex $bank_orientation $bank] -exact
+    puts [format "macro %s bank %d word %d at %.3f %.3f %s" $name $bank $word $x $y [lindex $bank_orientation $bank]]
+  }
+  set strip_x0 [expr {[lindex $bank_x 1] + $macro_width}]
+
+  # L2 BUS PINS
+  # Each bit enters on the north edge and leaves on the south edge at the same
+  # x, on M5, in the strip between bank 1 and the spine edge, so that the bus
+  # runs straight down the column of engines.
+  set strip_width [expr {$die_width - $core_margin - $strip_x0}]
+  set bus_pitch 0.096
+  if {273 * $bus_pitch > $strip_width - 4.0} {
+    set bus_pitch 0.048
+  }
+  set bus_x0 [expr {$strip_x0 + ($strip_width - 273 * $bus_pitch) / 2.0}]
+  set bus_x0 [expr {[snap_down [expr {$bus_x0 - 0.012}] 0.048] + 0.012}]
+  for {set bit -1} {$bit < 272} {incr bit} {
+    set x [expr {$bus_x0 + ($bit + 1) * $bus_pitch}]
+    if {$bit < 0} {
+      set in_pin l2_in_valid
+      set out_pin l2_out_valid
+    } else {
+      set in_pin "l2_in_data\[$bit\]"
+      set out_pin "l2_out_data\[$bit\]"
+    }
+    place_pin -pin_name $in_pin -layer M5 -location [list $x $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
+    place_pin -pin_name $out_pin -layer M5 -location [list $x 0] -pin_size {0.024 0.240} -force_to_die_boundary
+  }
+
+  # SPINE EDGE PINS
+  # Quads enter in the upper half and drained samples leave in the lower half.
+  # The ring, BIST, clock, reset and scan pins sit between them.
+  set quad_pins [get_ports {quad_*}]
+  set drain_pins [get_ports {drain_*}]
+  set control_pins [get_ports {ring_* bist_* clk rst_n test_mode scan_*}]
+  set_io_pin_constraint -pin_names $quad_pins \
+    -region right:[expr {0.56 * $die_height}]-[expr {0.96 * $die_height}]
+  set_io_pin_constraint -pin_names $control_pins \
+    -region right:[expr {0.44 * $die_height}]-[expr {0.56 * $die_height}]
+  set_io_pin_constraint -pin_names $drain_pins \
+    -region right:[expr {0.04 * $die_height}]-[expr {0.44 * $die_height}]
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.192
+
+  # KEEP-OUTS
+  # Rows stop short of each macro, and a placement blockage holds the same
+  # halo, wider on the pin edge for the buffers that macro hold repair adds.
+  set halo 1.080
+  set pin_halo 2.160
+  foreach macro_cell $macros {
+    set inst [$block findInst [get_full_name $macro_cell]]
+    set box [$inst getBBox]
+    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
+    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
+    if {[$inst getOrient] eq "MY"} {
+      set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $pin_halo}]
+    } else {
+      set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $pin_halo}]
+    }
+    set y0 [expr {[ord::dbu_to_microns [$box yMin]] - $halo}]
+    set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+  }
+  cut_rows -halo_width_x $pin_halo -halo_width_y $halo
+
+} else {
+
+  # TOP OUTLINE
+  # Two columns of four engines stand about the spine, with channels between
+  # engines. The spine width gives the top's own cells the target utilization
+  # over the spine and channels.
+  set engine [[ord::get_db] findMaster dve_engine]
+  set engine_width [ord::dbu_to_microns [$engine getWidth]]
+  set engine_height [ord::dbu_to_microns [$engine getHeight]]
+  set channel 11.880
+  set spine_utilization 0.50
+  set column_height [expr {4 * $engine_height + 3 * $channel}]
+  set die_height [snap_up [expr {$column_height + 2 * $core_margin}] $y_grid]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set channel_area [expr {2 * 3 * $channel * $engine_width}]
+  set spine_width [expr {(($cell_area + $scan_area) / $spine_utilization - $channel_area) / $core_height}]
+  set die_width [snap_up [expr {2 * $engine_width + $spine_width + 2 * $core_margin}] $x_grid]
+  set spine_width [expr {$die_width - 2 * $engine_width - 2 * $core_margin}]
+  set free_area [expr {($die_width - 2 * $core_margin) * $core_height - $block_area}]
+  set utilization [expr {($cell_area + $scan_area) / $free_area}]
+  puts [format "top outline %.3f x %.3f um, spine %.3f um, utilization of free area %.1f%%" \
+    $die_width $die_height $spine_width [expr {100 * $utilization}]]
+
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  source $platform_dir/openRoad/make_tracks.tcl
+
+  # ENGINES
+  # Row 0 is the north row, where the L2 buses enter.
+  set west_x $core_margin
+  set east_x [expr {$die_width - $core_margin - $engine_width}]
+  foreach side {w e} x [list $west_x $east_x] orientation {R0 MY} {
+    for {set row 0} {$row < 4} {incr row} {
+      set y [expr {$die_height - $core_margin - ($row + 1) * $engine_height - $row * $channel}]
+      set y [snap_down $y $macro_y_grid]
+      place_macro -macro_name u_engine_$side$row -location [list $x $y] -orientation $orientation -exact
+    }
+  }
+
+  # L2 BUS PINS
+  # Top pins sit above the north engine's bus pins and below the south
+  # engine's, on M5.
+  foreach side {w e} {
+    set north [$block findInst u_engine_${side}0]
+    set south [$block findInst u_engine_${side}3]
+    foreach {engine_pin top_pin inst y} [list \
+        l2_in l2${side}_in $north $die_height \
+        l2_out l2${side}_out $south 0] {
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![string match ${engine_pin}_* $pin_name]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+        set port_name [string map [list $engine_pin $top_pin] $pin_name]
+        place_pin -pin_name $port_name -layer M5 -location [list $x $y] -pin_size {0.024 0.240} -force_to_die_boundary
+      }
+    }
+  }
+
+  # WEST AND EAST PINS
+  # Rasterizer slots enter through the upper and lower west channels, ring,
+  # TAP, scan and clocks through the middle one. Shader launch leaves through
+  # the middle east channel.
+  proc channel_range {row_above} {
+    global die_height core_margin engine_height channel
+    set top [expr {$die_height - $core_margin - ($row_above + 1) * $engine_height - $row_above * $channel}]
+    return "[expr {$top - $channel + 0.5}]-[expr {$top - 0.5}]"
+  }
+  set slot0_pins {}
+  set slot1_pins {}
+  for {set bit 0} {$bit < 176} {incr bit} {
+    lappend slot0_pins "rast_data\[$bit\]"
+    lappend slot1_pins "rast_data\[[expr {$bit + 176}]\]"
+  }
+  lappend slot0_pins rast_valid rast_ready
+  set_io_pin_constraint -pin_names [get_ports $slot0_pins] -region left:[channel_range 0]
+  set_io_pin_constraint -pin_names [get_ports $slot1_pins] -region left:[channel_range 2]
+  set_io_pin_constraint -pin_names [get_ports {ring_* tck trst_n tap_* test_mode scan_* clk rst_n}] \
+    -region left:[channel_range 1]
+  set_io_pin_constraint -pin_names [get_ports {shd_*}] -region right:[channel_range 1]
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.048
+
+  # KEEP-OUTS
+  set halo 1.080
+  foreach side {w e} {
+    for {set row 0} {$row < 4} {incr row} {
+      set box [[$block findInst u_engine_$side$row] getBBox]
+      create_blockage -region [list \
+        [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+    }
+  }
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+}
+
+# MACRO LEGALITY
+# Every block lies inside the core, on the macro grid, apart from the others.
+set placed_blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  set origin_y [ord::dbu_to_microns [lindex [$inst getOrigin] 1]]
+  if {abs($origin_y / $macro_y_grid - round($origin_y / $macro_y_grid)) > 1e-6} {
+    error "macro [$inst getName] is off the track grid at y $origin_y"
+  }
+  foreach other $placed_blocks {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  $inst setPlacementStatus FIRM
+  lappend placed_blocks $inst
+}
+
+write_db $out_dir/2_1_floorplan.odb

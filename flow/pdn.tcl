@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $out_dir/2_1_floorplan.odb
+set block [ord::get_db_block]
+
+# TAP CELLS
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x 1.080 \
+  -halo_width_y 1.080
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$design eq "dve_engine"} {
+
+  # ENGINE GRID
+  # Rails on M1 and M2, M5 and M6 straps, and the supplies brought out as M6
+  # pins for the top's M7 straps. The M5 straps cross the macros' M4 rails.
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # MACRO RAILS
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_name \
+    -halo {1.080 1.080 1.080 1.080}
+  add_pdn_connect -grid macros -layers {M4 M5}
+
+} else {
+
+  # TOP GRID
+  # The spine's rails reach the M8 and M9 mesh through M5 straps.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M8}
+  # Default via arrays between M8 and M9 break the cut spacing rule.
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # ENGINE STRAPS
+  # M6 pins of an engine and the M8 straps are parallel, so vertical M7 straps
+  # over each engine join them.
+  define_pdn_grid -name engines -voltage_domains CORE -macro -cells dve_engine \
+    -halo {1.080 1.080 1.080 1.080}
+  add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 0.256 -pitch 5.400 -offset 1.000
+  # Default V6 cuts stand 34 nm apart, against 45 in the deck.
+  add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid engines -layers {M7 M8}
+}
+
+pdngen -failed_via_report $out_dir/pdn_failed_vias.rpt
+
+# SUPPLY CHECK
+# Every cell and macro must reach the grid.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out_dir/pdn_$net.rpt
+}
+
+write_db $out_dir/2_2_pdn.odb
