@@ -1,0 +1,87 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 34 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# VARIATION
+# The SRAMs sit inside the engines, whose views have every corner.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+set tap [at_mean_arrival tck]
+
+# RASTERIZER PORT
+set rast_inputs [get_ports {rast_valid rast_data*}]
+set_input_delay {*}$core -max 505 $rast_inputs
+set_input_delay {*}$core -min 0 $rast_inputs
+set_output_delay {*}$core -max 505 [get_ports rast_ready]
+set_output_delay {*}$core -min 0 [get_ports rast_ready]
+
+# SHADER LAUNCH PORT
+set shd_outputs [get_ports {shd_valid shd_data* shd_engine* shd_tile_x* shd_tile_y* shd_sample* shd_last}]
+set_output_delay {*}$core -max 450 $shd_outputs
+set_output_delay {*}$core -min 0 $shd_outputs
+set_input_delay {*}$core -max 450 [get_ports shd_ready]
+set_input_delay {*}$core -min 0 [get_ports shd_ready]
+
+# L2 READ-RETURN BUSES
+set l2_inputs [get_ports {l2w_in_valid l2w_in_data* l2e_in_valid l2e_in_data*}]
+set l2_outputs [get_ports {l2w_out_valid l2w_out_data* l2e_out_valid l2e_out_data*}]
+set_input_delay {*}$core -max 560 $l2_inputs
+set_input_delay {*}$core -min 0 $l2_inputs
+set_output_delay {*}$core -max 450 $l2_outputs
+set_output_delay {*}$core -min 0 $l2_outputs
+
+# SCAN
+set scan_budget [expr {$scan_shift ? 5000 : $clk_period / 2}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# CORE RESET
+# rst_n is asserted and released without regard to clk: a two-flop
+# synchronizer takes it in functional modes, and in test modes the tester
+# holds it around the capture pulse. One clk period bounds the path.
+set_max_delay $clk_period -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
+
+# CONFIGURATION RING
+set ring_budget [expr {0.4 * $ring_period}]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max $ring_budget $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max $ring_budget $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# TEST ACCESS PORT
+set tap_inputs [get_ports {tap_tms tap_tdi}]
+set tap_outputs [get_ports {tap_tdo tap_tdo_en}]
+set_input_delay {*}$tap -max 20000 $tap_inputs
+set_input_delay {*}$tap -min 0 $tap_inputs
+
+# TDO changes on the falling edge of TCK, so its 50% budget counts from that
+# edge. Counted from the rising edge it would leave no time inside.
+set_output_delay {*}$tap -clock_fall -max 20000 $tap_outputs
+set_output_delay {*}$tap -clock_fall -min 0 $tap_outputs
+
+# trst_n clears the TAP asynchronously, and is released with TCK stopped or
+# TMS high, so no flop moves on its release. Half a TCK period bounds it.
+set_max_delay 20000 -from [get_ports trst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports trst_n]
+
+# CLOCK CROSSINGS
+# tck and clk are asynchronous. The BIST start and done bits are toggles and
+# levels into two-flop synchronizers, and the mask and results are held
+# until the synchronized bit is seen, so one clk period bounds each path.
+set_max_delay $clk_period -from [get_clocks tck] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $clk_period -from [get_clocks clk] -to [get_clocks tck] -ignore_clock_latency
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

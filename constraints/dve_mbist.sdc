@@ -1,0 +1,17 @@
+# CLOCKS
+set clk_period 1122
+set ring_period 5000
+set tck_period 40000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# MODE
+# Memory BIST runs the functional mode at speed. No pin selects it: the
+# TAP starts it, and the BIST controller owns the macro pins through muxes
+# that are timed in every mode, so this mode holds the functional values.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set scan_shift 0
+
+source [file join [file dirname [file normalize [info script]]] dve_common.tcl]

@@ -1,0 +1,86 @@
+{
+  "top": "dve_engine",
+  "files": [
+    "rtl/dve_sync.sv",
+    "rtl/dve_clock_gate.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/eng_*.sv",
+    "rtl/dve_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.122,
+      "target_ns": 1.122
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dve_tb",
+    "files": [
+      "rtl/dve_reset_sync.sv",
+      "rtl/dve_tap.sv",
+      "rtl/dve_bist_control.sv",
+      "rtl/dve_ring_node.sv",
+      "rtl/dve_quad_queue.sv",
+      "rtl/dve_drain_merge.sv",
+      "rtl/dve.sv",
+      "tb/fakeregfile_128x64.sv",
+      "tb/dve_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_engine_w0",
+    "plusargs": [
+      "+test=workload",
+      "+test=round_robin",
+      "+test=paired_beats",
+      "+test=row_runs",
+      "+test=distance",
+      "+test=resets_alone",
+      "+test=resets_together +verilator+rand+reset+2",
+      "+test=reset_transfer",
+      "+test=mbist",
+      "+test=mbist +sram_fault=u_engine_w2.u_bank1.u_word3.u_macro:2a:5:1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dve_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dve_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
