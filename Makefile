@@ -1,6 +1,7 @@
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 BUILD ?= build
 THREADS := 4
+SIGNOFF_CORES ?= 8
 CLOCK_PERIOD_PS := 1122
 SYNTH_VT ?= LVT RVT SLVT
 PYTHON ?= python3
@@ -132,8 +133,12 @@ $(ENGINE)/dve_engine_fast.lib: $(ENGINE)/abstract.hash
 	DESIGN=dve_engine OUT_DIR=$(abspath $(ENGINE)) SDC_FILE=$(firstword $(ENGINE_SDC)) CORNER=fast \
 	  $(OPENROAD) flow/abstract.tcl > $(ENGINE)/abstract_fast.log 2>&1 || { tail -20 $(ENGINE)/abstract_fast.log; exit 1; }
 
+$(ENGINE)/dve_engine_typical.lib: $(ENGINE)/abstract.hash
+	DESIGN=dve_engine OUT_DIR=$(abspath $(ENGINE)) SDC_FILE=$(firstword $(ENGINE_SDC)) CORNER=typical \
+	  $(OPENROAD) flow/abstract.tcl > $(ENGINE)/abstract_typical.log 2>&1 || { tail -20 $(ENGINE)/abstract_typical.log; exit 1; }
+
 engine-place: $(ENGINE)/3_place.odb $(ENGINE)/3_place.png
-engine-abstract: $(ENGINE)/dve_engine.lef $(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib
+engine-abstract: $(ENGINE)/dve_engine.lef $(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib $(ENGINE)/dve_engine_typical.lib
 top-place: engine-abstract $(TOP)/3_place.odb $(TOP)/3_place.png
 images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 
@@ -145,8 +150,8 @@ check-floorplan: $(ENGINE)/3_place.def
 ci-flow: $(ENGINE)/3_place.odb check-floorplan
 
 ci: $(MACRO_LIB)
-	signoff run signoff/dve_engine.toml --only lock,design,bench
-	signoff run signoff/dve.toml --only lock,design,bench
+	signoff run signoff/dve_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/dve.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
 	$(MAKE) ci-flow top-synth
 	signoff run signoff/dve_engine.toml --early $(ENGINE)/3_place.odb
 	signoff run signoff/dve.toml --early $(TOP)/1_synth.v

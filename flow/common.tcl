@@ -22,6 +22,7 @@ proc vt_libs {corner vts} {
 set vt_list {LVT RVT SLVT}
 set slow_libs [vt_libs slow $vt_list]
 set fast_libs [vt_libs fast $vt_list]
+set typical_libs [vt_libs typical $vt_list]
 set macro_lib_slow $::env(MACRO_LIB_SLOW)
 set macro_lib_fast $::env(MACRO_LIB_FAST)
 
@@ -57,17 +58,10 @@ set threads 4
 
 # TIMING VIEWS
 proc read_timing_views {corner} {
-  global design slow_libs fast_libs macro_lib_slow macro_lib_fast engine_lib_slow engine_lib_fast
-  if {$corner eq "slow"} {
-    set libs [concat $slow_libs [list $macro_lib_slow]]
-    if {$design ne "dve_engine"} {
-      lappend libs $engine_lib_slow
-    }
-  } else {
-    set libs [concat $fast_libs [list $macro_lib_fast]]
-    if {$design ne "dve_engine"} {
-      lappend libs $engine_lib_fast
-    }
+  global design slow_libs fast_libs typical_libs macro_lib_slow macro_lib_fast out_dir
+  set libs [concat [set ${corner}_libs] [list [expr {$corner eq "fast" ? $macro_lib_fast : $macro_lib_slow}]]]
+  if {$design ne "dve_engine"} {
+    lappend libs [file join [file dirname $out_dir] dve_engine dve_engine_$corner.lib]
   }
   foreach lib $libs {
     read_liberty $lib

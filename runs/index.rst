@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Timing
+before the clock tree uses ideal clocks and placement parasitics, so it is an
+estimate. Hold, overflow and DRC are only measured once the tree and routing
+exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - queue-depth
+     - ``4d7dd81``
+     - cycle model
+     - model only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`queue-depth`
+   * - queue-split
+     - ``135a0e4``
+     - dve
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,902 cells (was 32,566)
+     - :doc:`queue-split`
+   * - trial
+     - ``0f59a7b``
+     - dve_engine
+     - detailed placement
+     - +163.9
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 77.76 x 140.40 um, 44.2% placed
+     - :doc:`trial`
+   * - trial
+     - ``0f59a7b``
+     - dve
+     - detailed placement
+     - +150.7
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 171.07 x 600.48 um, 48.6% of the free area at floorplan
+     - :doc:`trial`
+   * - mutants
+     - ``0f59a7b``
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
