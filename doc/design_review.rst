@@ -1,0 +1,185 @@
+=============
+Design review
+=============
+
+The specification was reviewed against the statement of work before any
+design work, by working concrete cases through it and recomputing its
+budgets. Each fault found is listed below with its failing case, the fix now
+in the specification, and the test or run that covers it. A second review of
+the changed specification found four more cases (R2-1 to R2-4). Rows are
+serious unless marked otherwise.
+
+Bench runs are named as the bench's ``+test=`` argument. The four-state run
+is the project's own Icarus simulation in which no control output may be
+unknown after reset. It is planned and has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - After one L2 beat the stage's valid bit sits behind the clock gate that
+       it controls, so it stays 1 and every later engine resends the beat each
+       cycle. The valid also misses its reset (X in the four-state run).
+     - serious
+     - Only the 272 data bits are gated. The valid bit is clocked every cycle
+       and never reset.
+     - bench run test=distance (one L2 beat in each column, out valid high
+       for exactly one cycle, four cycles after the input); four-state run
+       (planned)
+   * - DR-2
+     - With one lane, or one update unit shared by two lanes, a quad's
+       samples are written at E6 to E9 and four tiles give 4.0 samples a
+       cycle against 8.0.
+     - serious
+     - ``LANES`` is 2, with one ``eng_update`` in each lane. The trial run
+       recorded in runs/ synthesized the engine to 15,898 cells at two lanes
+       and 12,337 at one, so two lanes lie about 28% under the plan's 22,000.
+     - bench runs test=workload, test=round_robin, test=paired_beats,
+       test=row_runs (8.000 samples a cycle each). The E7 write edge is
+       covered only through the drained rows and the latency bound of
+       test=distance, and a direct check of it is open. Signoff run
+       signoff/dve.toml, goals
+   * - DR-3
+     - A registered ``rast_ready`` that reserves room for both slots of every
+       beat in flight needs 5 free entries on round-robin beats and 6 on
+       paired beats, else the rate falls to 4.0 to 5.3.
+     - serious
+     - The ready rule counts the beat on the pins by its engine fields and
+       reserves only for the beat not yet seen, confirmed on the cycle model.
+       The top estimate was restated near 20,000 (queues since changed,
+       R2-3).
+     - ``model/cycle_model.py`` (8.000 on round_robin_4 and paired_beats_4
+       with one queue of 8 and with slot queues of 2, 3 and 4); bench runs
+       test=round_robin, test=paired_beats
+   * - DR-4
+     - The kit's SRAM model has one address and one clock, so the netlist's
+       macros can't bind to it, and its read during a write returns data, so
+       a missing bypass passes.
+     - costs margin
+     - The project's own model with the macro's real ports returns a random
+       word on a same-row read during a write.
+     - bench run test=distance (fragments to one sample one, two and three
+       cycles apart, with a bubble)
+   * - DR-5
+     - With ``trst_n`` low and TCK stopped at power-up, the TAP state,
+       instruction, BIST control and ``tap_tdo_en`` keep random values, and a
+       start bit at 1 launches BIST.
+     - serious
+     - ``trst_n`` clears the TAP and its control registers asynchronously,
+       with cells off the scan chains.
+     - four-state run with TCK held still through ``trst_n`` (every TAP
+       output known, no BIST start), planned; bench runs test=mbist and
+       test=mbist with ``+sram_fault``
+   * - DR-6
+     - Ports without a ready took beats while the logic behind them was in
+       reset. The L2 stage dropped beats in a core reset, the ring lost a beat
+       in the first cycle after its release, and ``rast_ready`` was still 1
+       at the edge where the queues reset.
+     - serious
+     - The L2 stage is never reset, ``ring_rst_n`` is synchronous to
+       ``ring_clk``, and the core reset forces ``rast_ready`` and
+       ``shd_valid`` low at once.
+     - bench runs test=resets_alone (each reset alone in mid-traffic, an
+       access in the first cycle after each) and test=resets_together
+   * - DR-7
+     - After two configuration writes the crossing toggle is back at 0, so a
+       core reset clears the engine's copy and nothing recaptures it. The
+       engine runs on defaults while a ring read returns the written values.
+     - serious
+     - Each side of the crossing makes one transfer after its own reset.
+     - bench run test=reset_transfer (resets in every cycle of the CONFIG,
+       snapshot and BIST start crossings, behaviour and read-back
+       compared)
+   * - DR-8
+     - A TDO launched on the falling edge at 20 ns, against a 50% budget
+       counted from the rising edge, has about -0.1 ns of slack in every mode.
+       A lockup latch on a chain's last hop to ``scan_out`` meets the same
+       arithmetic.
+     - serious
+     - The TDO budget is counted from the falling launch edge, with the reason
+       beside the constraint. No lockup latch on the last hop to
+       ``scan_out``.
+     - signoff run signoff/dve.toml, timing (``tap_tdo``, ``tap_tdo_en`` and
+       ``scan_out``, every mode, both corners)
+   * - DR-9
+     - Sign-off would count each SRAM at 6.9 mW (the Liberty's 4.8 mW of
+       internal power at 891 MHz, 0.13 mW leakage and the specification's
+       2.0 mW), so an engine reaches 5.5 W/mm2 and both IR shares fail.
+     - serious
+     - Flow and sign-off read a run-time copy of the macro's view without its
+       placeholder internal power, so each SRAM counts 2.0 mW, marked as an
+       estimate.
+     - signoff run signoff/dve_engine.toml, power (macros at 8 x 2.0 mW plus
+       leakage)
+   * - DR-10
+     - The engines' M6 pins and the top's M8 straps are parallel and meet only
+       where they overlap, and with one source point a bump the drop scales
+       to about 3.4% at 2 W/mm2.
+     - serious
+     - Vertical M7 straps over each engine join M8 to the M6 pins, each bump
+       is modelled as the points on the straps under its 16 um pad, and the
+       split is 0.4% engine and 2.0% top.
+     - signoff run signoff/dve_engine.toml, ir; signoff run signoff/dve.toml,
+       ir
+   * - DR-11
+     - The size check allows 1.5 times ``cells``, so a locked 44,000 let the
+       engine reach 66,000, three times its estimate.
+     - serious
+     - ``cells`` is 29,300 for the engine and 20,000 for the top, so the
+       checked ceilings are twice the estimates.
+     - signoff run signoff/dve_engine.toml, size; signoff run
+       signoff/dve.toml, size
+   * - R2-1
+     - ``rst_n`` was asserted asynchronously and ANDed into ``rast_ready``
+       and ``shd_valid``. A pin that falls just before a ``clk`` edge drops
+       the ready or valid inside the neighbour's setup window, so the two
+       sides can disagree on whether a beat was taken.
+     - serious
+     - The assertion is synchronized too, so both edges of the core reset
+       are synchronous to ``clk``. In ``test_mode`` the pin bypasses the
+       synchronizer. Fixed in the specification before the RTL. A beat taken
+       in the two edges before the synchronized reset is lost, and the
+       interface description says so.
+     - bench runs test=resets_alone, test=resets_together and
+       test=reset_transfer; four-state run (planned)
+   * - R2-2
+     - An opaque fragment with coverage below 255 would replace the opaque
+       depth and remove the layers behind it, though they still show through
+       its uncovered part.
+     - serious
+     - Settled: such a fragment is stored as a layer with its own coverage and
+       leaves the opaque fields alone. The rule is in the interface
+       description, Update rule, and in the reference model.
+     - bench run test=distance (the four settled update cases)
+   * - R2-3
+     - Row runs of eight quads to one tile in four consecutive beats fill a
+       four-entry queue, and the cycle model printed 2.667 samples a cycle.
+     - serious
+     - Each engine has two four-entry slot queues, one written from each
+       slot, and a one-bit order queue keeps beat order and slot 0 ahead of
+       slot 1. ``rast_ready`` keeps room in every slot queue for the beat
+       not yet seen. The cycle model printed 8.000 on row runs with slot
+       queues of 4, 4.000 at 3 and 2.667 at 2, and 8.000 on every other
+       required pattern. Without the reserve, random traffic over one or two
+       tiles overflowed a slot queue. One eight-entry queue per engine also
+       gave 8.000, but synthesized the top to 32,566 cells against the
+       ceiling of 30,000, and the slot queues to 28,902 with the same
+       synthesis script.
+     - ``model/cycle_model.py --slot-queues``; bench run test=row_runs
+   * - R2-4
+     - A fifth layer can be merged before or after the fragment is inserted,
+       and the two orders differ. With layers at 10, 20, 30, 40 and a
+       fragment at 35, merging first gives 30 with the coverage of 30 and 40,
+       then 35. Inserting first gives 30, then 35 with the coverage of 35 and
+       40.
+     - serious
+     - Settled: the fragment is inserted first, then the rear two of the five
+       are merged, keeping the nearer depth and prim and the saturating sum
+       of the coverages.
+     - bench run test=distance (the four settled update cases)
