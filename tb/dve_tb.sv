@@ -23,12 +23,21 @@ module dve_tb;
   logic tck;
   logic tck_enable;
 
+  // clk stops low while clk_enable is low
+  logic clk_enable;
+
   initial begin
     period_ns = 1.122;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_enable = 1'b1;
     clk = 1'b0;
     #0.31;
-    forever #(period_ns / 2.0) clk = !clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_enable || clk) begin
+        clk = !clk;
+      end
+    end
   end
 
   initial begin
@@ -862,6 +871,88 @@ module dve_tb;
     end
     l2_single_beat();
     check_identifier();
+
+    // full-range layer lists and discarded rows on the bypass
+    set_config(0, 16'h0002);
+    set_config(5, 16'h0002);
+    repeat (20) @(negedge clk);
+    start_case("layers");
+    feed_phase(5000);
+    feed_phase(2000);
+    wait_drained(1, 5000);
+    feed_phase(5000);
+    feed_phase(2000);
+    wait_drained(3, 5000);
+    check_counters(5, counts[5]);
+    snapshot_hold(0, counts[0]);
+  endtask
+
+  // The three counters as the ring side reads them, without a new snapshot
+  task automatic read_snapshot(int engine, output logic [95:0] value);
+    logic [15:0] word;
+    for (int address = 2; address < 8; address++) begin
+      ring_read(engine_hop(engine), 8'(address), word);
+      value[16*(address-2) +: 16] = word;
+    end
+  endtask
+
+  // SNAPSHOT HOLD
+  // With clk stopped a snapshot cannot complete, so SNAPSHOT must read busy
+  // and the counters must read as the snapshot before it. A ring reset
+  // first makes the ring side's copy differ from the clk side's last one.
+  task automatic snapshot_hold(int engine, logic [95:0] expected);
+    logic [95:0] value;
+    logic [95:0] previous;
+    logic [15:0] busy;
+    int          polls;
+    check_counters(engine, expected);
+    read_counters(engine, value);
+    if (value !== expected) begin
+      fail($sformatf("engine %0d second snapshot reads %024h, expected %024h", engine, value, expected));
+    end
+
+    ring_listen = 1'b0;
+    ring_reset(RING_RESET_CYCLES);
+    repeat (20) @(posedge ring_clk);
+    ring_received.delete();
+    ring_listen = 1'b1;
+    polls = 0;
+    busy = 16'h0001;
+    while (busy[0] !== 1'b0 && polls < 20) begin
+      ring_read(engine_hop(engine), 8'h01, busy);
+      polls++;
+    end
+    read_snapshot(engine, previous);
+    note($sformatf("engine %0d snapshot after ring reset %024h", engine, previous));
+
+    clk_enable = 1'b0;
+    ring_write(engine_hop(engine), 8'h01, 16'h0001);
+    ring_read(engine_hop(engine), 8'h01, busy);
+    if (busy !== 16'h0001) begin
+      fail($sformatf("SNAPSHOT reads %04h with the snapshot under way", busy));
+    end
+    read_snapshot(engine, value);
+    if (value !== previous) begin
+      fail($sformatf("engine %0d counters read %024h during a snapshot, previous snapshot %024h", engine, value, previous));
+    end
+    ring_read(engine_hop(engine), 8'h01, busy);
+    if (busy !== 16'h0001) begin
+      fail($sformatf("SNAPSHOT reads %04h with clk stopped", busy));
+    end
+    clk_enable = 1'b1;
+
+    polls = 0;
+    while (busy[0] !== 1'b0 && polls < 20) begin
+      ring_read(engine_hop(engine), 8'h01, busy);
+      polls++;
+    end
+    if (busy[0] !== 1'b0) begin
+      fail($sformatf("engine %0d snapshot stays busy after clk restarts", engine));
+    end
+    read_snapshot(engine, value);
+    if (value !== expected) begin
+      fail($sformatf("engine %0d snapshot after clk restarts reads %024h, expected %024h", engine, value, expected));
+    end
   endtask
 
   task automatic test_resets_alone();
@@ -1150,12 +1241,22 @@ module dve_tb;
   endtask
 
   // MBIST
+  localparam int MARCH_CYCLES = 6 * 128;   // six March C- elements over 128 rows
+  localparam int SWEEP_CYCLES = 128;
+  localparam int QUEUE_BEATS = 4;          // paired beats that fill a stalled engine's queue
+
   task automatic mbist(logic [7:0] mask, output logic [519:0] status);
     logic [519:0] unused;
     int polls;
     tap_shift_ir(4'b0100);
     tap_shift_dr(8, {512'd0, mask}, unused);
+
+    // a run takes longer than the two shifts, so no started engine is done yet
     tap_shift_ir(4'b0101);
+    tap_shift_dr(8, '0, status);
+    if ((status[7:0] & mask) !== 8'h00) begin
+      fail($sformatf("MBIST done bits %b soon after a start with mask %b", status[7:0], mask));
+    end
     #5000.0;
     polls = 0;
     status = '0;
@@ -1174,40 +1275,183 @@ module dve_tb;
     return -1;
   endfunction
 
-  task automatic test_mbist();
-    string        fault;
-    int           fault_engine;
-    int           fault_macro;
-    int           fault_address;
-    logic [519:0] status;
-    fault_engine = -1;
-    fault_macro = -1;
-    fault_address = 0;
-    if ($value$plusargs("sram_fault=%s", fault)) begin
-      int column;
-      int row;
-      int separator;
-      column = (digit_after(fault, "u_engine_e") >= 0) ? 4 : 0;
-      row = (column == 4) ? digit_after(fault, "u_engine_e") : digit_after(fault, "u_engine_w");
-      fault_engine = column + row;
-      fault_macro = 4 * digit_after(fault, "u_bank") + digit_after(fault, "u_word");
-      separator = 0;
-      for (int index = 0; index < fault.len(); index++) begin
-        if (fault.getc(index) == ":" && separator == 0) begin
-          separator = index;
-        end
-      end
-      void'($sscanf(fault.substr(separator + 1, fault.len() - 1), "%h", fault_address));
-      note($sformatf("fault in engine %0d macro %0d at %02h", fault_engine, fault_macro, fault_address));
-      if (fault_engine < 0 || fault_macro < 0) begin
-        fail($sformatf("cannot read +sram_fault=%s", fault));
+  // FAULTS
+  // engine, macro and the text after the first colon of a fault argument
+  task automatic fault_place(string text, output int engine, output int macro, output string rest);
+    int column;
+    int row;
+    int separator;
+    column = (digit_after(text, "u_engine_e") >= 0) ? 4 : 0;
+    row = (column == 4) ? digit_after(text, "u_engine_e") : digit_after(text, "u_engine_w");
+    engine = (row < 0) ? -1 : column + row;
+    macro = 4 * digit_after(text, "u_bank") + digit_after(text, "u_word");
+    separator = 0;
+    for (int index = 0; index < text.len(); index++) begin
+      if (text.getc(index) == ":" && separator == 0) begin
+        separator = index;
       end
     end
+    rest = text.substr(separator + 1, text.len() - 1);
+    if (engine < 0 || macro < 0 || separator == 0) begin
+      fail($sformatf("cannot read fault %s", text));
+    end
+  endtask
+
+  int stuck_total;
+  int stuck_engine [3];
+  int stuck_macro [3];
+  int stuck_address [3];
+  int stuck_bit [3];
+  int stuck_value [3];
+  int couple_engine;
+  int couple_macro;
+  int couple_aggressor;
+  int couple_victim;
+  int couple_bit;
+
+  task automatic read_faults();
+    string names [3];
+    string text;
+    string rest;
+    names = '{"sram_fault=%s", "sram_fault2=%s", "sram_fault3=%s"};
+    stuck_total = 0;
+    foreach (names[index]) begin
+      if ($value$plusargs(names[index], text)) begin
+        fault_place(text, stuck_engine[stuck_total], stuck_macro[stuck_total], rest);
+        void'($sscanf(rest, "%h:%d:%d", stuck_address[stuck_total], stuck_bit[stuck_total], stuck_value[stuck_total]));
+        note($sformatf("bit %0d stuck at %0d in engine %0d macro %0d at %02h", stuck_bit[stuck_total],
+                       stuck_value[stuck_total], stuck_engine[stuck_total], stuck_macro[stuck_total], stuck_address[stuck_total]));
+        stuck_total++;
+      end
+    end
+    couple_engine = -1;
+    couple_macro = -1;
+    if ($value$plusargs("sram_couple=%s", text)) begin
+      fault_place(text, couple_engine, couple_macro, rest);
+      void'($sscanf(rest, "%h:%h:%d", couple_aggressor, couple_victim, couple_bit));
+      note($sformatf("a 1 written to bit %0d at %02h sets it at %02h in engine %0d macro %0d", couple_bit,
+                     couple_aggressor, couple_victim, couple_engine, couple_macro));
+    end
+  endtask
+
+  // March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0.
+  // Returns the first failing address, or -1.
+  function automatic int march_first_fail(int engine, int macro);
+    logic [63:0] memory [128];
+    logic [63:0] word;
+    int          address;
+    for (int element = 0; element < 6; element++) begin
+      for (int step = 0; step < 128; step++) begin
+        address = (element == 3 || element == 4) ? 127 - step : step;
+        if (element != 0) begin
+          word = memory[address];
+          for (int fault = 0; fault < stuck_total; fault++) begin
+            if (stuck_engine[fault] == engine && stuck_macro[fault] == macro && stuck_address[fault] == address) begin
+              word[stuck_bit[fault]] = 1'(stuck_value[fault]);
+            end
+          end
+          if (word !== {64{element == 2 || element == 4}}) begin
+            return address;
+          end
+        end
+        if (element != 5) begin
+          memory[address] = {64{element == 1 || element == 3}};
+          if (couple_engine == engine && couple_macro == macro && couple_aggressor == address && (element == 1 || element == 3)) begin
+            memory[couple_victim][couple_bit] = 1'b1;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // ENGINE BIST ALONE
+  // Each engine alone runs BIST while five paired beats for it wait. Its
+  // queue takes exactly four, and it takes quads again only after the six
+  // March elements and the clear sweep.
+  task automatic bist_alone(int engine);
+    logic [519:0] unused;
+    realtime      update_time;
+    int           start_cycle;
+    int           taken_before;
+    int           waited;
+    tap_shift_dr(8, {512'd0, 8'(1 << engine)}, unused);
+    // Update-DR came at most one TCK period before the return
+    update_time = $realtime - 40.0;
+    start_cycle = cycle - int'(($realtime - update_time) / period_ns) - 1;
+
+    // quads that reach the engine ahead of its start would hold the start back
+    repeat (40) @(negedge clk);
+    taken_before = taken_count;
+    fork
+      feed_phase(5000);
+      begin
+        waited = 0;
+        while (taken_count - taken_before < QUEUE_BEATS && waited < 40) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (taken_count - taken_before < QUEUE_BEATS) begin
+          fail($sformatf("engine %0d in BIST: %0d beats taken, expected %0d", engine, taken_count - taken_before, QUEUE_BEATS));
+        end
+        repeat (20) @(negedge clk);
+        if (taken_count - taken_before != QUEUE_BEATS) begin
+          fail($sformatf("engine %0d in BIST: %0d beats taken, expected %0d", engine, taken_count - taken_before, QUEUE_BEATS));
+        end
+        waited = 0;
+        while (rast_ready !== 1'b1 && waited < 5000) begin
+          @(negedge clk);
+          waited++;
+        end
+        note($sformatf("engine %0d takes quads %0d cycles after its BIST start", engine, cycle - start_cycle));
+        if (cycle - start_cycle < MARCH_CYCLES + SWEEP_CYCLES) begin
+          fail($sformatf("engine %0d takes quads %0d cycles after its BIST start, below %0d", engine,
+                         cycle - start_cycle, MARCH_CYCLES + SWEEP_CYCLES));
+        end
+      end
+    join
+  endtask
+
+  task automatic test_mbist();
+    logic [519:0] status;
+    logic [519:0] unused;
+    read_faults();
 
     tap_power_reset();
     check_idcode();
     check_bypass(4'b1111);
     check_bypass(4'b0010);
+
+    // nothing is done before the first run
+    tap_shift_ir(4'b0101);
+    tap_shift_dr(520, '0, status);
+    if (status !== '0) begin
+      fail($sformatf("MBIST status before any run: done %b, results not zero: %0b", status[7:0], |status[519:8]));
+    end
+
+    if (stuck_total == 0 && couple_engine < 0) begin
+      // one engine at a time, with its queue filled meanwhile
+      start_case("bist_queue");
+      tap_shift_ir(4'b0100);
+      for (int engine = 0; engine < 8; engine++) begin
+        bist_alone(engine);
+      end
+      feed_phase(2000);
+      wait_drained(8, 20000);
+
+      // a core reset in mid-run drops the run
+      tap_shift_ir(4'b0100);
+      tap_shift_dr(8, {512'd0, 8'hFF}, unused);
+      repeat (300) @(negedge clk);
+      core_reset(RESET_CYCLES);
+      wait (core_in_reset == 1'b0);
+      tap_shift_ir(4'b0101);
+      tap_shift_dr(520, '0, status);
+      if (status !== '0) begin
+        fail($sformatf("MBIST status after a core reset in mid-run: done %b, results not zero: %0b", status[7:0], |status[519:8]));
+      end
+    end
+
     mbist(8'hFF, status);
     if (status[7:0] !== 8'hFF) begin
       fail($sformatf("MBIST done bits %b", status[7:0]));
@@ -1217,9 +1461,13 @@ module dve_tb;
       logic [63:0] expected;
       result = status[8 + 64*engine +: 64];
       expected = '0;
-      if (engine == fault_engine) begin
-        expected[fault_macro] = 1'b1;
-        expected[8 + 7*fault_macro +: 7] = 7'(fault_address);
+      for (int macro = 0; macro < 8; macro++) begin
+        int address;
+        address = march_first_fail(engine, macro);
+        if (address >= 0) begin
+          expected[macro] = 1'b1;
+          expected[8 + 7*macro +: 7] = 7'(address);
+        end
       end
       if (result !== expected) begin
         fail($sformatf("engine %0d MBIST result %016h, expected %016h", engine, result, expected));
@@ -1230,7 +1478,7 @@ module dve_tb;
     check_identifier();
 
     // traffic after the clear sweep; a faulty engine may store a wrong bit
-    if (fault_engine < 0) begin
+    if (stuck_total == 0 && couple_engine < 0) begin
       start_case("all_engines");
       feed_phase(20000);
       feed_phase(2000);
@@ -1315,6 +1563,7 @@ module dve_tb;
         "round_robin":    test_throughput("round_robin", 0, 1, 2, 3);
         "paired_beats":   test_throughput("paired_beats", 4, 5, 6, 7);
         "row_runs":       test_throughput("row_runs", 1, 6, 3, 4);
+        "slot_runs":      test_throughput("slot_runs", 2, 5, 0, 7);
         "distance":       test_distance();
         "resets_alone":   test_resets_alone();
         "reset_transfer": test_reset_transfer();

@@ -16,6 +16,9 @@ module fakeregfile_128x64 (
   // FAULT INJECTION
   // +sram_fault=PATH:ADDRESS:BIT:VALUE makes one bit of the instance whose
   // hierarchical name ends in PATH read as VALUE at ADDRESS (hex address).
+  // +sram_fault2 and +sram_fault3 add more stuck bits in the same format.
+  // +sram_couple=PATH:AGGRESSOR:VICTIM:BIT (hex addresses) sets the bit at
+  // VICTIM whenever a write stores 1 in the same bit at AGGRESSOR.
   string fault_arg;
   string fault_path;
   string my_path;
@@ -24,6 +27,41 @@ module fakeregfile_128x64 (
   int    fault_bit;
   int    fault_value;
   int    separator;
+  logic  fault2_enable;
+  int    fault2_address;
+  int    fault2_bit;
+  int    fault2_value;
+  logic  fault3_enable;
+  int    fault3_address;
+  int    fault3_bit;
+  int    fault3_value;
+  logic  couple_enable;
+  int    couple_aggressor;
+  int    couple_victim;
+  int    couple_bit;
+
+  // the text after PATH: when PATH ends this instance's name, else ""
+  function automatic string matched(string argument);
+    int split;
+    string path;
+    split = -1;
+    for (int index = 0; index < argument.len(); index++) begin
+      if (argument[index] == ":" && split < 0) begin
+        split = index;
+      end
+    end
+    if (split <= 0) begin
+      return "";
+    end
+    path = argument.substr(0, split - 1);
+    if (my_path.len() < path.len()) begin
+      return "";
+    end
+    if (my_path.substr(my_path.len() - path.len(), my_path.len() - 1) != path) begin
+      return "";
+    end
+    return argument.substr(split + 1, argument.len() - 1);
+  endfunction
 
   initial begin
     fault_enable = 1'b0;
@@ -45,6 +83,21 @@ module fakeregfile_128x64 (
         end
       end
     end
+    fault2_enable = 1'b0;
+    fault3_enable = 1'b0;
+    couple_enable = 1'b0;
+    if ($value$plusargs("sram_fault2=%s", fault_arg) && matched(fault_arg) != "") begin
+      void'($sscanf(matched(fault_arg), "%h:%d:%d", fault2_address, fault2_bit, fault2_value));
+      fault2_enable = 1'b1;
+    end
+    if ($value$plusargs("sram_fault3=%s", fault_arg) && matched(fault_arg) != "") begin
+      void'($sscanf(matched(fault_arg), "%h:%d:%d", fault3_address, fault3_bit, fault3_value));
+      fault3_enable = 1'b1;
+    end
+    if ($value$plusargs("sram_couple=%s", fault_arg) && matched(fault_arg) != "") begin
+      void'($sscanf(matched(fault_arg), "%h:%h:%d", couple_aggressor, couple_victim, couple_bit));
+      couple_enable = 1'b1;
+    end
   end
 
   // READ PORT
@@ -56,6 +109,12 @@ module fakeregfile_128x64 (
     read_word = memory[raddr_in];
     if (fault_enable && raddr_in == fault_address[6:0]) begin
       read_word[fault_bit] = fault_value[0];
+    end
+    if (fault2_enable && raddr_in == fault2_address[6:0]) begin
+      read_word[fault2_bit] = fault2_value[0];
+    end
+    if (fault3_enable && raddr_in == fault3_address[6:0]) begin
+      read_word[fault3_bit] = fault3_value[0];
     end
   end
 
@@ -73,6 +132,9 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (couple_enable && waddr_in == couple_aggressor[6:0] && wmask_in[couple_bit] && wdata_in[couple_bit]) begin
+        memory[couple_victim[6:0]][couple_bit] <= 1'b1;
+      end
     end
   end
 

@@ -13,6 +13,8 @@ FIRST_LINE = "// made by tb/gen_cases.py from model/dve_model.py; do not edit\n"
 KIND_BEAT = 0
 KIND_PAUSE = 1
 KIND_END = 2
+DEPTH_LIMIT = (1 << 24) - 1
+PRIM_LIMIT = (1 << 20) - 1
 
 
 class Case:
@@ -140,6 +142,15 @@ def row_runs(engines):
         index += 1
 
 
+def slot_runs(engines):
+    # a tile row of eight quads in each slot, two tiles side by side
+    index = 0
+    while True:
+        for _ in range(8):
+            yield engines[index % len(engines)], engines[(index + 1) % len(engines)]
+        index += 2
+
+
 # DISTANCE CASE
 
 def one_sample(engine, quad_x, quad_y, index, depth, prim, coverage, translucent=True):
@@ -225,6 +236,92 @@ def distance_case():
     case.write()
 
 
+# LAYER LISTS AND DISCARD FORWARDING
+
+def hazard_quad(engine, quad_x, quad_y, indices, depths, prim, coverage, translucent=True):
+    samples = [(0, 0)] * 4
+    for index, depth in zip(indices, depths):
+        samples[index] = (depth, coverage)
+    tile_x, tile_y = tile_of(engine)
+    return Slot(engine, tile_x, tile_y, quad_x, quad_y, prim, translucent, samples)
+
+
+def discard_forwarding(case, engine, generator):
+    # A discarded fragment is not written, but its row still travels the
+    # bypass to a fragment of the same sample 1, 2 or 3 cycles behind it.
+    # The discarded fragment would land at position j behind j layers.
+    # Samples 0 and 1 (one in each lane) are the targets, 2 and 3 the fillers.
+    setups = []
+    slots = []
+    position = 0
+    for kind, layer_counts in ((0, (0, 1, 2, 3)), (1, (1, 2, 3))):
+        for layers in layer_counts:
+            for distance in (1, 2, 3):
+                quad_x, quad_y = quad_position(position)
+                position += 1
+                prim = generator.randint(0, PRIM_LIMIT)
+                if kind == 0:
+                    setups.append(hazard_quad(engine, quad_x, quad_y, (0, 1), (0x800000, 0x800001), prim, 255,
+                                              translucent=False))
+                    coverages = [30] * layers
+                    behind = (0x900000, 0x9FFFFF)
+                else:
+                    coverages = [255 // layers + (1 if index < 255 % layers else 0) for index in range(layers)]
+                    behind = (0xF00000, 0xFFFFFF)
+                # rear layers first, so each goes in front of the last
+                for index in reversed(range(layers)):
+                    depth = 0x100000 * (index + 1)
+                    setups.append(hazard_quad(engine, quad_x, quad_y, (0, 1), (depth, depth + 1),
+                                              generator.randint(0, PRIM_LIMIT), coverages[index]))
+                slots.append(hazard_quad(engine, quad_x, quad_y, (0, 1), behind, generator.randint(0, PRIM_LIMIT), 40))
+                for _ in range(distance - 1):
+                    slots.append(hazard_quad(engine, quad_x, quad_y, (2, 3), (generator.randint(0, DEPTH_LIMIT), 7),
+                                             generator.randint(0, PRIM_LIMIT), 20))
+                slots.append(hazard_quad(engine, quad_x, quad_y, (0, 1), (0x000010 + distance, 0x000001),
+                                         generator.randint(0, PRIM_LIMIT), 20))
+    return setups, slots
+
+
+def layer_case():
+    case = Case("layers")
+    generator = random.Random(9)
+    engines = (0, 5)
+
+    # discard forwarding, with the queues kept full so the lanes never idle
+    for engine in engines:
+        setups, slots = discard_forwarding(case, engine, generator)
+        filler = [hazard_quad(engine, 7, 7, (0, 1, 2, 3), [generator.randint(0, DEPTH_LIMIT) for _ in range(4)],
+                              generator.randint(0, PRIM_LIMIT), 9) for _ in range(4)]
+        stream = setups + filler + slots + filler
+        for first in range(0, len(stream), 2):
+            case.beat(stream[first], stream[first + 1] if first + 1 < len(stream) else None)
+    case.pause()
+    close_tiles(case, list(engines))
+    case.pause()
+
+    # full prim and depth ranges, lists of four, every insert position
+    for step in range(8 * 64):
+        slots = []
+        for engine in engines:
+            quad_x, quad_y = quad_position(step)
+            choice = generator.random()
+            samples = []
+            for _ in range(4):
+                depth = generator.choice((0, DEPTH_LIMIT, generator.randint(0, DEPTH_LIMIT), generator.randint(0, DEPTH_LIMIT)))
+                samples.append((depth, generator.randint(1, 60)))
+            prim = generator.choice((PRIM_LIMIT, generator.randint(0, PRIM_LIMIT), generator.randint(0, PRIM_LIMIT)))
+            translucent = choice > 0.1
+            if choice < 0.03:
+                samples = [(depth, 255) for depth, _ in samples]
+            tile_x, tile_y = tile_of(engine)
+            slots.append(Slot(engine, tile_x, tile_y, quad_x, quad_y, prim, translucent, samples))
+        case.beat(slots[0], slots[1])
+    case.pause()
+    close_tiles(case, list(engines))
+    case.pause()
+    case.write()
+
+
 # RESET CASES
 
 def traffic(case, source, engines, beats, generator, idle_share, close, pause=True):
@@ -274,7 +371,12 @@ def main():
     source = QuadSource(generator, opaque_share=0.2, partial_share=0.1, coverage_range=(1, 255))
     throughput("row_runs", [1, 6, 3, 4], row_runs, 1024, source)
 
+    generator = random.Random(15)
+    source = QuadSource(generator, opaque_share=0.2, partial_share=0.1, coverage_range=(1, 255))
+    throughput("slot_runs", [2, 5, 0, 7], slot_runs, 1024, source)
+
     distance_case()
+    layer_case()
 
     # resets alone: traffic across ring and TAP resets, then across a core reset
     generator = random.Random(6)
@@ -301,6 +403,18 @@ def main():
     source = QuadSource(generator, opaque_share=0.1, partial_share=0.1, coverage_range=(4, 120))
     case = Case("all_engines")
     traffic(case, source, list(range(8)), 400, generator, 0.1, close=True)
+    case.write()
+
+    # five paired beats for each engine in turn while it runs BIST alone
+    generator = random.Random(10)
+    source = QuadSource(generator, opaque_share=0.1, partial_share=0.1, coverage_range=(4, 120))
+    case = Case("bist_queue", counters_enable=False)
+    for engine in range(ENGINES):
+        for _ in range(5):
+            case.beat(source.quad(engine), source.quad(engine))
+        case.pause()
+    close_tiles(case, list(range(ENGINES)))
+    case.pause()
     case.write()
 
     probe("probe_le0", False)
