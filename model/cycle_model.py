@@ -34,6 +34,15 @@ def row_runs(tiles):
         engine = (engine + 1) % tiles
 
 
+def slot_runs(tiles):
+    # One tile row of eight quads in each slot, two tiles side by side
+    engine = 0
+    while True:
+        for _ in range(8):
+            yield ((engine, FULL_QUAD), (engine + 1, FULL_QUAD))
+        engine = (engine + 2) % tiles
+
+
 def random_traffic(tiles, seed):
     generator = random.Random(seed)
 
@@ -51,6 +60,7 @@ PATTERNS = [
     ("round_robin_4", lambda: round_robin(4), True),
     ("paired_beats_4", lambda: paired_beats(4), True),
     ("row_runs_4", lambda: row_runs(4), True),
+    ("slot_runs_4", lambda: slot_runs(4), True),
     ("round_robin_8", lambda: round_robin(8), False),
 ]
 
@@ -252,7 +262,7 @@ def slot_queues(arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--queue-depth", type=int, default=8)
-    parser.add_argument("--buffer-depth", type=int, default=2)
+    parser.add_argument("--buffer-depth", type=int, default=3)
     parser.add_argument("--no-pop-credit", dest="count_pop", action="store_false")
     parser.add_argument("--warmup", type=int, default=1024)
     parser.add_argument("--window", type=int, default=8192)
