@@ -35,3 +35,36 @@ The top's survivors were a BIST done synchronizer stage stuck at 1, a
 constant in the ready rule whose change only moves the point at which
 ``rast_ready`` falls, a bit of the BIST address decrement, a read enable
 stuck at 1 and the counters' request synchronizer.
+
+After the bench gained the checks below, the draws were run again (commit
+``110e736``, bench as committed there except the last change to the BIST
+hold-off case, which was made while the draws ran):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - dve
+     - 29 of 30
+     - 18 of 20
+   * - dve_engine
+     - 29 of 30
+     - 20 of 20
+
+New checks: a ``layers`` case with full-range primitive IDs and depths over
+four-layer lists in both lanes; a discarded fragment (opaque and covered,
+behind zero to three layers) followed one, two and three cycles later by
+another to the same sample; SNAPSHOT with clk stopped after a ring reset;
+the BIST run length (quads for the engine taken again only after
+6 x 128 + 128 cycles, the RTL takes 953) and exactly four queued beats
+while it runs; a core reset during BIST; MBIST_STATUS all zero before any
+run and right after a start; two stuck bits and a coupling fault in one
+macro, whose first failing addresses depend on the element directions.
+
+Still surviving at the top: a constant in the ready rule of one slot queue
+(it moves the point at which ``rast_ready`` falls by one entry), a macro
+read enable stuck at 1 (reads that no output uses) and the counters'
+request synchronizer in one engine. No test at the ports was found for
+them yet.
