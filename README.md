@@ -16,7 +16,7 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 34 ps uncertainty | 1.122 ns, placed WNS no worse than -56 ps | engine +163.9 ps, top +150.7 ps, TNS 0 at both | met at placement |
 | hold at FF, 8 ps uncertainty | no violation | not run (no clock tree yet) | open |
-| sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs` | met (bench) |
+| sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (commit `0757a98`) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 cells at LANES = 2, 12,337 at LANES = 1 | under the estimate by 28% |
 | top size | ceiling 30,000 synthesized cells | 28,902 | met |
@@ -27,7 +27,7 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 | static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | not run | open |
 | scan chains | balanced within 5%, 3% of wirelength | not inserted yet | open |
 | MBIST through the TAP | March C-, first failing address per macro | passes on RTL (`test=mbist`, with and without an injected fault) | RTL only |
-| mutants | 26 of 30 and 14 of 20 in control logic | top: pass; engine: see `signoff/pending` | see below |
+| mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
 | sign-off | SIGNOFF PASS at both levels in four modes | `--only lock,design,bench` and `--early` pass at both levels | not signed off |
 
 ## Open items
@@ -35,7 +35,7 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 - Scan insertion, clock trees, routing, GDS and the full sign-off run of both levels in all four modes.
 - The four-state (Icarus) reset run, flat timing across the hierarchy, the scan shift simulation and the other own checks that the full sign-off needs.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
-- Rows in `signoff/pending` list each known miss with its figure.
+- No sign-off item is listed in `signoff/pending` yet, because only the bench, mutants and early checks have been run; the full run will list every miss there with its figure.
 
 ## Layout of the repository
 
