@@ -9,6 +9,17 @@ in the specification, and the test or run that covers it. A second review of
 the changed specification found four more cases (R2-1 to R2-4). Rows are
 serious unless marked otherwise.
 
+The split of each engine's queue into two slot queues and an order queue was
+reviewed the same way, by a reviewer who had no part in it and worked from
+the statement of work and the specification alone. It found four cases
+(R3-1 to R3-4). What held up:
+
+* the ready rule never let a slot queue overflow in any of the 381 states of
+  one engine's queues
+* quads leave in beat order, and slot 0 of a beat ahead of slot 1
+* four entries a slot queue and the reserve of one are both needed for the
+  required patterns
+
 Bench runs are named as the bench's ``+test=`` argument. The four-state run
 is the project's own Icarus simulation in which no control output may be
 unknown after reset. It is planned and has not been run yet.
@@ -166,8 +177,9 @@ unknown after reset. It is planned and has not been run yet.
        slot 1. ``rast_ready`` keeps room in every slot queue for the beat
        not yet seen. The cycle model printed 8.000 on row runs with slot
        queues of 4, 4.000 at 3 and 2.667 at 2, and 8.000 on every other
-       required pattern. Without the reserve, random traffic over one or two
-       tiles overflowed a slot queue. One eight-entry queue per engine also
+       required pattern, all with the model's engine of two quads (see
+       R3-1). Without the reserve, random traffic over one or two tiles
+       overflowed a slot queue. One eight-entry queue per engine also
        gave 8.000, but synthesized the top to 32,566 cells against the
        ceiling of 30,000, and the slot queues to 28,902 with the same
        synthesis script.
@@ -183,3 +195,53 @@ unknown after reset. It is planned and has not been run yet.
        are merged, keeping the nearer depth and prim and the saturating sum
        of the coverages.
      - bench run test=distance (the four settled update cases)
+   * - R3-1
+     - A tile row of eight quads in each slot, two tiles side by side and
+       four tiles in turn (beats (0, 1) eight times, then (2, 3) eight
+       times, repeating), ran at 6.40 samples a cycle in the cycle model.
+       The model's engine held two quads, and a backlog that builds in one
+       slot meets only four entries.
+     - serious
+     - The model's engine was wrong. ``eng_quad_in`` holds three quads (the
+       head and a two-entry skid, with ``quad_ready`` keeping one free), and
+       the model now takes three by default (``--buffer-depth 3``). The
+       pattern is now required as slot_runs_4 and runs at 8.000 with slot
+       queues of 4.
+     - ``model/cycle_model.py --slot-queues`` (slot_runs_4 8.000, and 6.400
+       with ``--buffer-depth 2``); bench run test=slot_runs (8.000 samples a
+       cycle)
+   * - R3-2
+     - The specification and the model gave the engine two quads, and the
+       interface description three, so the queue sizing did not rest on the
+       engine as built.
+     - costs margin
+     - One figure in all three, three quads (the head and a two-entry skid).
+       The sizing table in the specification was rerun with the model's new
+       defaults, and keeps the depth sweep of the slot queues.
+     - ``model/cycle_model.py``, ``--slot-queues`` and ``--slot-queues
+       --search`` (smallest slot queue depth 4 with three quads, 5 with two)
+   * - R3-3
+     - The layout of the engine's ``quad_data`` for a tile end was not
+       given, so the engine partition could not be verified from the
+       interface description alone.
+     - serious
+     - The interface description, Engine ports, gives it. ``quad_data`` is
+       one quad slot in the top-level format with ``valid`` at 1 and
+       ``engine`` the engine's own number. A tile end carries its tile in
+       ``tile_x`` and ``tile_y``, and for a quad those 16 bits carry no
+       meaning.
+     - bench runs on the top, which check every drained sample's tile
+       against its tile end. The engine has no bench of its own, so the
+       layout is checked only through the top.
+   * - R3-4
+     - One engine's drain stops the whole rasterizer port once that engine's
+       slot queue fills, because ``rast_ready`` falls for every engine. With
+       four-tile round-robin traffic and a drain of engine 0, the cycle
+       model took 11 beats in cycles 200 to 460 with slot queues (17 with
+       one queue of eight), and the longest stall was 255 to 257 cycles.
+     - minor
+     - The statement of work requires the rate outside tile drains only. The
+       interface description, Where requests meet, states the stall for
+       quads to a draining engine.
+     - documented only. The cycle model has no drain option, and no bench
+       run measures the stall.

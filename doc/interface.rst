@@ -272,6 +272,21 @@ except ``quad_valid`` and ``quad_data`` (captured by ``eng_quad_in``) and
      - clk
      - scan chains (unread and 0 in the RTL)
 
+``quad_data`` is one quad slot in the top-level format (see Formats, Quad
+slot), with ``valid`` [175] at 1 and ``engine`` [173:171] set to the
+engine's own number. For a tile end, ``tile_x`` [170:163] and ``tile_y``
+[162:155] carry the coordinates of the tile. For a quad these 16 bits carry
+no meaning. The top repeats the low 16 bits of sample 0 there, because a
+queue entry keeps a tile end's coordinates in the sample 0 bits. The engine
+takes a slot at an edge where ``quad_valid``, ``quad_ready`` and bit [175]
+are all 1.
+
+``eng_quad_in`` holds three quads, the head and a two-entry skid.
+``quad_ready`` is 1 in the next cycle only when at most two quads stay after
+the edge, so a slot taken in that cycle always finds a place. It is also 0 in
+reset, during the clear sweep, and from a BIST start (held or running) until
+the clear sweep after the BIST ends.
+
 The engine takes no parameter at its instance and no strap. Engine i (0 to 3
 for w0 to w3, 4 to 7 for e0 to e3) owns chains 4i to 4i+3 of the top's
 ``scan_in`` and ``scan_out``, and the top owns chains 32 to 47. The ring
@@ -411,8 +426,8 @@ until the lanes are empty. The engine then reads every row once, samples 0 to
 255 in order, sends each on ``drain_*`` and writes the empty row back one
 cycle after reading it. The tile end stays at the head of ``eng_quad_in``
 until the last empty row is written. Later quads for that engine wait behind
-it, up to two in the engine's skid and the rest in the queue, and none reads
-a row before the drain has written it back.
+it, up to two in the engine's skid and the rest in its slot queues, and none
+reads a row before the drain has written it back.
 
 The engine's drain output is a register with a two-entry skid, and the
 engine stops issuing reads while a read in flight could not find room, so
@@ -522,7 +537,12 @@ Where requests meet
      - the quad belongs to the next tile and waits until the drain has
        written back every row
    * - quads for a draining engine
-     - wait in its queue, and are applied to the cleared rows
+     - wait in its slot queues, and are applied to the cleared rows. Once a
+       slot queue of the draining engine can't keep room for the beat not
+       yet seen, ``rast_ready`` is 0 for every engine. The whole port then
+       waits until the draining engine takes quads again, after the tile
+       end leaves ``eng_quad_in`` at e+257 (see Tile end and drain). The
+       rate of eight samples a cycle is required outside tile drains only.
    * - a second tile end with no quads between
      - drains 256 empty rows
    * - drain back-pressure (``shd_ready`` or ``drain_ready`` low)

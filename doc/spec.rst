@@ -53,8 +53,8 @@ The engine is built from these units.
    * - unit
      - function
    * - ``eng_quad_in``
-     - input register with a two-entry skid, splits each quad into the samples
-       of each lane
+     - input register of three quads (the head and a two-entry skid), splits
+       each quad into the samples of each lane
    * - ``eng_lane`` (one a lane)
      - row address, in-flight hazard compare, read issue, bypass select, write
    * - ``eng_update`` (one a lane)
@@ -230,20 +230,30 @@ queue of every engine,
 The 1 keeps room for the beat that the decision has not seen yet, which adds
 at most one quad to each slot queue. We sized the queues on the cycle model
 ``model/cycle_model.py``, which runs the top's queues and ready rule together
-with each engine's two-entry skid and its lane occupancy. The required
-patterns are four-tile round-robin beats, four-tile paired beats (both slots
-to one engine) and row runs of eight quads to one tile in four consecutive
-beats, each at 8.0 samples a cycle. Random traffic over eight, two and one
-tiles, with uncovered samples and empty slots, must never overflow a queue.
-The table gives what the model printed with the default two-entry skid. The
-first column is the single eight-entry queue, written slot 0 before slot 1,
-under the rule with a reserve of 2 (the default mode), and the others are
-slot queues (``--slot-queues`` with ``--slot-depth`` and
-``--slot-reserve``).
+with each engine's ``eng_quad_in`` and its lane occupancy. ``eng_quad_in``
+holds three quads, the head and a two-entry skid, and its registered
+``quad_ready`` keeps one of them free. The model's default
+(``--buffer-depth 3``) is this engine. The required patterns run at
+8.0 samples a cycle:
+
+* ``round_robin_4``, four-tile round-robin beats
+* ``paired_beats_4``, four-tile paired beats (both slots to one engine)
+* ``row_runs_4``, row runs of eight quads to one tile in four consecutive
+  beats
+* ``slot_runs_4``, a tile row of eight quads in each slot with two tiles side
+  by side, beats (0, 1) eight times and then (2, 3) eight times, repeating
+
+Random traffic over eight, two and one tiles, with uncovered samples and
+empty slots, must never overflow a queue. The table gives what the model
+printed. The first column is the single eight-entry queue, written slot 0
+before slot 1, under the rule with a reserve of 2 (the default mode). The
+others are slot queues (``--slot-queues`` with ``--slot-depth``,
+``--slot-reserve`` and ``--buffer-depth``), with the engine of three quads
+unless the heading says otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 16 14 14 14 14 14 14
 
    * - pattern (samples/cycle)
      - one queue, 8
@@ -251,7 +261,9 @@ slot queues (``--slot-queues`` with ``--slot-depth`` and
      - slot queues 3
      - slot queues 2
      - slot queues 4, reserve 0
+     - slot queues 4, engine of two quads
    * - round_robin_4
+     - 8.000
      - 8.000
      - 8.000
      - 8.000
@@ -263,13 +275,23 @@ slot queues (``--slot-queues`` with ``--slot-depth`` and
      - 8.000
      - 8.000
      - 8.000
+     - 8.000
    * - row_runs_4
      - 8.000
      - 8.000
-     - 4.000
-     - 2.667
+     - 5.333
+     - 3.200
      - 8.000
+     - 8.000
+   * - slot_runs_4
+     - 8.000
+     - 8.000
+     - 6.400
+     - 5.334
+     - 8.000
+     - 6.400
    * - round_robin_8
+     - 8.000
      - 8.000
      - 8.000
      - 8.000
@@ -277,31 +299,47 @@ slot queues (``--slot-queues`` with ``--slot-depth`` and
      - 8.000
    * - random_8, seeds 0 to 3
      - 4.309 to 4.339
-     - 4.308 to 4.339
-     - 4.289 to 4.317
-     - 3.628 to 3.651
      - 4.309 to 4.339
+     - 4.301 to 4.332
+     - 3.659 to 3.681
+     - 4.309 to 4.339
+     - 4.308 to 4.339
    * - random_2, seeds 0 to 3
-     - 2.770 to 2.793
-     - 2.714 to 2.747
-     - 2.594 to 2.628
-     - 2.306 to 2.331
+     - 2.799 to 2.823
+     - 2.760 to 2.787
+     - 2.676 to 2.712
+     - 2.475 to 2.505
      - overflow, every seed
+     - 2.714 to 2.747
    * - random_1, seeds 0 to 3
      - 1.508 to 1.513
      - 1.508 to 1.513
      - 1.508 to 1.513
-     - 1.505 to 1.510
+     - 1.508 to 1.513
      - overflow, every seed
+     - 1.508 to 1.513
 
 ``--slot-queues --search`` printed ``smallest slot queue depth 4 with
-buffer_depth 2``. Three entries a slot queue halve the row runs, and without
-the reserve the ready rule lets a slot queue overflow as soon as one or two
-tiles keep the queues full, so both the depth and the reserve are needed.
-Two more runs with four-entry slot queues show what the rate rests on.
-Without the pop credit (``--no-pop-credit``) row runs fall to 6.400, and with
-a one-entry skid in the engine (``--buffer-depth 1``) the four-tile patterns
-fall to 5.333 or 5.334.
+buffer_depth 3``. Three entries a slot queue bring row runs down to 5.333 and
+slot runs to 6.400. Without the reserve the ready rule lets a slot queue
+overflow as soon as one or two tiles keep the queues full, so both the depth
+and the reserve are needed.
+
+The engine's three quads matter as much as the queue depth. In slot runs
+every quad for an engine arrives in one slot, eight in eight cycles, while
+the engine takes one every two cycles. The backlog of about four quads must
+fit in that one slot queue, less its reserve, and the engine, and four
+entries hold it only when the engine can take a third quad. With an engine
+of two quads (``--slot-queues --buffer-depth 2``) slot runs fall to 6.400,
+and the search then asks for slot queues of 5. The single eight-entry queue runs slot runs
+at 8.000 either way, because both slots share its entries. Two more runs
+with four-entry slot queues show what else the rate rests on. Without the pop
+credit (``--no-pop-credit``) row runs fall to 6.400 and slot runs to 7.111.
+With an engine of one quad (``--buffer-depth 1``) the four-tile patterns fall
+to 5.333 or 5.334 and slot runs to 4.268.
+
+The testbench runs the four required patterns on the RTL, and its run
+test=slot_runs printed ``FIGURE samples_per_cycle 8.000``.
 
 Random traffic over eight tiles gives about 4.3 samples a cycle because two
 in five of its samples are uncovered and a tenth of its slots are empty
@@ -483,10 +521,13 @@ engine's abstract, so they are estimates.
      - about 187.9 by 600.5 um
      - 2 x 77.76 + 30 + 2 x 1.08, on the 0.432 um grid
 
-The trial floorplan therefore has a spine of less than half the width that
-the vertical nets need. Global routing has not been run on it, so the
-routing bound has not been checked by a tool, and the floorplan script does
-not yet take the larger of the two bounds.
+The trial floorplan's spine of 13.4 um is therefore less than half of the
+30 um that the vertical nets need. This is an open item. Global routing has
+not been run on the trial floorplan, so the routing bound has not been
+checked by a tool, and the floorplan script does not yet take the larger of
+the two bounds. The spine width must be checked at global routing, for
+overflow on M5 and M7 along the spine, before the floorplan is taken as
+final.
 
 The trial placement gave these figures, timed at SS with placement
 parasitics.
