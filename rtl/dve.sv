@@ -568,7 +568,7 @@ module dve (
   assign shd_tile_x = final_data[27:20];
   assign shd_tile_y = final_data[19:12];
   assign shd_sample = final_data[11:4];
-  assign shd_last = final_data[3];
+  assign shd_last = final_data[3] && shd_valid;
   assign shd_engine = {final_data[2], final_data[0], final_data[1]};
 
   // MEMORY BIST
