@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+ENGINES = ["u_engine_w0", "u_engine_w1", "u_engine_w2", "u_engine_w3",
+           "u_engine_e0", "u_engine_e1", "u_engine_e2", "u_engine_e3"]
+CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef"]
+TECH_LEF = "asap7_tech_1x_201209.lef"
+MACRO_LEF = "fakeregfile_128x64.lef"
+SITE = "asap7sc7p5t"
+
+SLVT_MAX = 32.0
+UTILIZATION_TARGET = 46.0
+UTILIZATION_TOLERANCE = 2.0
+CHANNEL_MAX_UM = 12.0
+TOP_LAYER = {"dve_engine": 6, "dve": 7}
+
+
+class Unmeasured(Exception):
+    pass
+
+
+# LEF
+def read_lef_sizes(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Unmeasured(f"missing {path}")
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(macro)
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, blocks
+
+
+def read_site_size(path):
+    with open(path) as lef:
+        text = lef.read()
+    match = re.search(r"SITE\s+" + SITE + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if not match:
+        raise Unmeasured(f"no site {SITE} in {path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def read_lef_vias(path):
+    vias = {}
+    with open(path) as lef:
+        text = lef.read()
+    for match in re.finditer(r"^VIA\s+(\S+).*?^END\s+\1", text, re.S | re.M):
+        vias[match.group(1)] = set(re.findall(r"LAYER\s+(\S+)\s*;", match.group(0)))
+    return vias
+
+
+# DEF
+def section(text, name):
+    match = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+class Def:
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise Unmeasured(f"missing {path}")
+        with open(path) as handle:
+            self.text = handle.read()
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", self.text)
+        self.dbu = float(units.group(1)) if units else 1000.0
+        self.design = re.search(r"^DESIGN\s+(\S+)", self.text, re.M).group(1)
+        self.components = []
+        for statement in section(self.text, "COMPONENTS").split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+)(?:.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?",
+                              statement, re.S)
+            if match:
+                place = None
+                if match.group(3) is not None:
+                    place = (int(match.group(3)) / self.dbu, int(match.group(4)) / self.dbu, match.group(5))
+                self.components.append((match.group(1), match.group(2), place))
+
+    # Rows stop at the macro columns, so the core is the box around rows and macros.
+    def core_box(self, site_height, sizes, blocks):
+        rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                          self.text, re.M)
+        if not rows:
+            raise Unmeasured(f"no rows in {self.design}")
+        left = min(int(row[0]) for row in rows) / self.dbu
+        bottom = min(int(row[1]) for row in rows) / self.dbu
+        right = max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows) / self.dbu
+        top = max(int(row[1]) for row in rows) / self.dbu + site_height
+        for _, master, place in self.components:
+            if master in blocks and place is not None:
+                width, height = sizes[master]
+                if place[2] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                left = min(left, place[0])
+                bottom = min(bottom, place[1])
+                right = max(right, place[0] + width)
+                top = max(top, place[1] + height)
+        return left, bottom, right, top
+
+    def wire_layers(self):
+        nets = section(self.text, "NETS")
+        layers = set(re.findall(r"(?:\+\s*ROUTED|\bNEW)\s+(\S+)", nets))
+        vias = set()
+        for segment in re.findall(r"(?:\+\s*ROUTED|\bNEW)\s+\S+([^+;]*?)(?=\bNEW\b|\+|;|$)", nets, re.S):
+            for token in re.findall(r"\)\s*([A-Za-z_]\w*)", segment):
+                if token not in ("RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE"):
+                    vias.add(token)
+        pins = set(re.findall(r"\+\s*LAYER\s+(\S+)", section(self.text, "PINS")))
+        return layers, vias, pins
+
+    def via_layers(self):
+        vias = {}
+        for statement in section(self.text, "VIAS").split(";"):
+            match = re.search(r"-\s+(\S+)", statement)
+            if match:
+                layers = set(re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", statement))
+                cut = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+                if cut:
+                    layers |= set(cut.groups())
+                vias[match.group(1)] = layers
+        return vias
+
+
+def metal_number(layer):
+    match = re.fullmatch(r"[MV](\d+)", layer)
+    if not match:
+        raise Unmeasured(f"unknown layer {layer}")
+    return int(match.group(1))
+
+
+# TARGETS
+def slvt_share(design_def, blocks):
+    cells = 0
+    slvt = 0
+    for _, master, _ in design_def.components:
+        if master.startswith("FILLER") or master.startswith("TAPCELL") or master in blocks:
+            continue
+        cells += 1
+        if master.endswith("_SL"):
+            slvt += 1
+    if cells == 0:
+        raise Unmeasured(f"no standard cells in {design_def.design}")
+    return cells, slvt
+
+
+def utilization(design_def, sizes, blocks, site_height):
+    left, bottom, right, top = design_def.core_box(site_height, sizes, blocks)
+    area = 0.0
+    for _, master, _ in design_def.components:
+        if master.startswith("FILLER"):
+            continue
+        if master not in sizes:
+            raise Unmeasured(f"no LEF size for {master}")
+        width, height = sizes[master]
+        area += width * height
+    return 100.0 * area / ((right - left) * (top - bottom))
+
+
+def engine_boxes(top_def, engine_size):
+    boxes = {}
+    for name, master, place in top_def.components:
+        if name in ENGINES:
+            if place is None:
+                raise Unmeasured(f"{name} is not placed")
+            x, y, orientation = place
+            width, height = engine_size
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes[name] = (x, y, x + width, y + height)
+    missing = [name for name in ENGINES if name not in boxes]
+    if missing:
+        raise Unmeasured(f"engines missing from the top: {' '.join(missing)}")
+    return boxes
+
+
+def channels(boxes):
+    # Engines that share an x range stand in one column; gaps between
+    # neighbours there are the channels, and the gap between columns is the spine.
+    gaps = []
+    names = sorted(boxes, key=lambda name: boxes[name][1])
+    for index, lower in enumerate(names):
+        above = [name for name in names[index + 1:]
+                 if boxes[name][0] < boxes[lower][2] and boxes[lower][0] < boxes[name][2]]
+        if above:
+            upper = min(above, key=lambda name: boxes[name][1])
+            gaps.append((lower, upper, boxes[upper][1] - boxes[lower][3]))
+    spines = []
+    for first in boxes:
+        for second in boxes:
+            overlap = boxes[first][1] < boxes[second][3] and boxes[second][1] < boxes[first][3]
+            if overlap and boxes[first][2] <= boxes[second][0]:
+                spines.append(boxes[second][0] - boxes[first][2])
+    return gaps, spines
+
+
+def layer_check(design_def, tech_vias, limit):
+    layers, vias, pins = design_def.wire_layers()
+    if not layers:
+        return None
+    via_table = dict(tech_vias)
+    via_table.update(design_def.via_layers())
+    used = set(layers) | set(pins)
+    for via in vias:
+        if via not in via_table:
+            raise Unmeasured(f"unknown via {via} in {design_def.design}")
+        used |= via_table[via]
+    highest = max(metal_number(layer) for layer in used if layer.startswith("M"))
+    return highest
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--stage", default="3_place", help="DEF name in each level's folder, such as 3_place or 6_final")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--require-routed", action="store_true", help="fail when the DEFs carry no routing")
+    arguments = parser.parse_args()
+
+    lef_dir = os.path.join(arguments.platform, "lef")
+    engine_lef = os.path.join(arguments.build, "dve_engine", "dve_engine.lef")
+    paths = {"dve_engine": os.path.join(arguments.build, "dve_engine", arguments.stage + ".def"),
+             "dve": os.path.join(arguments.build, "dve", arguments.stage + ".def")}
+    results = []
+
+    def judge(name, action):
+        try:
+            for line in action():
+                results.append(line[0])
+                print(line[1])
+        except (Unmeasured, OSError, ValueError, AttributeError) as error:
+            results.append(False)
+            print(f"FAIL {name}: cannot measure ({error})")
+
+    loaded = {}
+
+    def load(level):
+        if level not in loaded:
+            loaded[level] = Def(paths[level])
+        return loaded[level]
+
+    def libraries():
+        return read_lef_sizes([os.path.join(lef_dir, name) for name in CELL_LEFS + [MACRO_LEF]] + [engine_lef])
+
+    # SLVT SHARE
+    def slvt():
+        _, blocks = libraries()
+        lines = []
+        total_cells = 0
+        total_slvt = 0
+        for level, copies in (("dve_engine", 8), ("dve", 1)):
+            cells, count = slvt_share(load(level), blocks)
+            total_cells += copies * cells
+            total_slvt += copies * count
+            share = 100.0 * count / cells
+            verdict = share <= SLVT_MAX
+            lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} slvt_share {level}: {share:.1f}% "
+                                   f"({count} of {cells} cells) limit <= {SLVT_MAX:.0f}%"))
+        share = 100.0 * total_slvt / total_cells
+        verdict = share <= SLVT_MAX
+        lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} slvt_share chip: {share:.1f}% "
+                               f"({total_slvt} of {total_cells} cells, eight engines) limit <= {SLVT_MAX:.0f}%"))
+        return lines
+
+    # ENGINE UTILIZATION
+    def engine_utilization():
+        sizes, blocks = libraries()
+        _, site_height = read_site_size(os.path.join(lef_dir, CELL_LEFS[1]))
+        value = utilization(load("dve_engine"), sizes, blocks, site_height)
+        verdict = abs(value - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
+        return [(verdict, f"{'PASS' if verdict else 'FAIL'} utilization dve_engine: {value:.1f}% "
+                          f"limit {UTILIZATION_TARGET:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points")]
+
+    # CHANNELS
+    def channel_widths():
+        sizes, _ = libraries()
+        if "dve_engine" not in sizes:
+            raise Unmeasured(f"no dve_engine size in {engine_lef}")
+        gaps, spines = channels(engine_boxes(load("dve"), sizes["dve_engine"]))
+        if not gaps:
+            raise Unmeasured("no engines stacked in a column")
+        widest = max(gaps, key=lambda gap: gap[2])
+        narrowest = min(gap[2] for gap in gaps)
+        verdict = widest[2] <= CHANNEL_MAX_UM and narrowest >= 0.0
+        listing = " ".join(f"{lower[9:]}/{upper[9:]}={width:.3f}" for lower, upper, width in gaps)
+        lines = [(verdict, f"{'PASS' if verdict else 'FAIL'} channels dve: widest {widest[2]:.3f} um "
+                           f"({listing}) limit <= {CHANNEL_MAX_UM:.0f} um")]
+        if spines:
+            print(f"INFO spine between the columns: {min(spines):.3f} um (not a channel)")
+        return lines
+
+    # ROUTING LAYERS
+    def routing_layers():
+        tech_vias = read_lef_vias(os.path.join(lef_dir, TECH_LEF))
+        lines = []
+        for level in ("dve_engine", "dve"):
+            highest = layer_check(load(level), tech_vias, TOP_LAYER[level])
+            limit = TOP_LAYER[level]
+            if highest is None:
+                if arguments.require_routed or arguments.stage.startswith(("5_", "6_")):
+                    raise Unmeasured(f"no routing in {paths[level]}")
+                print(f"NOT JUDGED routing_layers {level}: {paths[level]} has no routing")
+                continue
+            verdict = highest <= limit
+            lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} routing_layers {level}: signal wires "
+                                   f"up to M{highest} limit M1-M{limit}"))
+        return lines
+
+    judge("slvt_share", slvt)
+    judge("utilization", engine_utilization)
+    judge("channels", channel_widths)
+    judge("routing_layers", routing_layers)
+
+    if all(results):
+        print(f"PASS targets on {arguments.stage}")
+        return 0
+    print(f"FAIL targets on {arguments.stage}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
