@@ -22,7 +22,11 @@ the statement of work and the specification alone. It found four cases
 
 Bench runs are named as the bench's ``+test=`` argument. The four-state run
 is the project's own Icarus simulation in which no control output may be
-unknown after reset. It is planned and has not been run yet.
+unknown after reset (``scripts/four_state.sh``). Its first run found
+``shd_last`` unknown after reset, which was fixed by qualifying it with
+``shd_valid``; it now passes, and it fails on copies of the RTL with the L2
+valid behind its clock gate (DR-1) or ``tap_tdo_en`` without its reset
+(DR-5).
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +162,7 @@ unknown after reset. It is planned and has not been run yet.
        in the two edges before the synchronized reset is lost, and the
        interface description says so.
      - bench runs test=resets_alone, test=resets_together and
-       test=reset_transfer; four-state run (planned)
+       test=reset_transfer; four-state run
    * - R2-2
      - An opaque fragment with coverage below 255 would replace the opaque
        depth and remove the layers behind it, though they still show through

@@ -33,7 +33,7 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 ## Open items
 
 - Scan insertion, clock trees, routing, GDS and the full sign-off run of both levels in all four modes.
-- The four-state (Icarus) reset run, flat timing across the hierarchy, the scan shift simulation and the other own checks that the full sign-off needs.
+- Flat timing across the hierarchy and the scan shift simulation on routed netlists. The four-state reset run (`scripts/four_state.sh`) and the target check (`scripts/check_targets.py`) pass on the RTL and the trial placement; the routing-layer target waits for routing.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - No sign-off item is listed in `signoff/pending` yet, because only the bench, mutants and early checks have been run; the full run will list every miss there with its figure.
 
