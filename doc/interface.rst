@@ -151,7 +151,7 @@ named, except the TDO pair.
      - scan controls, static in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48
+     - 45
      - clk
      - scan chains (``scan_out`` is 0 in the RTL)
 
@@ -289,7 +289,7 @@ the clear sweep after the BIST ends.
 
 The engine takes no parameter at its instance and no strap. Engine i (0 to 3
 for w0 to w3, 4 to 7 for e0 to e3) owns chains 4i to 4i+3 of the top's
-``scan_in`` and ``scan_out``, and the top owns chains 32 to 47. The ring
+``scan_in`` and ``scan_out``, and the top owns chains 32 to 44. The ring
 finds an engine by hop count, and the top adds ``shd_engine`` to drained
 samples.
 

@@ -467,9 +467,9 @@ are 11.88 um (44 rows), which have
      - 178
      - 41%
    * - middle west
-     - ring, TAP, 96 scan, test and clock pins
-     - about 142
-     - 33%
+     - ring, TAP, 90 scan, test and clock pins
+     - about 136
+     - 32%
    * - middle east
      - ``shd_*``
      - 286

@@ -35,8 +35,8 @@ module dve (
   output logic         tap_tdo_en,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out
+  input  logic [44:0]  scan_in,
+  output logic [44:0]  scan_out
 );
 
   localparam int ENGINES = 8;
@@ -212,7 +212,7 @@ module dve (
 
   // SCAN
   // Chains are stitched after synthesis, so the top's own chains are tied off
-  assign scan_out[47:32] = 16'd0;
+  assign scan_out[44:32] = 13'd0;
 
   // ENGINES
   dve_engine u_engine_w0 (

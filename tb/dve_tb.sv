@@ -90,7 +90,7 @@ module dve_tb;
   logic         tap_tdi;
   logic         tap_tdo;
   logic         tap_tdo_en;
-  logic [47:0]  scan_out;
+  logic [44:0]  scan_out;
 
   dve dut (
     .clk           (clk),
@@ -128,7 +128,7 @@ module dve_tb;
     .tap_tdo_en    (tap_tdo_en),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (48'd0),
+    .scan_in       (45'd0),
     .scan_out      (scan_out)
   );
 

@@ -9,7 +9,7 @@ module four_state_tb;
   localparam int RING_RESET_CYCLES = 2;    // minimum ring_rst_n low time in ring_clk cycles
   localparam int CLEAR_CYCLES_MAX = 160;   // core release to every engine ready
   localparam int RUN_CYCLES = 400;         // core release to end of run
-  localparam int SCAN_WIDTH = 48;          // at least the top's scan width
+  localparam int SCAN_WIDTH = 45;          // at least the top's scan width
 
   // PORTS
   logic                  clk;
