@@ -101,6 +101,11 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain changes clock domain"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
