@@ -1,0 +1,70 @@
+==========
+Scan stage
+==========
+
+``flow/scan.tcl`` and ``scripts/check_scan.py`` (commit ``801e29b``) on the
+placed databases of the trial run. The stage swaps every flop outside the TAP
+for its SDFH twin in place, stitches each clock domain's cells in placement
+order and cuts them into equal chains.
+
+The first stitch kept the RTL's 16 top chains and failed the balance check:
+
+::
+
+  spread 17.13%   FAIL (engine chains 1,003, top chains 833)
+
+We moved the top to 13 chains of its own (45 scan ports), which the check
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - lockup latches
+     - func WNS after scan (ps)
+   * - dve_engine
+     - 4
+     - 1,003 to 1,004
+     - 1 (ring_clk to clk)
+     - +142.8
+   * - dve
+     - 13
+     - 1,025 to 1,026
+     - 3 (tck, ring_clk, tck, clk on chain 32)
+     - +134.0
+
+Balance over all 45 chains (45,431 cells) is 2.24%. Scan distance against
+half-perimeter wirelength, which stands in for routed length until routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - scan distance (um)
+     - HPWL (um)
+     - share
+   * - dve_engine
+     - 4,910
+     - 146,615
+     - 3.35%
+   * - dve
+     - 13,706
+     - 633,154
+     - 2.16%
+   * - design (eight engines and the top)
+     - 52,988
+     - 1,806,073
+     - 2.93%
+
+The engine alone stays above 3% by any order: the minimum spanning tree of
+its scan cells is already 3,976 um (2.71%), and routed length will exceed
+HPWL. The shift simulation (``scripts/scan_shift_sim.py``) loaded and
+unloaded every chain once with no error: 4,023 bits in the engine, 46,954
+at the top with the eight engines as their scanned netlists. It failed, as
+it should, on an engine with one cell's SE tied low (32 errors). 596 top
+flops stay off the chains: the TAP and its registers.
+
+Not run yet: the checks on clock-tree and routed netlists, and the scan
+stage inside ``make`` (it runs as a script on the placed databases).
