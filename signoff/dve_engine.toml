@@ -102,6 +102,11 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
 [[allow]]
+what = "unread_input"
+names = ["quad_data[171]", "quad_data[172]", "quad_data[173]"]
+reason = "the slot's engine field, which the top steers by; every engine receives only its own quads"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain changes clock domain"

@@ -40,6 +40,30 @@ module fakeregfile_128x64 (
   int    couple_victim;
   int    couple_bit;
 
+  // Names are compared without escapes and without the u_ that starts each
+  // level, because a flattened netlist writes this instance as
+  // \u_u_bank0.u_word0.u_macro where the RTL has u_bank0.u_word0.u_macro.
+  function automatic string plain(string name);
+    string result;
+    bit    level_start;
+    int    index;
+    result = "";
+    level_start = 1'b1;
+    index = 0;
+    while (index < name.len()) begin
+      if (name[index] == "\\" || name[index] == " ") begin
+        index++;
+      end else if (level_start && index + 1 < name.len() && name[index] == "u" && name[index + 1] == "_") begin
+        index += 2;
+      end else begin
+        result = {result, name.substr(index, index)};
+        level_start = (name[index] == ".");
+        index++;
+      end
+    end
+    return result;
+  endfunction
+
   // the text after PATH: when PATH ends this instance's name, else ""
   function automatic string matched(string argument);
     int split;
@@ -53,7 +77,7 @@ module fakeregfile_128x64 (
     if (split <= 0) begin
       return "";
     end
-    path = argument.substr(0, split - 1);
+    path = plain(argument.substr(0, split - 1));
     if (my_path.len() < path.len()) begin
       return "";
     end
@@ -65,7 +89,7 @@ module fakeregfile_128x64 (
 
   initial begin
     fault_enable = 1'b0;
-    my_path = $sformatf("%m");
+    my_path = plain($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_arg)) begin
       separator = -1;
       for (int index = 0; index < fault_arg.len(); index++) begin
@@ -74,7 +98,7 @@ module fakeregfile_128x64 (
         end
       end
       if (separator > 0) begin
-        fault_path = fault_arg.substr(0, separator - 1);
+        fault_path = plain(fault_arg.substr(0, separator - 1));
         void'($sscanf(fault_arg.substr(separator + 1, fault_arg.len() - 1), "%h:%d:%d", fault_address, fault_bit, fault_value));
         if (my_path.len() >= fault_path.len()) begin
           if (my_path.substr(my_path.len() - fault_path.len(), my_path.len() - 1) == fault_path) begin
