@@ -6,6 +6,9 @@ CLOCK_PERIOD_PS := 1122
 SYNTH_VT ?= LVT RVT SLVT
 PYTHON ?= python3
 PLACE_REPAIR_TIMING ?= 0
+ROUTE_THREADS ?= 8
+CTS_SOURCE ?= 3_place
+ENGINE_VIEW_SOURCE ?= 3_place
 
 export PLATFORM_DIR
 export LIB_CACHE := $(abspath $(BUILD))/lib
@@ -31,7 +34,9 @@ ENGINE_SDC := constraints/dve_engine_func.sdc constraints/dve_engine_common.tcl
 TOP_SDC := constraints/dve_func.sdc constraints/dve_common.tcl
 
 .PHONY: all synth engine-synth engine-lanes1 top-synth engine-place engine-abstract top-place \
-	ci-flow ci check-floorplan images clean FORCE
+	engine-cts engine-grt engine-route engine-gds top-cts top-grt top-route top-gds \
+	top-cts-stage top-grt-stage top-route-stage top-gds-stage \
+	ci-flow ci check-floorplan images clean engine-scan top-scan scan-check four-state check-targets FORCE
 .DELETE_ON_ERROR:
 
 all: engine-place top-place
@@ -111,6 +116,14 @@ $(1)/3_place.odb: $(1)/place.hash
 	  $(OPENROAD) flow/place.tcl > $(1)/place.log 2>&1 || { tail -30 $(1)/place.log; exit 1; }
 	@cat $(1)/place_summary.txt
 
+$(1)/scan.hash: $(1)/3_place.odb flow/scan.tcl $(COMMON_TCL) $(3) $(4) FORCE
+	$$(call content_hash,$(2))
+
+$(1)/3_scan.odb: $(1)/scan.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) \
+	  $(OPENROAD) flow/scan.tcl > $(1)/scan.log 2>&1 || { tail -30 $(1)/scan.log; exit 1; }
+	@cat $(1)/scan_summary.txt
+
 $(1)/3_place.png: $(1)/3_place.odb scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(1)/3_place.def $$@ $(CELL_LEFS) $(5)
 endef
@@ -121,26 +134,109 @@ $(eval $(call physical_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),$(
 $(eval $(call physical_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine.lef $(ENGINE)/dve_engine_slow.lib,$(ENGINE)/dve_engine.lef,0))
 
 # ENGINE VIEWS
-# Each corner is written in a session of its own.
-$(ENGINE)/abstract.hash: $(ENGINE)/3_place.odb flow/abstract.tcl $(COMMON_TCL) $(ENGINE_SDC) FORCE
-	$(call content_hash,dve_engine)
+# Each corner is written in a session of its own. ENGINE_VIEW_SOURCE picks the
+# engine database: 3_place for an early top, 6_final (with its SPEF) for the
+# top that is routed.
+ENGINE_VIEW_INPUTS := $(ENGINE)/$(ENGINE_VIEW_SOURCE).odb $(if $(filter 6_final,$(ENGINE_VIEW_SOURCE)),$(ENGINE)/6_final.spef)
 
-$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine.lef &: $(ENGINE)/abstract.hash
-	DESIGN=dve_engine OUT_DIR=$(abspath $(ENGINE)) SDC_FILE=$(firstword $(ENGINE_SDC)) CORNER=slow \
-	  $(OPENROAD) flow/abstract.tcl > $(ENGINE)/abstract_slow.log 2>&1 || { tail -20 $(ENGINE)/abstract_slow.log; exit 1; }
+$(ENGINE)/abstract.hash: $(ENGINE_VIEW_INPUTS) flow/abstract.tcl $(COMMON_TCL) $(ENGINE_SDC) FORCE
+	$(call content_hash,dve_engine $(ENGINE_VIEW_SOURCE))
 
-$(ENGINE)/dve_engine_fast.lib: $(ENGINE)/abstract.hash
-	DESIGN=dve_engine OUT_DIR=$(abspath $(ENGINE)) SDC_FILE=$(firstword $(ENGINE_SDC)) CORNER=fast \
-	  $(OPENROAD) flow/abstract.tcl > $(ENGINE)/abstract_fast.log 2>&1 || { tail -20 $(ENGINE)/abstract_fast.log; exit 1; }
+define engine_view
+$(ENGINE)/dve_engine_$(1).lib $(2) &: $(ENGINE)/abstract.hash
+	DESIGN=dve_engine OUT_DIR=$(abspath $(ENGINE)) SDC_FILE=$(firstword $(ENGINE_SDC)) CORNER=$(1) \
+	  VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) \
+	  $(OPENROAD) flow/abstract.tcl > $(ENGINE)/abstract_$(1).log 2>&1 || { tail -20 $(ENGINE)/abstract_$(1).log; exit 1; }
+endef
 
-$(ENGINE)/dve_engine_typical.lib: $(ENGINE)/abstract.hash
-	DESIGN=dve_engine OUT_DIR=$(abspath $(ENGINE)) SDC_FILE=$(firstword $(ENGINE_SDC)) CORNER=typical \
-	  $(OPENROAD) flow/abstract.tcl > $(ENGINE)/abstract_typical.log 2>&1 || { tail -20 $(ENGINE)/abstract_typical.log; exit 1; }
+$(eval $(call engine_view,slow,$(ENGINE)/dve_engine.lef))
+$(eval $(call engine_view,fast,))
+$(eval $(call engine_view,typical,))
 
 engine-place: $(ENGINE)/3_place.odb $(ENGINE)/3_place.png
 engine-abstract: $(ENGINE)/dve_engine.lef $(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib $(ENGINE)/dve_engine_typical.lib
 top-place: engine-abstract $(TOP)/3_place.odb $(TOP)/3_place.png
 images: $(ENGINE)/3_place.png $(TOP)/3_place.png
+
+# CLOCK TREE, ROUTING AND FINISH
+# CTS_SOURCE names the placed database that the tree starts from: 3_place, or
+# 3_scan once the chains are stitched.
+define backend_stages
+$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl $(COMMON_TCL) $(3) $(4) FORCE
+	$$(call content_hash,$(2) $(CTS_SOURCE))
+
+$(1)/4_cts.odb: $(1)/cts.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) INPUT_ODB=$(abspath $(1))/$(CTS_SOURCE).odb \
+	  $(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || { tail -30 $(1)/cts.log; exit 1; }
+	@cat $(1)/cts_summary.txt
+
+$(1)/grt.hash: $(1)/4_cts.odb flow/route.tcl $(COMMON_TCL) $(3) $(4) FORCE
+	$$(call content_hash,$(2))
+
+$(1)/5_1_grt.odb: $(1)/grt.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_STEP=global \
+	  $(OPENROAD) flow/route.tcl > $(1)/grt.log 2>&1 || { tail -30 $(1)/grt.log; exit 1; }
+	@cat $(1)/grt_summary.txt
+
+$(1)/route.hash: $(1)/5_1_grt.odb flow/route.tcl $(COMMON_TCL) FORCE
+	$$(call content_hash,$(2) $(ROUTE_THREADS))
+
+$(1)/5_2_route.odb: $(1)/route.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) ROUTE_STEP=detailed ROUTE_THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(1)/route.log 2>&1 || { tail -30 $(1)/route.log; exit 1; }
+	@cat $(1)/route_summary.txt
+
+$(1)/finish.hash: $(1)/5_2_route.odb flow/finish.tcl $(COMMON_TCL) $(3) $(4) FORCE
+	$$(call content_hash,$(2))
+
+$(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/finish.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) \
+	  $(OPENROAD) flow/finish.tcl > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
+	@cat $(1)/final_summary.txt
+
+$(1)/6_final.gds $(1)/6_final.png &: $(1)/6_final.def scripts/def_to_gds.py $(5)
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(1)/6_final.def --design $(2) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(6) \
+	  --gds $(CELL_GDS) --block-gds $(5) --allow-empty 'fake.*' \
+	  --out $(1)/6_final.gds --image $(1)/6_final.png > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(eval $(call backend_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef))
+$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef))
+
+engine-cts: $(ENGINE)/4_cts.odb
+engine-grt: $(ENGINE)/5_1_grt.odb
+engine-route: $(ENGINE)/5_2_route.odb
+engine-gds: $(ENGINE)/6_final.gds
+
+# The top is routed against the routed engine's views.
+top-cts top-grt top-route top-gds:
+	$(MAKE) ENGINE_VIEW_SOURCE=6_final $@-stage
+
+top-cts-stage: engine-abstract $(TOP)/4_cts.odb
+top-grt-stage: engine-abstract $(TOP)/5_1_grt.odb
+top-route-stage: engine-abstract $(TOP)/5_2_route.odb
+top-gds-stage: engine-abstract $(TOP)/6_final.gds
+
+# SCAN AND OWN CHECKS
+engine-scan: $(ENGINE)/3_scan.odb
+top-scan: engine-abstract $(TOP)/3_scan.odb
+
+scan-check: $(ENGINE)/3_scan.odb $(TOP)/3_scan.odb
+	openroad -python -no_init -exit scripts/check_scan.py balance --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb
+	openroad -python -no_init -exit scripts/check_scan.py distance --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb
+	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --work $(BUILD)/scan_sim/dve_engine
+	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb --work $(BUILD)/scan_sim/dve
+
+four-state:
+	scripts/four_state.sh rtl $(BUILD)/four_state
+
+check-targets: $(ENGINE)/3_place.def $(TOP)/3_place.def
+	$(PYTHON) scripts/check_targets.py --build $(BUILD) --stage 3_place
 
 # CONTINUOUS INTEGRATION
 check-floorplan: $(ENGINE)/3_place.def

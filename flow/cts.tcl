@@ -1,0 +1,126 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::env(INPUT_ODB)
+read_repair_views
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# The platform's clock wire estimate is 51 ohm/um; the tree runs on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins leave the clock nets for the build
+# and join the register tree after it.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name $source]]
+    if {$net ne "NULL"} {
+      lappend clock_nets $net
+    }
+  }
+}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_name} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $clock_nets $net] >= 0} {
+      lappend sram_clock_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "sram clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# CLOCK TREE
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pins (25 fF each), fed
+# from the top of the register tree. That puts it about 50 ps ahead of the
+# gated registers that write it, so its 50 ps of input hold needs few
+# buffers, while the short write paths keep ample setup slack.
+proc tree_top {root} {
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_0_* [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $root
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_nets {}
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  if {[dict exists $sram_nets [$inst getName]]} {
+    $iterm connect [dict get $sram_nets [$inst getName]]
+    continue
+  }
+  set index [dict size $sram_nets]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [tree_top $root]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  dict set sram_nets [$inst getName] $net
+
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [ord::microns_to_dbu 3.0]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 3.0]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName] clocked from [[tree_top $root] getName] through clkbuf_sram_$index"
+}
+
+# BUDGETS AFTER THE TREE
+# The SDC puts port delays against the mean register arrival once the tree
+# exists, so it is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 20 -allow_setup_violations
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/cts_hold.rpt
+report_clock_skew -digits 1 > $out_dir/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_drv.rpt
+write_summary cts
+
+write_db $out_dir/4_cts.odb

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $out_dir/5_2_route.odb
+read_repair_views
+set block [ord::get_db_block]
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires. Each flavor fills beside its own implant.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $filler_cells
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# FINAL VIEWS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $out_dir/6_final.v
+
+# PARASITICS
+# ASAP7 has one set of extraction rules for every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+
+# FINAL TIMING
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/final_hold.rpt
+report_clock_skew -digits 1 > $out_dir/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_drv.rpt
+write_summary final

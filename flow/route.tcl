@@ -1,0 +1,109 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+
+  read_db $out_dir/4_cts.odb
+  read_repair_views
+  set_thread_count $threads
+
+  # CONSTRAINTS
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+
+  # LAYERS
+  # M2 shares its tracks with the rails and the pin access of every cell, so
+  # it takes the largest cut; the upper layers keep most of theirs for the
+  # long nets.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+
+  # GLOBAL ROUTE
+  pin_access
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/congestion.rpt
+
+  # OVERFLOW
+  # Detailed routing on an overflowed guide only grinds, so the stage stops
+  # here with the congestion report.
+  proc overflow_count {report} {
+    if {![file exists $report]} {
+      return 0
+    }
+    set report_file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $report_file]]
+    close $report_file
+    return $count
+  }
+  set overflow [overflow_count $out_dir/congestion.rpt]
+  if {$overflow > 0} {
+    write_db $out_dir/5_1_grt_failed.odb
+    error "global route overflows in $overflow places, see $out_dir/congestion.rpt"
+  }
+
+  # REPAIR ON ROUTED WIRES
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+  set overflow [overflow_count $out_dir/congestion_repair.rpt]
+  if {$overflow > 0} {
+    write_db $out_dir/5_1_grt_failed.odb
+    error "global route after repair overflows in $overflow places, see $out_dir/congestion_repair.rpt"
+  }
+
+  # ANTENNAS
+  if {[check_antennas -report_file $out_dir/grt_antennas.rpt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    check_placement -verbose
+  }
+
+  # REPORTS
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/grt_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/grt_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/grt_drv.rpt
+  write_summary grt " overflow 0"
+
+  write_db $out_dir/5_1_grt.odb
+
+} else {
+
+  read_db $out_dir/5_1_grt.odb
+
+  # DETAILED ROUTE
+  # The thread count is pinned so that runs repeat exactly.
+  set_thread_count $::env(ROUTE_THREADS)
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  detailed_route \
+    -output_drc $out_dir/route_drc.rpt \
+    -output_maze $out_dir/route_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+  # ANTENNAS
+  check_antennas -report_file $out_dir/route_antennas.rpt
+
+  # REPORTS
+  set violations 0
+  if {[file exists $out_dir/route_drc.rpt]} {
+    set report_file [open $out_dir/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report_file]]
+    close $report_file
+  }
+  set summary [format "design %s stage route drc_violations %d" $design $violations]
+  puts $summary
+  set summary_file [open $out_dir/route_summary.txt w]
+  puts $summary_file $summary
+  close $summary_file
+
+  write_db $out_dir/5_2_route.odb
+}
