@@ -76,3 +76,37 @@ exist.
      - 
      - 
      - :doc:`mutants`
+   * - scan
+     - ``801e29b``
+     - both
+     - scan on placement
+     - +142.8 engine, +134.0 top
+     - 0
+     - 
+     - 
+     - 
+     - 45 chains, spread 2.24%
+     - :doc:`scan`
+   * - engine-route
+     - ``801e29b``
+     - dve_engine
+     - GDS and sign-off
+     - +91.1
+     - 0
+     - +6.8 (FF); sign-off +4.7 func, -140 scan shift
+     - 0
+     - 0
+     - 47.3%, 20,005 cells
+     - :doc:`engine-route`
+   * - top-cts
+     - ``801e29b``
+     - dve
+     - clock tree, failed
+     - +12.0 after repair
+     - 
+     - about 7,500 hold buffers not legalized (DPL-0036)
+     - 
+     - 
+     - 
+     - :doc:`engine-route`
+

@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The picture is the placed top level of the trial run (engines as blue abstracts, spine and channel logic between them).
 
-**Status: not signed off.** The design is placed at full size at both levels. Clock trees, scan insertion, routing, GDS and the full sign-off run are not done yet. The RTL is not frozen.
+**Status: not signed off.** Both levels are placed at full size. The engine has been taken through its clock tree, routing and GDS and has had one whole sign-off run (SIGNOFF FAIL, 23 checks passing; the misses stand in `signoff/pending`). The top's clock tree failed to legalize its hold buffers in the narrow spine, so the top has no routed database or GDS. The scan stage runs on the placed databases but is not yet part of the routed engine. The RTL is not frozen.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 34 ps uncertainty | 1.122 ns, placed WNS no worse than -56 ps | engine +163.9 ps, top +150.7 ps, TNS 0 at both | met at placement |
-| hold at FF, 8 ps uncertainty | no violation | not run (no clock tree yet) | open |
+| core clock, setup at SS with 5% OCV and 34 ps uncertainty | 1.122 ns, placed WNS no worse than -56 ps | placed: engine +163.9 ps, top +150.7 ps, TNS 0 at both; routed engine at sign-off +91.1 ps (`runs/engine-route.rst`, commit `801e29b`) | met at placement; engine met routed |
+| hold at FF, 8 ps uncertainty | no violation | routed engine +4.7 ps in func; -140 ps in scan shift on one crossing (no scan cells yet); top not routed | open |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (commit `0757a98`) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 cells at LANES = 2, 12,337 at LANES = 1 | under the estimate by 28% |
@@ -23,16 +23,17 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 | SLVT share | at most 32% of cells | 0% (LVT only) | met |
 | engine utilization | 46% | 44.2% placed; 45.9% with scan-flop area allowed for | met |
 | channels between engines | at most 12 um | 11.88 um | met |
-| routing layers | engine M1-M6, top up to M7, power M8-M9 | set in the flow; not routed yet | open |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | not run | open |
-| scan chains | balanced within 5%, 3% of wirelength | not inserted yet | open |
+| routing layers | engine M1-M6, top up to M7, power M8-M9 | routed engine M2-M6 signal wiring; top not routed | engine met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.375% (sign-off ir); top not run | engine met |
+| scan chains | balanced within 5%, 3% of wirelength | on placement: 45 chains within 2.24%; scan distance 2.93% of HPWL over the design, 3.35% in the engine alone (`runs/scan.rst`) | partly met, not routed |
 | MBIST through the TAP | March C-, first failing address per macro | passes on RTL (`test=mbist`, with and without an injected fault) | RTL only |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | `--only lock,design,bench` and `--early` pass at both levels | not signed off |
+| sign-off | SIGNOFF PASS at both levels in four modes | engine: SIGNOFF FAIL with 23 checks passing (gatesim since fixed); top: `--only lock,design,bench,mutants` and `--early` pass | not signed off |
 
 ## Open items
 
-- Scan insertion, clock trees, routing, GDS and the full sign-off run of both levels in all four modes.
+- The engine: scan stage ahead of the clock tree, port buffers, one over-slew net, and a record run (`signoff/pending`).
+- The top: a wider spine and a clock structure of its own along it, then clock tree, routing, GDS and its sign-off run.
 - Flat timing across the hierarchy and the scan shift simulation on routed netlists. The four-state reset run (`scripts/four_state.sh`) and the target check (`scripts/check_targets.py`) pass on the RTL and the trial placement; the routing-layer target waits for routing.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - No sign-off item is listed in `signoff/pending` yet, because only the bench, mutants and early checks have been run; the full run will list every miss there with its figure.
@@ -65,4 +66,4 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench and mutants at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top. Other targets: `make synth` (both levels and the one-lane engine count), `make engine-place`, `make engine-abstract`, `make top-place`. A stage reruns only when the content of its inputs changes.
+It runs the sign-off bench and mutants at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top. Other targets: `make synth` (both levels and the one-lane engine count), `make engine-place`, `make engine-abstract`, `make top-place`, `make engine-cts`, `make engine-route`, `make engine-gds` and the same for the top (whose clock tree does not legalize yet). The own checks are `scripts/four_state.sh`, `scripts/check_targets.py`, `scripts/check_scan.py` and `scripts/scan_shift_sim.py`. A stage reruns only when the content of its inputs changes.
