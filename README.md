@@ -47,7 +47,7 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 | `model/` | reference model of the update rule and the cycle model of the spine queues |
 | `constraints/` | one SDC a mode and level |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | own checks and helpers (floorplan check, SRAM run-time Liberty, layout picture) |
+| `scripts/` | own checks and small tools (floorplan, targets, scan, four-state run, SRAM run-time Liberty, layout picture, GDS) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface and design review |
