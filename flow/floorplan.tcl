@@ -182,6 +182,11 @@ if {$design eq "dve_engine"} {
   set core_height [expr {$die_height - 2 * $core_margin}]
   set channel_area [expr {2 * 3 * $channel * $engine_width}]
   set spine_width [expr {(($cell_area + $scan_area) / $spine_utilization - $channel_area) / $core_height}]
+
+  # The spine also carries every vertical net of the top, about 650 of them
+  # on M5 and M7, which needs 30 um whatever the area gives.
+  set spine_min_width 30.0
+  set spine_width [expr {max($spine_width, $spine_min_width)}]
   set die_width [snap_up [expr {2 * $engine_width + $spine_width + 2 * $core_margin}] $x_grid]
   set spine_width [expr {$die_width - 2 * $engine_width - 2 * $core_margin}]
   set free_area [expr {($die_width - 2 * $core_margin) * $core_height - $block_area}]

@@ -109,4 +109,14 @@ exist.
      - 
      - 
      - :doc:`engine-route`
-
+   * - top-spine
+     - this commit
+     - dve
+     - clock tree, failed
+     - +107.3 (placed)
+     - 0
+     - 5,677 hold buffers, 47 not legalized
+     - 
+     - 
+     - 187.92 x 600.48 um
+     - :doc:`top-spine`
