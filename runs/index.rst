@@ -110,7 +110,7 @@ exist.
      - 
      - :doc:`engine-route`
    * - top-spine
-     - this commit
+     - ``631f52e``
      - dve
      - clock tree, failed
      - +107.3 (placed)

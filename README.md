@@ -33,7 +33,7 @@ Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-p
 ## Open items
 
 - The engine: scan stage ahead of the clock tree, port buffers, one over-slew net, and a record run (`signoff/pending`).
-- The top: a wider spine and a clock structure of its own along it, then clock tree, routing, GDS and its sign-off run.
+- The top: the floorplan now gives the spine the 30 um its vertical nets need (`runs/top-spine.rst`), which cut the unplaced hold buffers from 303 to 47 but not to zero; a clock structure of the top's own along the spine comes next, then routing, GDS and its sign-off run.
 - Flat timing across the hierarchy and the scan shift simulation on routed netlists. The four-state reset run (`scripts/four_state.sh`) and the target check (`scripts/check_targets.py`) pass on the RTL and the trial placement; the routing-layer target waits for routing.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - No sign-off item is listed in `signoff/pending` yet, because only the bench, mutants and early checks have been run; the full run will list every miss there with its figure.
