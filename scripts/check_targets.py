@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 ENGINES = ["u_engine_w0", "u_engine_w1", "u_engine_w2", "u_engine_w3",
@@ -17,6 +18,16 @@ UTILIZATION_TARGET = 46.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX_UM = 12.0
 TOP_LAYER = {"dve_engine": 6, "dve": 7}
+CHAIN_SPREAD_MAX = 5.0
+SCAN_SHARE_MAX = 3.0
+SCAN_TIMEOUT_S = 3600
+
+# IR drop is 3% per rail at 1.25 times peak power. Sign-off measures each
+# level at the workload's power, and a static drop scales with the current.
+IR_LIMIT_PCT = 3.0
+IR_SCALE = 1.25
+IR_SHARE_PCT = {"dve_engine": 0.4, "dve": 2.0}
+RAILS = ["VDD", "VSS"]
 
 
 class Unmeasured(Exception):
@@ -142,6 +153,41 @@ def metal_number(layer):
     return int(match.group(1))
 
 
+# SCAN
+def scan_summary(command, pattern):
+    """Run check_scan.py in openroad and match its summary line."""
+    try:
+        result = subprocess.run(["openroad", "-python", "-no_init", "-exit",
+                                 os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_scan.py")] + command,
+                                capture_output=True, text=True, timeout=SCAN_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise Unmeasured(f"check_scan.py {command[0]} timed out after {SCAN_TIMEOUT_S} s")
+    for line in result.stdout.splitlines():
+        if line.startswith(("chain ", "dve")):
+            print(f"  {line}")
+        match = re.search(pattern, line)
+        if match:
+            return match
+    last = (result.stdout + result.stderr).strip().splitlines()[-1:] or ["no output"]
+    raise Unmeasured(f"check_scan.py {command[0]} exited with {result.returncode}: {last[0]}")
+
+
+# IR DROP
+def ir_drop(folder, rail):
+    """Worst static drop of one rail in volts, the rail's voltage and the power fed, from sign-off's IR log."""
+    path = os.path.join(folder, "ir", f"{rail}.log")
+    if not os.path.isfile(path):
+        raise Unmeasured(f"missing {path}")
+    with open(path) as log:
+        text = log.read()
+    supply = re.search(r"^Supply voltage\s*:\s*(\S+)\s*V", text, re.M)
+    drop = re.search(r"^Worstcase IR drop\s*:\s*(\S+)\s*V", text, re.M)
+    power = re.search(r"^Total power\s*:\s*(\S+)\s*W", text, re.M)
+    if not (supply and drop and power) or "SCRIPT FINISHED" not in text:
+        raise Unmeasured(f"no finished IR report in {path}")
+    return float(drop.group(1)), float(supply.group(1)), 1000.0 * float(power.group(1))
+
+
 # TARGETS
 def slvt_share(design_def, blocks):
     cells = 0
@@ -228,6 +274,9 @@ def main():
     parser.add_argument("--stage", default="3_place", help="DEF name in each level's folder, such as 3_place or 6_final")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--require-routed", action="store_true", help="fail when the DEFs carry no routing")
+    parser.add_argument("--signoff", default=None,
+                        help="folder of the sign-off runs' --out folders, one for each level (default BUILD/signoff)")
+    parser.add_argument("--only", nargs="+", help="judge only these targets")
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(arguments.platform, "lef")
@@ -241,7 +290,7 @@ def main():
             for line in action():
                 results.append(line[0])
                 print(line[1])
-        except (Unmeasured, OSError, ValueError, AttributeError) as error:
+        except (Unmeasured, OSError, ValueError, AttributeError, ZeroDivisionError) as error:
             results.append(False)
             print(f"FAIL {name}: cannot measure ({error})")
 
@@ -259,20 +308,25 @@ def main():
     def slvt():
         _, blocks = libraries()
         lines = []
-        total_cells = 0
-        total_slvt = 0
-        for level, copies in (("dve_engine", 8), ("dve", 1)):
-            cells, count = slvt_share(load(level), blocks)
-            total_cells += copies * cells
-            total_slvt += copies * count
+        counts = {}
+        for level in ("dve_engine", "dve"):
+            try:
+                cells, count = slvt_share(load(level), blocks)
+            except Unmeasured as error:
+                lines.append((False, f"FAIL slvt_share {level}: cannot measure ({error})"))
+                continue
+            counts[level] = (cells, count)
             share = 100.0 * count / cells
             verdict = share <= SLVT_MAX
             lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} slvt_share {level}: {share:.1f}% "
                                    f"({count} of {cells} cells) limit <= {SLVT_MAX:.0f}%"))
-        share = 100.0 * total_slvt / total_cells
-        verdict = share <= SLVT_MAX
-        lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} slvt_share chip: {share:.1f}% "
-                               f"({total_slvt} of {total_cells} cells, eight engines) limit <= {SLVT_MAX:.0f}%"))
+        if len(counts) == 2:
+            total_cells = 8 * counts["dve_engine"][0] + counts["dve"][0]
+            total_slvt = 8 * counts["dve_engine"][1] + counts["dve"][1]
+            share = 100.0 * total_slvt / total_cells
+            verdict = share <= SLVT_MAX
+            lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} slvt_share chip: {share:.1f}% "
+                                   f"({total_slvt} of {total_cells} cells, eight engines) limit <= {SLVT_MAX:.0f}%"))
         return lines
 
     # ENGINE UTILIZATION
@@ -307,22 +361,108 @@ def main():
         tech_vias = read_lef_vias(os.path.join(lef_dir, TECH_LEF))
         lines = []
         for level in ("dve_engine", "dve"):
-            highest = layer_check(load(level), tech_vias, TOP_LAYER[level])
+            try:
+                highest = layer_check(load(level), tech_vias, TOP_LAYER[level])
+            except Unmeasured as error:
+                lines.append((False, f"FAIL routing_layers {level}: cannot measure ({error})"))
+                continue
             limit = TOP_LAYER[level]
             if highest is None:
                 if arguments.require_routed or arguments.stage.startswith(("5_", "6_")):
-                    raise Unmeasured(f"no routing in {paths[level]}")
-                print(f"NOT JUDGED routing_layers {level}: {paths[level]} has no routing")
+                    lines.append((False, f"FAIL routing_layers {level}: cannot measure (no routing in {paths[level]})"))
+                else:
+                    print(f"NOT JUDGED routing_layers {level}: {paths[level]} has no routing")
                 continue
             verdict = highest <= limit
             lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} routing_layers {level}: signal wires "
                                    f"up to M{highest} limit M1-M{limit}"))
         return lines
 
-    judge("slvt_share", slvt)
-    judge("utilization", engine_utilization)
-    judge("channels", channel_widths)
-    judge("routing_layers", routing_layers)
+    # SCAN CHAINS
+    # Both come from check_scan.py on the levels' databases, the engine counted
+    # eight times. Without a top database the engine is measured alone, and
+    # the target stays failed.
+    def scan_databases():
+        engine = os.path.join(arguments.build, "dve_engine", arguments.stage + ".odb")
+        top = os.path.join(arguments.build, "dve", arguments.stage + ".odb")
+        if not os.path.isfile(engine):
+            raise Unmeasured(f"missing {engine}")
+        if not os.path.isfile(top):
+            print(f"INFO missing {top}, engine measured alone")
+            return ["--engine", engine], False
+        return ["--engine", engine, "--top", top], True
+
+    def chain_balance():
+        databases, whole = scan_databases()
+        match = scan_summary(["balance"] + databases,
+                             r"^(\d+) chains, (\d+) cells, length (\d+)\.\.(\d+), spread ([\d.]+)% .* (pass|FAIL)$")
+        spread = float(match.group(5))
+        verdict = whole and match.group(6) == "pass" and spread <= CHAIN_SPREAD_MAX
+        return [(verdict, f"{'PASS' if verdict else 'FAIL'} chain_balance{'' if whole else ' (engine alone)'}: "
+                          f"{match.group(1)} chains of {match.group(3)}..{match.group(4)} cells, spread {spread:.2f}% "
+                          f"of the longest limit <= {CHAIN_SPREAD_MAX:.0f}%")]
+
+    def scan_wirelength():
+        databases, whole = scan_databases()
+        match = scan_summary(["distance"] + databases,
+                             r"^design: scan distance (\d+) um, (\S+) signal wirelength (\d+) um, ([\d.]+)% .* (pass|FAIL)$")
+        if match.group(2) != "routed" and (arguments.require_routed or arguments.stage.startswith(("5_", "6_"))):
+            raise Unmeasured(f"signal wirelength of {arguments.stage} is {match.group(2)}, not routed")
+        share = float(match.group(4))
+        verdict = whole and match.group(5) == "pass" and share <= SCAN_SHARE_MAX
+        return [(verdict, f"{'PASS' if verdict else 'FAIL'} scan_wirelength{'' if whole else ' (engine alone)'}: "
+                          f"{match.group(1)} um between consecutive scan cells, {share:.2f}% of {match.group(3)} um "
+                          f"{match.group(2)} signal wire limit <= {SCAN_SHARE_MAX:.0f}%")]
+
+    # IR SPLIT
+    def ir_split():
+        folder = arguments.signoff or os.path.join(arguments.build, "signoff")
+        lines = []
+        for rail in RAILS:
+            drops = {}
+            for level in ("dve_engine", "dve"):
+                # The ground's drop counts against the supply's voltage.
+                try:
+                    volts, _, power = ir_drop(os.path.join(folder, level), rail)
+                    _, supply, _ = ir_drop(os.path.join(folder, level), RAILS[0])
+                    if supply <= 0.0:
+                        raise Unmeasured(f"supply of {RAILS[0]} is {supply} V")
+                except Unmeasured as error:
+                    lines.append((False, f"FAIL ir_share {level} {rail}: cannot measure ({error})"))
+                    continue
+                drop = 100.0 * volts / supply
+                drops[level] = drop
+                scaled = IR_SCALE * drop
+                limit = IR_SCALE * IR_SHARE_PCT[level]
+                verdict = scaled <= limit
+                lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} ir_share {level} {rail}: {1000 * volts:.2f} mV, "
+                                       f"{drop:.3f}% at {power:.1f} mW, {scaled:.3f}% at {IR_SCALE} times "
+                                       f"limit <= {limit:.2f}%"))
+            if len(drops) < 2:
+                lines.append((False, f"FAIL ir_split {rail}: cannot measure (both levels are needed)"))
+                continue
+            total = IR_SCALE * sum(drops.values())
+            verdict = total <= IR_LIMIT_PCT
+            lines.append((verdict, f"{'PASS' if verdict else 'FAIL'} ir_split {rail}: engine and top together "
+                                   f"{total:.3f}% at {IR_SCALE} times peak power limit <= {IR_LIMIT_PCT:.0f}%"))
+        return lines
+
+    judges = [("slvt_share", slvt), ("utilization", engine_utilization), ("channels", channel_widths),
+              ("routing_layers", routing_layers)]
+    if arguments.stage not in ("2_1_floorplan", "2_2_pdn", "3_place"):
+        judges += [("chain_balance", chain_balance), ("scan_wirelength", scan_wirelength)]
+    if arguments.stage == "6_final":
+        judges.append(("ir_split", ir_split))
+    for name, action in judges:
+        if arguments.only is None or name in arguments.only:
+            judge(name, action)
+    unknown = set(arguments.only or []) - {name for name, _ in judges}
+    if unknown:
+        print(f"FAIL targets: nothing judges {' '.join(sorted(unknown))} on {arguments.stage}")
+        results.append(False)
+    if not results:
+        print(f"FAIL targets: nothing judged on {arguments.stage}")
+        results.append(False)
 
     if all(results):
         print(f"PASS targets on {arguments.stage}")

@@ -18,7 +18,8 @@ if ! iverilog -g2012 -s four_state_tb -o "$out_dir/four_state.vvp" \
 fi
 
 # RUN
-timeout 300 vvp -n "$out_dir/four_state.vvp" "+seed=$seed" > "$out_dir/run.log" 2>&1
+tck_level=${TCK_LEVEL:+"+tck_level=$TCK_LEVEL"}
+timeout 300 vvp -n "$out_dir/four_state.vvp" "+seed=$seed" $tck_level > "$out_dir/run.log" 2>&1
 status=$?
 grep "^FOUR STATE" "$out_dir/run.log" | head -30
 if [ $status -ne 0 ] || ! grep -q "^FOUR STATE PASS$" "$out_dir/run.log" || grep -q "^FOUR STATE FAIL" "$out_dir/run.log"; then

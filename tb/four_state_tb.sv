@@ -114,10 +114,15 @@ module four_state_tb;
     end
   end
 
-  // TCK stays at one random level for the whole run
+  // TCK stays at one level for the whole run, random unless +tck_level is given
+  int tck_level;
+
   initial begin
     #0;
     tck = 1'($urandom());
+    if ($value$plusargs("tck_level=%d", tck_level)) begin
+      tck = 1'(tck_level);
+    end
   end
 
   // RESETS AND INPUTS
@@ -281,7 +286,7 @@ module four_state_tb;
       $display("FOUR STATE ERROR rast_ready is %b at the end", rast_ready);
     end
 
-    $display("FOUR STATE engine ready %0d cycles after rst_n release, rast_ready %b, tap_tdo_en %b", ready_cycle[0], rast_ready, tap_tdo_en);
+    $display("FOUR STATE engine ready %0d cycles after rst_n release, rast_ready %b, tap_tdo_en %b, tck held at %b", ready_cycle[0], rast_ready, tap_tdo_en, tck);
     if (errors == 0) begin
       $display("FOUR STATE PASS");
     end else begin
