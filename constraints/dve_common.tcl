@@ -77,11 +77,37 @@ set_output_delay {*}$tap -clock_fall -min 0 $tap_outputs
 set_max_delay 20000 -from [get_ports trst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports trst_n]
 
+if {$scan_shift} {
+  # The TAP is idle in scan shift. The tester holds trst_n low, so the
+  # controller stays in Test-Logic-Reset, no register takes tms or tdi, and
+  # tdo and tdo_en stay 0. Their 20 ns budgets fit no 10 ns shift cycle, so
+  # these paths are cut in that mode alone.
+  set_false_path -from $tap_inputs
+  set_false_path -to $tap_outputs
+}
+
 # CLOCK CROSSINGS
-# tck and clk are asynchronous. The BIST start and done bits are toggles and
-# levels into two-flop synchronizers, and the mask and results are held
-# until the synchronized bit is seen, so one clk period bounds each path.
-set_max_delay $clk_period -from [get_clocks tck] -to [get_clocks clk] -ignore_clock_latency
-set_max_delay $clk_period -from [get_clocks clk] -to [get_clocks tck] -ignore_clock_latency
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# ring_clk meets clk only inside the engines, and tck only at the lockup
+# latches of chain 32, which are timed as one clock in every mode.
+if {!$scan_shift} {
+  # tck and clk are asynchronous outside scan shift. The BIST start and done
+  # bits are toggles and levels into two-flop synchronizers, and the mask and
+  # results are held until the synchronized bit is seen, so one clk period
+  # bounds each path and hold is moot.
+  set_max_delay $clk_period -from [get_clocks tck] -to [get_clocks clk] -ignore_clock_latency
+  set_max_delay $clk_period -from [get_clocks clk] -to [get_clocks tck] -ignore_clock_latency
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+} else {
+  set clk_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]
+  set tck_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock tck] -filter "lib_pin_name == D"]
+
+  # In shift the tester pulses tck in phase with clk, so the chain's crossing
+  # through its lockup latch is timed in full. No functional input across
+  # the crossing is captured then: every scan flop loads SI, and the TAP's
+  # status register is gated off in Test-Logic-Reset. The scan cell checks
+  # D through an unconditional hold arc, so hold is dropped on D pins
+  # reached from the other clock; setup stays.
+  set_false_path -hold -from [get_clocks tck] -to $clk_data_pins
+  set_false_path -hold -from [get_clocks clk] -to $tck_data_pins
+}

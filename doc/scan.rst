@@ -9,10 +9,11 @@ top passes the engines' chains straight from its pins to the engine pins and
 back, so the tester sees 45 independent chains of almost equal length.
 
 Chains are inserted on the placed database by ``flow/scan.tcl``, separately
-at each level (``build/LEVEL/3_place.odb`` to ``build/LEVEL/3_scan.odb``).
-The stage swaps each DFFHQN flip-flop for the SDFH cell of the same drive and
-threshold voltage, orders the cells by placement, stitches the chains, buffers
-``scan_en`` and legalizes the placement again.
+at each level (``build/LEVEL/3_place.odb`` to ``build/LEVEL/3_scan.odb``),
+and the clock tree is built on the scanned database (``make signoff`` sets
+``CTS_SOURCE=3_scan``). The stage swaps each DFFHQN flip-flop for the SDFH
+cell of the same drive and threshold voltage, orders the cells by placement,
+stitches the chains, buffers ``scan_en`` and legalizes the placement again.
 
 Ports
 =====
@@ -40,51 +41,123 @@ Ports
    * - ``scan_out``
      - out
      - 45
-     - chain outputs, driven straight from the last cell of each chain
+     - chain outputs, driven from the last cell of each chain through one
+       buffer at the pin
 
 The engine has the same pins with four chains (``scan_in[3:0]``,
-``scan_out[3:0]``). Chain bits 4i to 4i+3 of the top belong to engine i (w0
-to w3 are 0 to 3 and e0 to e3 are 4 to 7), and bits 32 to 44 are the top's own
-chains. All scan pins are on the west edge. The port budget is 50% of the
-shift period, as for the other test pins.
+``scan_out[3:0]``). The top wires each engine's chains to four bits of its
+own ports, with no logic in between:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - instance
+     - engine pins
+   * - 3:0
+     - ``u_engine_w0``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - 7:4
+     - ``u_engine_w1``
+     - as above
+   * - 11:8
+     - ``u_engine_w2``
+     - as above
+   * - 15:12
+     - ``u_engine_w3``
+     - as above
+   * - 19:16
+     - ``u_engine_e0``
+     - as above
+   * - 23:20
+     - ``u_engine_e1``
+     - as above
+   * - 27:24
+     - ``u_engine_e2``
+     - as above
+   * - 31:28
+     - ``u_engine_e3``
+     - as above
+   * - 44:32
+     - top level
+     - none
+
+All scan pins are on the west edge. In scan shift the top's port budget is
+50% of the 10 ns shift period (5 ns) on ``scan_in`` and ``scan_out``, and the
+engine's own pins are given 5.5 ns. In the other modes the chains are idle
+and the budget is half the ``clk`` period.
 
 Modes
 =====
 
+Each mode's constraints hold ``test_mode`` and ``scan_en`` by case analysis
+at the values below (``constraints/LEVEL_MODE.sdc``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 12 54
+   :widths: 16 12 10 62
 
    * - mode
      - ``test_mode``
      - ``scan_en``
-     - clocks
+     - clocks as constrained
    * - func
      - 0
      - 0
-     - ``clk`` 891 MHz, ``ring_clk`` 200 MHz, ``tck`` 25 MHz, asynchronous
+     - ``clk`` 1.122 ns (891 MHz), ``ring_clk`` 5 ns, ``tck`` 40 ns, asynchronous
    * - scan_shift
      - 1
      - 1
-     - ``clk``, ``ring_clk`` and ``tck`` pulsed together at 100 MHz
+     - ``clk``, ``ring_clk`` and ``tck`` 10 ns (100 MHz) in phase
    * - scan_capture
      - 1
      - 0
-     - ``clk`` at 891 MHz for the capture pulses
+     - ``clk`` 1.122 ns for the capture pulses, ``ring_clk`` 5 ns, ``tck`` 40 ns
    * - mbist
      - 0
      - 0
-     - as func, BIST started from the TAP
+     - as func, with BIST started from the TAP
 
-In scan shift the tester must drive ``tck`` with the same waveform as
+With ``test_mode`` at 1, ``rst_n`` bypasses its two-flop synchronizer, so the
+tester controls the core reset directly in both scan modes. ``scan_en`` is the
+test enable of every clock gate and the select of every scan cell.
+
+In scan shift the tester must drive ``tck`` with the same 10 ns waveform as
 ``clk`` and ``ring_clk``, because chain 32 holds the sixteen ``tck`` cells
 of the BIST done synchronizers. ``trst_n`` is held low at the same time, so
 the TAP stays in Test-Logic-Reset while ``tck`` runs. ``rst_n`` and
 ``ring_rst_n`` may take any value in shift, because every scan cell takes
 its scan input.
 
+The shift constraints give ``tck`` that waveform, so the crossings of chain
+32 through its lockup latches (``tck`` to ``ring_clk``, ``ring_clk`` to
+``tck`` and ``tck`` to ``clk``) are timed for setup and hold at the shift
+rate. In shift no functional ``D`` input between ``tck`` and ``clk`` is
+captured, because every scan cell loads ``SI`` and the TAP's status register
+is gated off in Test-Logic-Reset. Hold is therefore not checked on those
+``D`` pins in shift, as in the engine between ``ring_clk`` and ``clk``. In
+the other modes ``tck`` has its 40 ns TAP period and is asynchronous to
+``clk``, and each path between them is bounded by one ``clk`` period.
+
+The TAP pins are not timed in shift. With ``trst_n`` low the controller
+state, the instruction and the MBIST control register are held in reset, so
+``tap_tms`` reaches no register that can load. The shift registers take
+``tap_tdi`` only in Shift-IR and Shift-DR, and ``tap_tdo`` and
+``tap_tdo_en`` are held at 0. Their 20 ns budgets, half the TAP period,
+would not fit a 10 ns cycle.
+
 Chains
 ======
+
+The lengths below are those of the last scan stage run, recorded in the run
+record of the scan stage (``runs/scan.rst``, ``flow/scan.tcl`` at commit
+``801e29b`` on the placed databases of both levels). That run wrote
+``design dve_engine scan_cells 4013 chains 4 length 1003..1004
+lockup_latches 1`` and ``design dve scan_cells 13327 chains 13 length
+1025..1026 lockup_latches 3``. Lengths follow from the synthesized
+flip-flop counts alone, so they hold until the RTL changes. The cells column
+counts flip-flops, without the lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +209,8 @@ Chains
 The engine has 4,013 scan cells and the top 13,327, so the chains are
 between 1003 and 1026 cells long, a spread of 2.2% of the longest. Sixteen
 top chains would have been 833 cells long, 17% short of the engine's, which
-is why the top has thirteen.
+is why the top has thirteen. The longest chain sets the load and unload of a
+pattern at 1,026 shift cycles, 10.26 us at 100 MHz.
 
 The SDFH cell has only an inverted output, so each cell inverts the bit that
 it passes on. A chain of L cells gives at ``scan_out`` the bit that entered
@@ -182,8 +256,37 @@ A chain changes clock domain only on chain 0 of each engine and on chain 32
 of the top. At every change a DLLx1 lockup latch is placed. It is clocked by
 the launching cell's clock and is open while that clock is low, so the next
 domain's cell captures the value from before the edge even when its clock
-arrives late. No lockup latch sits on the last hop to ``scan_out``. The
-domains follow each other in an order whose crossings are bounded in every
+arrives late. No lockup latch sits on the last hop to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - latch
+     - chain
+     - from
+     - to
+   * - ``scan_lockup_0_0`` (each engine)
+     - 0 of the engine
+     - ``ring_clk``
+     - ``clk``
+   * - ``scan_lockup_32_0``
+     - 32
+     - ``tck``
+     - ``ring_clk``
+   * - ``scan_lockup_32_1``
+     - 32
+     - ``ring_clk``
+     - ``tck``
+   * - ``scan_lockup_32_2``
+     - 32
+     - ``tck``
+     - ``clk``
+
+The latch is transparent and adds no shift cycle, so it is not counted in the
+chain lengths.
+
+The domains follow each other in an order whose crossings are bounded in every
 mode's constraints: ``ring_clk`` to ``clk`` in the engine, and at the top
 ``tck`` to ``clk`` and ``ring_clk`` between two halves of the ``tck`` cells,
 because the top bounds no path between ``ring_clk`` and ``clk``.
@@ -231,7 +334,8 @@ Checks
   stream exactly L cycles late, inverted as above. The top runs with the
   eight engines as their own scanned netlists.
 
-On the placed scan databases all three checks pass. The shift simulation
+``make scan-check`` runs all three, and ``make signoff`` runs it again once
+both levels are built. On the placed scan databases all three checks pass. The shift simulation
 ran 2,008 cycles on the engine (4,023 bits checked over 4 chains) and 2,052
 cycles on the top with its eight engines (46,954 bits over 45 chains), with
 no error. The routed netlists have not been simulated yet.
