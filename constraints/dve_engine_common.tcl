@@ -76,4 +76,14 @@ if {!$scan_shift} {
   set_max_delay $clk_period -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+} else {
+  # In shift the tester pulses both clocks in phase, so the chains' own
+  # crossings through the lockup latches are timed in full. Every flop then
+  # loads SI, and a crossing's functional D input is not captured. The scan
+  # cell checks D against SE only through its unconditional hold arc, so
+  # hold is dropped on D pins reached from the other clock; setup stays.
+  set clk_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]
+  set ring_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock ring_clk] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [get_clocks ring_clk] -to $clk_data_pins
+  set_false_path -hold -from [get_clocks clk] -to $ring_data_pins
 }

@@ -42,13 +42,26 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins taken off the tree: [llength $sram_clock_pins]"
 
+# CLOCK PLAN
+# A level may bring a clock plan of its own (CLOCK_PLAN), which can redefine
+# these three steps: before the tree build, the build, and after it.
+proc clock_plan_before {} {}
+proc clock_plan_build {} {
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+}
+proc clock_plan_after {} {}
+if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
+  source $::env(CLOCK_PLAN)
+}
+
 # CLOCK TREE
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+clock_plan_before
+clock_plan_build
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pins (25 fF each), fed
@@ -97,6 +110,8 @@ foreach entry $sram_clock_pins {
   puts "[$inst getName] clocked from [[tree_top $root] getName] through clkbuf_sram_$index"
 }
 
+clock_plan_after
+
 # BUDGETS AFTER THE TREE
 # The SDC puts port delays against the mean register arrival once the tree
 # exists, so it is read again before repair.
@@ -106,9 +121,29 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # REPAIR
+# The functional constraints hold scan_en at 0, under which repair skips
+# the enable tree, so it is freed for the design repair. A net of 100 loads
+# in a tight cluster met its slew on the estimate and missed it by 56 ps
+# once routed and extracted, so nets are split at 64 loads.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 64 [current_design]
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# HOLD
+# Every hold path gets 10 ps of margin, and the functional ones 20: the
+# routing's own loss and the 4 to 6 ps that flat timing of the chip reads
+# worse than the block alone. The 4,000 scan inputs keep the smaller one,
+# since 25 ps on them took over 4,000 buffers and stopped at RSZ-0060.
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+if {[llength $scan_inputs] > 0} {
+  set_false_path -hold -to $scan_inputs
+}
 repair_timing -hold -hold_margin 20 -allow_setup_violations
+if {[llength $scan_inputs] > 0} {
+  unset_path_exceptions -hold -to $scan_inputs
+}
 
 # DETAILED PLACEMENT
 detailed_placement

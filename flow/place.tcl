@@ -29,6 +29,12 @@ if {$setup_report ne ""} {
   }
 }
 
+# PORT BUFFERS
+# Each port that switches meets one buffer and nothing else, so the level
+# above sees the same pin at every port. Constant and unread ports are
+# skipped, and the scan stage buffers the chain ports that it connects.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

@@ -47,17 +47,33 @@ if {$step eq "global"} {
   }
 
   # REPAIR ON ROUTED WIRES
+  # Hold margins are 5 ps above those of the clock tree stage (15 ps on the
+  # scan inputs, 25 on the rest). Legalizing the new buffers and routing
+  # them again took up to 9 ps of hold back on paths that the repair had
+  # left alone, so hold is repaired a second time on the routes that result.
   estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
   repair_design
   repair_timing -setup -setup_margin 5 -skip_pin_swap
-  repair_timing -hold -hold_margin 15 -allow_setup_violations
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
-  set overflow [overflow_count $out_dir/congestion_repair.rpt]
-  if {$overflow > 0} {
-    write_db $out_dir/5_1_grt_failed.odb
-    error "global route after repair overflows in $overflow places, see $out_dir/congestion_repair.rpt"
+  set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+  foreach round {1 2} {
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin 15 -allow_setup_violations
+    if {[llength $scan_inputs] > 0} {
+      set_false_path -hold -to $scan_inputs
+    }
+    repair_timing -hold -hold_margin 25 -allow_setup_violations
+    if {[llength $scan_inputs] > 0} {
+      unset_path_exceptions -hold -to $scan_inputs
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+    set overflow [overflow_count $out_dir/congestion_repair.rpt]
+    if {$overflow > 0} {
+      write_db $out_dir/5_1_grt_failed.odb
+      error "global route after repair overflows in $overflow places, see $out_dir/congestion_repair.rpt"
+    }
   }
 
   # ANTENNAS

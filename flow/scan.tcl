@@ -450,7 +450,17 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_report [open $out_dir/scan_chains.txt w]
 set lockup_count 0
 foreach chain $chains bit $chain_ports {
-  set source_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  # The chain enters through a buffer at its scan_in pin, as every other
+  # port does.
+  set in_port [$block findBTerm "scan_in\[$bit\]"]
+  set in_box [$in_port getBBox]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$bit"]
+  set source_net [odb::dbNet_create $block "scan_in_buffered_$bit"]
+  $in_buffer setLocation [$in_box xMin] [$in_box yMin]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  [$in_buffer findITerm Y] connect $source_net
+
   set previous ""
   set domains_seen {}
   foreach cell $chain {

@@ -1,123 +1,183 @@
-===========================================
-Engine to GDS and its first whole sign-off
-===========================================
+==================================
+Engine to GDS with its scan chains
+==================================
 
-The engine went from the trial placement through the clock tree, global and
-detailed routing, fill and GDS with ``flow/cts.tcl``, ``flow/route.tcl`` and
-``flow/finish.tcl``, without the scan stage, which was written at the same
-time. Detailed routing used eight threads. Setup is at SS with the func SDC,
-hold at FF.
+The engine was built again from synthesis to GDS in one ``make`` chain, with
+the scan stage between placement and the clock tree (``CTS_SOURCE`` is now
+``3_scan``). The first routed engine had failed sign-off on five counts: no
+chains, 33 ports without a buffer, one net over the slew limit, hold in scan
+shift and too little hold margin for flat timing of the chip. Setup is at SS
+with the func SDC and hold at FF, both in ps. Detailed routing used eight
+threads, every other stage four.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup WNS / TNS (ps)
-     - hold WNS (ps)
+     - setup WNS / TNS
+     - hold WNS
      - overflow
      - DRC
+     - utilization
      - cells
      - run time
    * - placement
-     - +163.9 / 0
-     - 
-     - 
-     - 
-     - 16,408
-     - 2 min 40 s
+     - +156.4 / 0
+     -
+     -
+     -
+     - 45.0%
+     - 17,519
+     - 3 min
+   * - scan
+     - +142.2
+     -
+     -
+     -
+     -
+     - 4,013 scan cells
+     - 45 s
    * - clock tree and repair
-     - +110.2 / 0
-     - +18.4
-     - 
-     - 
-     - 19,992
-     - 1 min 53 s
-   * - global route
-     - +79.8 / 0
-     - +14.1
+     - +36.7 / 0
+     - +6.0
+     -
+     -
+     - 51.3%
+     - 21,259
+     - 3 min
+   * - global route, two repair rounds
+     - +50.0 / 0
+     - +13.0
      - 0
-     - 
-     - 20,005
-     - 5 min 30 s
+     -
+     - 52.6%
+     - 23,032
+     - 15 min
    * - detailed route
-     - 
-     - 
-     - 
-     - 0 after iteration 6 (3,883 at iteration 0)
-     - 20,005
-     - 31 min
+     -
+     -
+     -
+     - 0 after iteration 6 (5,546 at iteration 0)
+     - 52.6%
+     - 23,032
+     - 42.5 min
    * - final, extracted
-     - +91.1 / 0
-     - +6.8
-     - 
+     - +44.5 / 0
+     - +9.5
+     -
      - 0
-     - 20,005
-     - 1 min 20 s
+     - 52.6%
+     - 23,032
+     - 1.5 min, GDS 1 min
 
-The first tree hung each SRAM's clock pins on far leaves, 200 to 450 ps late
-against the gated write registers at 118 ps, and hold repair ran out of
-buffers (RSZ-0060 at 3,809, -122 ps). Each macro now gets its own BUFx12f
-beside its clock pins, fed from the root of the clk tree, so the macros are
-clocked about 125 ps early on purpose and their 50 ps hold is met with few
-buffers; the write path keeps over 500 ps of setup. Most of the 3,244 hold
-buffers sit on ``quad_data``, whose minimum input delay of 0 counts from the
-mean clock arrival.
+The first routed engine read +91.1 ps and +6.8 ps at the same points, with
+20,005 cells at 47.3%.
+
+Changes
+-------
+
+* Chains. The scan stage swaps 4,013 flops for SDFH cells and stitches four
+  chains of 1,003 and 1,004 cells with one lockup latch, where chain 0 passes
+  from ``ring_clk`` to ``clk``. A synchronizer's first stage is always
+  followed by its second, so no chain ends on one. The chain enters through
+  a buffer at each ``scan_in`` pin and leaves through one at ``scan_out``.
+* Port buffers. ``buffer_ports`` ahead of global placement puts one BUFx2 on
+  each of 468 inputs and 638 outputs; constant and unread ports are skipped.
+  The first routed engine had 33 ports meeting logic directly, and this
+  one has none.
+* Slew. ``net1504`` (a BUFx10 driving 100 NOR2 and AO21 inputs within a
+  9 x 16 um cluster) met its slew on every estimate, but the router strung
+  it out to 8.4 kOhm over 280 segments, and the extracted slew at its far
+  pins reached 376 ps at FF against 0.32 ns. The clock tree stage now splits
+  nets at 64 loads before its repair (31 nets, 82 buffers). The final DRV
+  report is empty.
+* Shift hold. The scan cell has an unconditional hold arc on D beside the
+  two that need SE low, so the timer checks a crossing's functional D input
+  in shift, where the two clocks are in phase and the flow's own func
+  constraints never repaired it (-140 ps at SS). In shift every flop loads
+  SI, so the shift SDC now drops hold on D pins reached from the other
+  clock, with the reason beside it. The lockup latch path and all SI paths
+  stay timed.
+* Hold margin. SI is timed in every mode for the same reason, so the 4,000
+  scan inputs join hold repair even with ``scan_en`` at 0. At 25 ps on every
+  path the repair needed over 4,000 buffers and stopped (RSZ-0060), so the
+  scan inputs get 10 ps and the functional paths 20 at the clock tree stage,
+  and 15 and 25 at global route. Legalizing the buffers and routing them
+  again took up to 9 ps back (+2.1 ps at global route with one round), so
+  global route repairs hold twice.
 
 Sign-off
 --------
 
-``signoff run signoff/dve_engine.toml -j 8`` on this database gave SIGNOFF
-FAIL with 23 checks passing, among them equiv, rtl, crossings, bench,
-coverage, mutants, grid, ir, power, drc, lvs, clocks, sdc, constrained and
-exceptions.
+``signoff run signoff/dve_engine.toml -j 8`` on this database failed only on
+``signoff/pending`` rows that no longer failed (scan_out tied, scan_in
+unread, the unused lockup-latch allowance, shift hold, slew and port
+buffers) and on ``test_mode``, which the engine never reads because the reset
+bypass sits in the top's synchronizer. It is now listed under ``[[allow]]``
+with that reason, and the engine's rows were taken out of
+``signoff/pending``. Every other check passed: equiv, rtl, bench, gatesim
+(22 of 22), coverage, mutants, crossings, clocks (32 of 32), constrained,
+sdc, exceptions (14, with 726 excepted endpoints), grid, ir, power, drc, lvs
+and routing.
 
 ::
 
-  setup_slack_ns 0.091128   hold_slack_func_FF_ns 0.004668
-  clock_skew_ns 0.0344      clock_latency_ns 0.241
-  ir_drop_pct 0.375 (limit 0.4)
-  power_mw 23.18, of which macro_power_mw 17.10 (8 x 2.0 plus leakage)
-  wire_length_um 165,170 (M2 25,568, M3 66,490, M4 16,376, M5 43,567, M6 13,168)
-  drc_violations 0
+  setup_slack_ns 0.044453 (func SS)    hold_slack_ns 0.005315 (func FF)
+  setup_slack_scan_shift_SS_ns 4.200678 hold_slack_scan_shift_FF_ns 0.005315
+  clock_skew_ns 0.049  clock_latency_ns 0.253  port_skew_ns 0.026
+  ir_drop_pct 0.290 (limit 0.4)   power_mw 23.34 (macros 17.10)
+  wire_length_um 178,226   placed_cells 23,032   utilisation_pct 52.6
+  drc_violations 0   router_violations 0
 
-Failing items, each in ``signoff/pending``:
+A second whole run with ``--record`` gave SIGNOFF PASS for the engine, 27
+checks passing and ``record`` not applicable, and wrote its 17 figures to
+``runs/signoff.csv``.
 
-* gatesim, the faulty MBIST run: the flattened netlist names a macro
-  ``\u_u_bank0.u_word0.u_macro``, so the injected faults matched no instance.
-  The macro model now compares names without escapes and level prefixes, and
-  ``--only gatesim`` then passed 22 of 22.
-* structure: ``scan_out`` tied low and ``scan_in`` unread, because this
-  database has no scan yet, and the engine field of ``quad_data``, now listed
-  with its reason.
-* slack: hold in scan shift only, 4 of 4,668 endpoints, worst -140 ps at
-  SS, from ``snapshot_request_toggle`` into the first synchronizer stage. With
-  plain flops the crossing is timed in shift; with scan flops ``scan_en``
-  selects SI.
-* electrical: 34 to 43 pins over the 0.32 ns slew limit, all on one buffer
-  driving 100 inputs, whose slew the global-route estimate did not show;
-  and 33 ports without a buffer.
-* record: ``runs/signoff.csv`` not written yet.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first routed engine
+     - this run
+   * - setup, func SS
+     - +91.1 ps
+     - +44.5 ps
+   * - hold, func FF
+     - +4.7 ps
+     - +5.3 ps
+   * - hold, scan shift SS
+     - -140 ps
+     - +11.2 ps
+   * - pins over the slew limit, FF
+     - 43
+     - 0
+   * - ports without a buffer
+     - 33
+     - 0
+   * - scan chains, lockup latches
+     - none
+     - 4, 1
+   * - cells, utilization
+     - 20,005, 47.3%
+     - 23,032, 52.6%
+
+Open points
+-----------
+
+* Hold buffers are now 5,018 of the 23,032 cells, and utilization rose from
+  47.3% to 52.6%. Most are on SI paths between flops on different clock
+  leaves; a chain order that follows the tree's leaves would need fewer.
+* The fanout split lost setup margin in the update loop: a BUFx3 takes 64
+  loads behind the select buffer, 151 ps at SS, and the clock tree stage fell
+  from +124 ps to +37 ps. Setup repair at global route took it back to
+  +50 ps.
+* Sign-off reads the worst hold at FF as +5.3 ps where the flow's own
+  extraction read +9.5 ps, on the same path: ``l2_in_data[18]`` into the L2
+  register, whose gated clock arrives 28 ps after the mean arrival that the
+  input budget counts from. That is short of the 4 to 6 ps that flat timing
+  of the chip reads worse, so the L2 input paths need more hold margin in
+  the next pass (a larger margin on ``l2_in_*``, or a delay cell on each).
+* The flat timing of the whole chip was not run on this engine.
 
 .. image:: engine-route.png
    :width: 200
-
-Top clock tree
---------------
-
-The top was placed again against the routed engine's views (+1.9 ps with
-ideal clocks, 32,810 cells) and its clock tree failed to legalize. The stock
-tree, with 94 delay buffers balancing the clock-gate branches against the
-engines' 238 ps of insertion, spread the clk latency at the top's registers
-over about 200 to 660 ps. Input hold then failed on 2,806 endpoints
-(``rast_data`` into the queues, whose gated leaves reach 390 ps against a
-mean arrival of 276 ps), the engines' drain outputs into the merge registers,
-and ``shd_data``. Hold repair added about 7,500 buffers, which the detailed
-placer could not fit in the 13.4 um spine and the channel mouths
-(DPL-0036). Tighter leaf clusters took the worst hold from -159 ps to -95 ps
-but not the count.
-
-The cause is the floorplan and the clock plan together: the spine is under
-half the width that its vertical nets need, and the tree is the tool's own.
-The next attempt needs a wider spine (about 30 um) and a clock structure
-along the spine, with the input registers, queues and merge tree on taps
-matched to the engines' insertion.

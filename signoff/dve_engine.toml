@@ -107,6 +107,11 @@ names = ["quad_data[171]", "quad_data[172]", "quad_data[173]"]
 reason = "the slot's engine field, which the top steers by; every engine receives only its own quads"
 
 [[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset bypass of test mode sits in the top's core reset synchronizer, so rst_n reaches the engine already bypassed"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain changes clock domain"
