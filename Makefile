@@ -7,7 +7,7 @@ SYNTH_VT ?= LVT RVT SLVT
 PYTHON ?= python3
 PLACE_REPAIR_TIMING ?= 0
 ROUTE_THREADS ?= 8
-CTS_SOURCE ?= 3_place
+CTS_SOURCE ?= 3_scan
 ENGINE_VIEW_SOURCE ?= 3_place
 
 export PLATFORM_DIR
@@ -159,14 +159,17 @@ top-place: engine-abstract $(TOP)/3_place.odb $(TOP)/3_place.png
 images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 
 # CLOCK TREE, ROUTING AND FINISH
-# CTS_SOURCE names the placed database that the tree starts from: 3_place, or
-# 3_scan once the chains are stitched.
+# CTS_SOURCE names the placed database that the tree starts from: 3_scan,
+# with the chains stitched, or 3_place for a run without them. The seventh
+# argument is the level's own clock plan (flow/cts.tcl, CLOCK PLAN), if it
+# has one.
 define backend_stages
-$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl $(COMMON_TCL) $(3) $(4) FORCE
+$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
 	$$(call content_hash,$(2) $(CTS_SOURCE))
 
 $(1)/4_cts.odb: $(1)/cts.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) INPUT_ODB=$(abspath $(1))/$(CTS_SOURCE).odb \
+	  CLOCK_PLAN=$(if $(7),$(abspath $(7))) \
 	  $(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || { tail -30 $(1)/cts.log; exit 1; }
 	@cat $(1)/cts_summary.txt
 
@@ -206,7 +209,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call backend_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef))
-$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef))
+$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef,flow/clock_top.tcl))
 
 engine-cts: $(ENGINE)/4_cts.odb
 engine-grt: $(ENGINE)/5_1_grt.odb
@@ -232,11 +235,200 @@ scan-check: $(ENGINE)/3_scan.odb $(TOP)/3_scan.odb
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --work $(BUILD)/scan_sim/dve_engine
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb --work $(BUILD)/scan_sim/dve
 
+# TCK is held low in one run and high in the other through trst_n.
 four-state:
-	scripts/four_state.sh rtl $(BUILD)/four_state
+	TCK_LEVEL=0 scripts/four_state.sh rtl $(BUILD)/four_state/tck_low
+	TCK_LEVEL=1 scripts/four_state.sh rtl $(BUILD)/four_state/tck_high
 
 check-targets: $(ENGINE)/3_place.def $(TOP)/3_place.def
 	$(PYTHON) scripts/check_targets.py --build $(BUILD) --stage 3_place
+
+# OWN CHECKS ON THE ROUTED LEVELS
+# The routed files are read where they stand and never rebuilt from here, so
+# a level that is not routed yet fails its checks. ROUTED_ENGINE and
+# ROUTED_TOP name the folders that hold each level's 6_final files, and
+# SIGNOFF_OUT the sign-off runs' --out folders.
+ROUTED_ENGINE ?= $(ENGINE)
+ROUTED_TOP ?= $(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CHECKS ?= $(BUILD)/checks
+SCAN_ENGINE_DB ?= $(ENGINE)/3_scan.odb
+
+.PHONY: flat-timing clock-report check-targets-final scan-check-final own-check-failures
+
+flat-timing: $(MACRO_LIB) $(BUILD)/lib/.unzipped
+	$(PYTHON) scripts/flat_timing.py timing --top $(ROUTED_TOP)/6_final.v --top-spef $(ROUTED_TOP)/6_final.spef \
+	  --engine $(ROUTED_ENGINE)/6_final.v --engine-spef $(ROUTED_ENGINE)/6_final.spef \
+	  --reference $(SIGNOFF_OUT)/dve/report.json --work $(CHECKS)/flat_timing
+
+clock-report: $(MACRO_LIB) $(BUILD)/lib/.unzipped
+	$(PYTHON) scripts/flat_timing.py clocks --engine $(ROUTED_ENGINE)/6_final.v \
+	  --engine-spef $(ROUTED_ENGINE)/6_final.spef --work $(CHECKS)/clocks/dve_engine
+	$(PYTHON) scripts/flat_timing.py clocks --top $(ROUTED_TOP)/6_final.v --top-spef $(ROUTED_TOP)/6_final.spef \
+	  --engine-lib '$(ROUTED_ENGINE)/dve_engine_{corner}.lib' --work $(CHECKS)/clocks/dve
+	$(PYTHON) scripts/flat_timing.py clocks --top $(ROUTED_TOP)/6_final.v --top-spef $(ROUTED_TOP)/6_final.spef \
+	  --engine $(ROUTED_ENGINE)/6_final.v --engine-spef $(ROUTED_ENGINE)/6_final.spef --work $(CHECKS)/clocks/flat
+
+check-targets-final:
+	$(PYTHON) scripts/check_targets.py --build $(BUILD) --stage 6_final --signoff $(SIGNOFF_OUT)
+
+scan-check-final:
+	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --work $(CHECKS)/scan_sim/dve_engine
+	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --top $(ROUTED_TOP)/6_final.odb \
+	  --work $(CHECKS)/scan_sim/dve
+
+# BAD INPUTS
+# Each own check must fail on its case from tests/cases with the expected
+# message, or the target fails.
+define expect_failure
+	@mkdir -p $(CHECKS)/failures/$(1)
+	@if { $(2); } > $(CHECKS)/failures/$(1).log 2>&1; then echo "NOT DETECTED $(1): the check passed"; exit 1; fi
+	@grep -q -F -e '$(3)' $(CHECKS)/failures/$(1).log || { echo "NOT DETECTED $(1): no '$(3)' in $(CHECKS)/failures/$(1).log"; exit 1; }
+	@echo "DETECTED $(1): $$(grep -m1 -F -e '$(3)' $(CHECKS)/failures/$(1).log)"
+endef
+
+# A four-state case is a patch on a copy of the RTL.
+four_state_case = rm -rf $(CHECKS)/failures/$(1)/rtl && cp -r rtl $(CHECKS)/failures/$(1)/rtl && \
+  patch -s -d $(CHECKS)/failures/$(1) -p1 < tests/cases/$(1).patch && \
+  scripts/four_state.sh $(CHECKS)/failures/$(1)/rtl $(CHECKS)/failures/$(1)/run
+
+own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
+	$(call expect_failure,flat_timing_violation,$(PYTHON) scripts/flat_timing.py timing \
+	  --engine $(ROUTED_ENGINE)/6_final.v --engine-spef $(ROUTED_ENGINE)/6_final.spef \
+	  --reference $(SIGNOFF_OUT)/dve_engine/report.json --constraints tests/cases/flat_timing \
+	  --modes func --corners slow --work $(CHECKS)/failures/flat_timing_violation,| func | slow | -)
+	$(call expect_failure,flat_timing_unread,$(PYTHON) scripts/flat_timing.py timing \
+	  --engine $(ROUTED_ENGINE)/6_final.v --engine-spef $(ROUTED_ENGINE)/6_final.spef \
+	  --reference $(SIGNOFF_OUT)/dve_engine/report.json --constraints tests/cases/flat_timing \
+	  --modes scan_shift --corners slow --work $(CHECKS)/failures/flat_timing_unread,missing scan_shift SDC)
+	$(call expect_failure,clock_report_unclocked,$(PYTHON) scripts/flat_timing.py clocks \
+	  --engine $(ROUTED_ENGINE)/6_final.v --engine-spef $(ROUTED_ENGINE)/6_final.spef \
+	  --constraints tests/cases/clock_report --corners slow --work $(CHECKS)/failures/clock_report_unclocked,clock ring_clk reaches no register)
+	$(call expect_failure,ir_split_over,$(PYTHON) scripts/check_targets.py --build tests/cases/ir_split \
+	  --stage 6_final --only ir_split --signoff tests/cases/ir_split,FAIL ir_split VDD)
+	$(call expect_failure,scan_input_cut,mkdir -p $(CHECKS)/failures/scan_input_cut/dve_engine && \
+	  INPUT_ODB=$(abspath $(SCAN_ENGINE_DB)) OUTPUT_ODB=$(abspath $(CHECKS))/failures/scan_input_cut/dve_engine/3_scan.odb \
+	  openroad -no_init -exit tests/cases/scan_input_cut.tcl && \
+	  $(PYTHON) scripts/check_targets.py --build $(CHECKS)/failures/scan_input_cut --stage 3_scan --only chain_balance,0 scan successors)
+	$(call expect_failure,scan_enable_cut,INPUT_ODB=$(abspath $(SCAN_ENGINE_DB)) \
+	  OUTPUT_ODB=$(abspath $(CHECKS))/failures/scan_enable_cut/dve_engine.odb \
+	  openroad -no_init -exit tests/cases/scan_enable_cut.tcl && \
+	  $(PYTHON) scripts/scan_shift_sim.py --engine $(CHECKS)/failures/scan_enable_cut/dve_engine.odb \
+	  --work $(CHECKS)/failures/scan_enable_cut/simulation,SCAN SHIFT FAIL)
+	$(call expect_failure,four_state_l2_valid_gated,$(call four_state_case,four_state_l2_valid_gated),FOUR STATE ERROR)
+	$(call expect_failure,four_state_bist_control_unreset,$(call four_state_case,four_state_bist_control_unreset),FOUR STATE ERROR)
+	$(call expect_failure,four_state_tdo_enable_unreset,$(call four_state_case,four_state_tdo_enable_unreset),FOUR STATE ERROR)
+
+# SIGN-OFF
+# The whole build stitches the chains ahead of the clock tree and places the
+# top against the routed engine's views. Every check then runs even after one
+# fails, and the summary at the end sets the exit status. A level passes with
+# SIGNOFF PASS or OPEN, and a failing own check counts as open when
+# signoff/pending has a row under its target's name.
+SIGNOFF_VARS := CTS_SOURCE=3_scan ENGINE_VIEW_SOURCE=6_final
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := dve_engine dve
+SIGNOFF_OWN_CHECKS := scan-check four-state check-targets scan-check-final check-targets-final flat-timing clock-report
+SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN_CHECKS)
+
+# Under make -n nothing has run, so the summary is left out.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff signoff-layout signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff:
+	$(MAKE) $(SIGNOFF_VARS) signoff-layout
+	$(MAKE) $(SIGNOFF_VARS) signoff-checks
+
+signoff-layout: $(MACRO_LIB) engine-abstract $(ENGINE)/6_final.gds $(TOP)/6_final.gds top-views
+
+# The top's level check reads the engine's report under build/signoff.
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: $(MACRO_LIB)
+	rm -f $(BUILD)/signoff/$*/report.json
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
+
+signoff-checks:
+	@failed=""; open=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if ! $(MAKE) $$step; then \
+	    if grep -q "^$$step[[:space:]]" signoff/pending; then open="$$open $$step"; else failed="$$failed $$step"; fi; \
+	  fi; \
+	done; \
+	if [ -n "$(DRY_RUN)" ]; then exit 0; fi; \
+	echo "== summary"; \
+	verdicts=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD)/signoff/$$level/report.json 2> /dev/null || echo "missing"); \
+	  echo "$$level: SIGNOFF $$verdict"; \
+	  verdicts="$$verdicts $$verdict"; \
+	  case "$$verdict $$failed " in PASS*|OPEN*|*" signoff-$$level "*) ;; *) failed="$$failed signoff-$$level" ;; esac; \
+	done; \
+	for step in $(SIGNOFF_OWN_CHECKS); do \
+	  case " $$failed " in *" $$step "*) echo "$$step: FAIL" ;; \
+	  *) case " $$open " in *" $$step "*) echo "$$step: OPEN" ;; *) echo "$$step: PASS" ;; esac ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	if [ -z "$$open" ] && [ -z "$$(echo $$verdicts | tr ' ' '\n' | grep -v '^PASS$$')" ]; then \
+	  echo "make signoff: PASS"; \
+	else \
+	  echo "make signoff: OPEN, not signed off"; \
+	fi
+
+# HAND-OFF VIEWS
+# build/handoff/LEVEL collects what chip integration takes from each routed
+# level. The top's Liberty and LEF are written like the engine's, one corner
+# a session, and each mode's SDC is written back from the routed database.
+HANDOFF := $(BUILD)/handoff
+MODES := func scan_shift scan_capture mbist
+VIEW_CORNERS := slow typical fast
+
+$(TOP)/abstract.hash: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/abstract.tcl $(COMMON_TCL) $(TOP_SDC) \
+  $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/dve_engine_$(corner).lib) FORCE
+	$(call content_hash,dve 6_final)
+
+define top_view
+$(TOP)/dve_$(1).lib $(2) &: $(TOP)/abstract.hash
+	DESIGN=dve OUT_DIR=$(abspath $(TOP)) SDC_FILE=$(firstword $(TOP_SDC)) CORNER=$(1) VIEW_SOURCE=6_final \
+	  $(OPENROAD) flow/abstract.tcl > $(TOP)/abstract_$(1).log 2>&1 || { tail -20 $(TOP)/abstract_$(1).log; exit 1; }
+endef
+
+$(eval $(call top_view,slow,$(TOP)/dve.lef))
+$(eval $(call top_view,fast,))
+$(eval $(call top_view,typical,))
+
+.PHONY: top-views
+
+top-views: $(TOP)/dve.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/dve_$(corner).lib)
+
+define mode_sdc
+$(HANDOFF)/$(2)/$(2)_$(3).sdc: $(1)/6_final.odb $(1)/6_final.spef constraints/$(2)_$(3).sdc $(4) flow/views.tcl $(COMMON_TCL)
+	@mkdir -p $$(@D)
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=constraints/$(2)_$(3).sdc VIEW_FILE=$$(abspath $$@) \
+	  $(OPENROAD) flow/views.tcl > $(1)/views_$(3).log 2>&1 || { tail -20 $(1)/views_$(3).log; exit 1; }
+endef
+
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(ENGINE),dve_engine,$(mode),constraints/dve_engine_common.tcl)))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(TOP),dve,$(mode),constraints/dve_common.tcl $(ENGINE)/dve_engine_slow.lib)))
+
+define handoff_level
+handoff-$(2): $(1)/6_final.gds $(1)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib) \
+  $(1)/6_final.v $(1)/6_final.spef $(foreach mode,$(MODES),$(HANDOFF)/$(2)/$(2)_$(mode).sdc)
+	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
+	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
+	cp $(1)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(2)/
+	@ls -l $(HANDOFF)/$(2)
+endef
+
+$(eval $(call handoff_level,$(ENGINE),dve_engine))
+$(eval $(call handoff_level,$(TOP),dve))
+
+.PHONY: handoff handoff-dve_engine handoff-dve
+
+handoff:
+	$(MAKE) $(SIGNOFF_VARS) handoff-dve_engine handoff-dve
 
 # CONTINUOUS INTEGRATION
 check-floorplan: $(ENGINE)/3_place.def
@@ -245,10 +437,26 @@ check-floorplan: $(ENGINE)/3_place.def
 
 ci-flow: $(ENGINE)/3_place.odb check-floorplan
 
+# The function checks of each level and the flow run side by side, each
+# printing its output when it ends, to keep CI within 20 minutes. The cores
+# are shared out between them.
+CI_CORES := 6
+
+.PHONY: ci-engine ci-top ci-layout
+
 ci: $(MACRO_LIB)
-	signoff run signoff/dve_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/dve.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
-	$(MAKE) ci-flow top-synth
+	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-engine ci-top ci-layout
+
+ci-engine:
+	signoff run signoff/dve_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
+
+ci-top:
+	signoff run signoff/dve.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
+
+# check-floorplan reads a DEF that only the placement makes, so the flow's
+# own targets are made one at a time.
+ci-layout:
+	$(MAKE) -j 1 ci-flow top-synth
 	signoff run signoff/dve_engine.toml --early $(ENGINE)/3_place.odb
 	signoff run signoff/dve.toml --early $(TOP)/1_synth.v
 

@@ -178,7 +178,16 @@ if {$design eq "dve_engine"} {
   set channel 11.880
   set spine_utilization 0.50
   set column_height [expr {4 * $engine_height + 3 * $channel}]
-  set die_height [snap_up [expr {$column_height + 2 * $core_margin}] $y_grid]
+
+  # L2 STRIPS
+  # The north engines' L2 inputs and the south engines' outputs face the die
+  # edge. A strip of rows there holds their port buffers and the hold buffers
+  # of the inputs, which reach the engines straight from the ports. Each
+  # strip is tall enough to take one of the M8 straps (10.8 um pitch), its
+  # rails' only way up.
+  set l2_strip 7.560
+  set die_height [snap_up [expr {$column_height + 2 * $core_margin + 2 * $l2_strip}] $y_grid]
+  set l2_strip [expr {($die_height - 2 * $core_margin - $column_height) / 2.0}]
   set core_height [expr {$die_height - 2 * $core_margin}]
   set channel_area [expr {2 * 3 * $channel * $engine_width}]
   set spine_width [expr {(($cell_area + $scan_area) / $spine_utilization - $channel_area) / $core_height}]
@@ -205,7 +214,7 @@ if {$design eq "dve_engine"} {
   set east_x [expr {$die_width - $core_margin - $engine_width}]
   foreach side {w e} x [list $west_x $east_x] orientation {R0 MY} {
     for {set row 0} {$row < 4} {incr row} {
-      set y [expr {$die_height - $core_margin - ($row + 1) * $engine_height - $row * $channel}]
+      set y [expr {$die_height - $core_margin - $l2_strip - ($row + 1) * $engine_height - $row * $channel}]
       set y [snap_down $y $macro_y_grid]
       place_macro -macro_name u_engine_$side$row -location [list $x $y] -orientation $orientation -exact
     }
@@ -238,8 +247,8 @@ if {$design eq "dve_engine"} {
   # TAP, scan and clocks through the middle one. Shader launch leaves through
   # the middle east channel.
   proc channel_range {row_above} {
-    global die_height core_margin engine_height channel
-    set top [expr {$die_height - $core_margin - ($row_above + 1) * $engine_height - $row_above * $channel}]
+    global die_height core_margin engine_height channel l2_strip
+    set top [expr {$die_height - $core_margin - $l2_strip - ($row_above + 1) * $engine_height - $row_above * $channel}]
     return "[expr {$top - $channel + 0.5}]-[expr {$top - 0.5}]"
   }
   set slot0_pins {}

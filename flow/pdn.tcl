@@ -39,11 +39,17 @@ if {$design eq "dve_engine"} {
 
   # TOP GRID
   # The spine's rails reach the M8 and M9 mesh through M5 straps.
+  # An M8 strap runs along the middle of the north L2 strip, between the
+  # north engines and the core's edge; the south strip then takes one too.
+  set core [$block getCoreArea]
+  set north_edge [ord::dbu_to_microns [[[$block findInst u_engine_w0] getBBox] yMax]]
+  set strip_middle [expr {($north_edge + 1.080 + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
+  set m8_offset [expr {fmod($strip_middle - 0.800 - [ord::dbu_to_microns [$core yMin]], 10.800)}]
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 10.800 -offset [format %.3f $m8_offset]
   add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
@@ -60,9 +66,49 @@ if {$design eq "dve_engine"} {
   # Default V6 cuts stand 34 nm apart, against 45 in the deck.
   add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid engines -layers {M7 M8}
+
+  # L2 BUS COLUMNS
+  # The engines' L2 pins stand on M5 at a 0.096 um pitch along their north
+  # and south edges, in line with the M5 straps, and a strap in front of a
+  # pin leaves it no access. The straps keep out of those columns in the
+  # channels and strips while the grid is built; the spine's straps serve the
+  # rails there.
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set bus_keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dve_engine"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {prefix y0 y1} [list \
+        l2_in_ [$box yMax] [expr {[$box yMax] + [ord::microns_to_dbu 12.0]}] \
+        l2_out_ [expr {[$box yMin] - [ord::microns_to_dbu 12.0]}] [$box yMin]] {
+      set x0 ""
+      set x1 ""
+      foreach iterm [$inst getITerms] {
+        if {![string match $prefix* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set x0 [expr {$x0 eq "" ? [$pin xMin] : min($x0, [$pin xMin])}]
+        set x1 [expr {$x1 eq "" ? [$pin xMax] : max($x1, [$pin xMax])}]
+      }
+      if {$x0 eq ""} {
+        error "[$inst getName] has no $prefix pins"
+      }
+      set margin [ord::microns_to_dbu 0.500]
+      lappend bus_keepouts [odb::dbObstruction_create $block $m5 \
+        [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1]
+    }
+  }
 }
 
 pdngen -failed_via_report $out_dir/pdn_failed_vias.rpt
+if {$design ne "dve_engine"} {
+  foreach keepout $bus_keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
 
 # SUPPLY CHECK
 # Every cell and macro must reach the grid.

@@ -1,0 +1,288 @@
+# ENGINE CLOCK PINS
+# Left on the tree, each engine's clock pin would be balanced against the
+# engine's own insertion (up to 238 ps at the slow corner), so the engines'
+# registers would run with the spine's while their pins ran far ahead. The
+# drain outputs then reach the merge registers too early, and every drain bit
+# needs hold buffers. The pins leave the clock nets for the build and are
+# hung afterwards on taps of the spine's tree, ahead of its mean by about
+# the engine's own insertion.
+#
+# The window (routed engine views, fast corner): the engine's inputs need 50
+# to 104 ps of hold after its pin, and its outputs change 161 ps after it at
+# the earliest, so the pin leads the spine's registers by 92 to 143 ps. The
+# L2 inputs, which reach the north engines straight from their ports, want a
+# lead of at least 105 ps. Setup has hundreds of picoseconds either way.
+# ring_clk stays on the stock tree: the engines' ring insertion is 44 ps at
+# the fast corner, and the tree's own balancing keeps it.
+set plan_corner fast
+set engine_clock_lead 120
+set engine_clock_master dve_engine
+set engine_buffer BUFx12f_ASAP7_75t_L
+
+proc clock_plan_before {} {
+  global engine_clock_master engine_clock_pins
+  set block [ord::get_db_block]
+  set engine_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $engine_clock_master} {
+      continue
+    }
+    foreach pin {clk} {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "[$inst getName]/$pin has no clock net"
+      }
+      lappend engine_clock_pins [list $iterm $net $pin]
+      $iterm disconnect
+    }
+  }
+  puts "engine clock pins taken off the tree: [llength $engine_clock_pins]"
+}
+
+proc box_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc box_y {box} {
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ARRIVAL AT ONE CORNER
+# The rising clock's late arrival at a pin in the named corner. Hold is
+# decided at the fast corner, where wire-heavy paths run relatively later
+# than at the slow one, so the plan measures there.
+proc corner_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> path_corner] || $path_corner ne $corner} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$arrival eq "" || $time > $arrival} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc pin_arrival {iterm} {
+  global plan_corner
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [corner_arrival [get_pins $name] $plan_corner]
+}
+
+# MEAN REGISTER ARRIVAL
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set arrival [corner_arrival $pin $::plan_corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock has a clock arrival"
+  }
+  return [list [expr {$total / $count}] $count]
+}
+
+# ENGINE CHAINS
+# The engine pins hang on chains of buffers of their own: a shared head from
+# the clock port along the middle channel to the spine, then a chain for
+# each engine up or down the spine's centre and across to its pin. A chain
+# of buffers tracks the register tree across corners, where a long wire from
+# a late tap did not, and its number of stages sets the latency. The path
+# keeps off the engines, where a straight line would leave the buffers to be
+# legalized far away.
+set engine_head_stages 2
+
+proc spine_centre {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  return [expr {([$core xMin] + [$core xMax]) / 2}]
+}
+
+# Points at equal steps along a path of corners.
+proc path_points {corners count} {
+  set total 0
+  set segments {}
+  for {set i 0} {$i + 3 < [llength $corners]} {incr i 2} {
+    lassign [lrange $corners $i [expr {$i + 3}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend segments [list $x0 $y0 $x1 $y1 $length]
+    set total [expr {$total + $length}]
+  }
+  set points {}
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {($k + 0.5) * $total / $count}]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 length
+      if {$along <= $length || $segment eq [lindex $segments end]} {
+        set fraction [expr {$length > 0 ? double($along) / $length : 0.0}]
+        lappend points [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        break
+      }
+      set along [expr {$along - $length}]
+    }
+  }
+  return $points
+}
+
+proc build_chain {name source points} {
+  global engine_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $engine_buffer]
+  set buffers {}
+  set net $source
+  set stage 0
+  foreach {x y} $points {
+    set buffer [odb::dbInst_create $block $master clkbuf_${name}_$stage]
+    set output [odb::dbNet_create $block clknet_${name}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $output
+    incr stage
+  }
+  return [list $net $buffers]
+}
+
+proc build_engine_head {} {
+  global engine_head_stages
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set box [$port getBBox]
+  set corners [list [box_x $box] [box_y $box] [spine_centre] [box_y $box]]
+  lassign [build_chain engine_head [$port getNet] [path_points $corners $engine_head_stages]] net buffers
+  return $net
+}
+
+proc build_engine_chain {iterm index stages} {
+  global engine_head_net
+  set head [net_driver_location $engine_head_net]
+  set end [$iterm getBBox]
+  set corners [list {*}$head [spine_centre] [box_y $end] [box_x $end] [box_y $end]]
+  lassign [build_chain engine_$index $engine_head_net [path_points $corners $stages]] net buffers
+  $iterm connect $net
+  return $buffers
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [box_x $box] [box_y $box]]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc remove_engine_chain {iterm buffers} {
+  $iterm disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+proc clock_plan_after {} {
+  global engine_clock_pins engine_clock_lead out_dir
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  lassign [mean_register_arrival clk] mean count
+  set target [expr {$mean - $engine_clock_lead}]
+  puts [format "clk: mean register arrival %.1f ps over %d registers, engine pin target %.1f ps" \
+    $mean $count $target]
+
+  # ROUNDS
+  # A first chain of six stages gives each engine its delay a stage; the
+  # chain is then rebuilt with the number of stages that meets the target.
+  set ::engine_head_net [build_engine_head]
+  set chains {}
+  set index 0
+  foreach entry $engine_clock_pins {
+    lassign $entry iterm root pin
+    dict set chains $index [list $iterm 6 [build_engine_chain $iterm $index 6]]
+    incr index
+  }
+  foreach round {1 2 3} {
+    detailed_placement
+    estimate_parasitics -placement
+    set head_arrival [pin_arrival [lindex [$::engine_head_net getITerms] 0]]
+    set rebuilt 0
+    dict for {index chain} $chains {
+      lassign $chain iterm stages buffers
+      set arrival [pin_arrival $iterm]
+      set stage_delay [expr {($arrival - $head_arrival) / $stages}]
+      set wanted [expr {max(1, round(($target - $head_arrival) / $stage_delay))}]
+      puts [format "round %d: %s/clk %.1f ps (%+.1f) over %d stages" $round \
+        [[$iterm getInst] getName] $arrival [expr {$arrival - $target}] $stages]
+      if {$wanted != $stages && abs($arrival - $target) > 0.5 * $stage_delay} {
+        remove_engine_chain $iterm $buffers
+        dict set chains $index [list $iterm $wanted [build_engine_chain $iterm ${index}_$round $wanted]]
+        incr rebuilt
+      }
+    }
+    if {$rebuilt == 0} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "clk: mean register arrival %.1f ps" [lindex [mean_register_arrival clk] 0]]
+  write_db $out_dir/4_cts_tree.odb
+
+  # DELAY CELLS FOR HOLD
+  # The spine's chains step between clock-gate branches up to 45 ps apart at
+  # the fast corner, and about 3,800 scan inputs of the queues miss hold by
+  # up to that. Plain buffers took over 8,000 and ran into repair's ceiling
+  # (RSZ-0060), so the top's hold repair may use the kit's delay cells,
+  # which the common list bars with the other xp67 cells.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+  # HOLD BUFFER CEILING
+  # Even so, repair stopped at its ceiling of 20% of the instances with
+  # 78 ps of hold TNS left, so the top's hold passes may add up to 40%.
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing {args} {
+    if {"-hold" in $args} {
+      lappend args -max_buffer_percent 40
+    }
+    uplevel 1 [list ::repair_timing_stock {*}$args]
+  }
+}
+
+# TREE
+# Small leaf clusters: with the defaults, leaves of the input register's
+# branch spanned the channel and reached 190 ps of slew. Small clusters of
+# clock gates too, which keeps the gated branches near the mean.
+proc clock_plan_build {} {
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 20 \
+    -macro_clustering_size 2 \
+    -macro_clustering_max_diameter 40 \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+}
