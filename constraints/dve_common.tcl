@@ -39,9 +39,22 @@ set_output_delay {*}$core -max 450 $l2_outputs
 set_output_delay {*}$core -min 0 $l2_outputs
 
 # SCAN
+# Each engine's chain 0 starts in its ring node, so scan_in[4i] reaches a
+# ring_clk cell first and is timed against ring_clk.
 set scan_budget [expr {$scan_shift ? 5000 : $clk_period / 2}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set ring_scan_inputs {}
+set core_scan_inputs {}
+for {set chain 0} {$chain < 45} {incr chain} {
+  if {$chain < 32 && $chain % 4 == 0} {
+    lappend ring_scan_inputs "scan_in\[$chain\]"
+  } else {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+  }
+}
+set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring -min 0 [get_ports $ring_scan_inputs]
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

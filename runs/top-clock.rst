@@ -1,0 +1,123 @@
+=====================
+The top's clock plan
+=====================
+
+The stock clock tree at the top spread the spine's register latency over
+200 to 660 ps and needed about 7,500 hold buffers, which could not be
+legalized (:doc:`top-spine`). These runs took the spine-30 placement (commit
+``631f52e``) through the tree alone, against the first routed engine's views,
+and read the register latency per group in one session per corner (placement
+parasitics, the platform's clock wire estimate). Figures are ps.
+
+Diagnosis
+=========
+
+* The tree builder balances each engine's clock pin against the engine's own
+  insertion (238 ps at SS), so the engines run far ahead of the spine. The
+  routed engine's views leave a narrow window instead: its inputs need 50 to
+  104 ps of hold after the pin and its outputs change 161 ps after it at the
+  earliest (FF), so the pin has to lead the spine's registers by 92 to
+  143 ps at the fast corner. The L2 inputs, which reach the north engines
+  straight from their ports, want a lead of at least 105 ps.
+* The leaf of the input register's branch spanned the channel: 22 sinks,
+  34.9 fF and 190 ps of slew at FF, 63 ps of wire delay to its far flop. The
+  input register then sat 76 ps behind the reference register at FF.
+* The default clusters of clock gates (up to four within 281 um) gave long
+  unbuffered wires to the gates, whose branches then ran late at FF and early
+  at SS.
+
+Tree settings
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - mean SS / FF
+     - queues at FF, min..max
+     - input register at FF, mean against the mean
+     - result
+   * - A
+     - stock clustering
+     - 541 / 359
+     - 280..402
+     - +11
+     - 4,328 hold endpoints, repair stopped at 7,952 buffers (RSZ-0060)
+   * - B
+     - leaves of 20 within 30 um, gates by 4 within 60 um
+     - 553 / 368
+     - 289..409
+     - +44
+     - input branch worse
+   * - C
+     - B and ``-delay_buffer_derate 0``
+     - 553 / 368
+     - 289..409
+     - +44
+     - identical to B
+   * - D
+     - leaves of 12 within 20 um, gates by 2 within 40 um
+     - 475 / 320
+     - 267..366
+     - -13
+     - kept
+
+``-balance_levels`` is obsolete in this OpenROAD and changes nothing.
+
+Engine clock pins
+=================
+
+Hung on the nearest tap of the register tree whose arrival fit, the north
+and south engines found no early enough tap within 60 um (377 against a
+295 target at SS). Moving clock gates to other taps to even their branches
+(tried once) overloaded the taps and widened the spread, and was dropped.
+Each engine pin now hangs on a buffer chain of its own: a shared head from
+the clock port along the middle channel to the spine, then up or down the
+spine's centre and across to the pin, with the number of stages set at the
+fast corner in up to three rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - stages
+     - pin arrival at FF
+     - lead on the spine's mean (250.8)
+   * - w1, e1
+     - 5
+     - 133.9, 134.6
+     - 117, 116
+   * - w2, e2
+     - 4
+     - 131.7, 131.2
+     - 119, 120
+   * - w0, e0
+     - 2
+     - 146.4, 171.7
+     - 104, 79
+   * - w3, e3
+     - 2
+     - 154.8, 158.6
+     - 96, 92
+
+The row 0 and row 3 engines stand about 250 um of spine from the clock port,
+which no chain covers in the time the window allows; hold repair takes up
+their 10 to 40 ps.
+
+Repair
+======
+
+With the scan chains in place, 11,706 endpoints missed hold by the 10 ps
+margin after the tree, about 3,800 of them queue scan inputs, where a chain
+steps between clock-gate branches up to 45 ps apart. Repair stopped at its
+ceiling twice (8,490 buffers, then 8,461 with the kit's delay cells allowed),
+with 78 ps of TNS left. With the ceiling at 40% of the instances the tree
+stage finished: 11,860 and 1,548 hold buffers, 49,521 cells, 84.8% of the
+core with the engines, setup -66.1 ps on the one path from ``scan_in[32]``
+to a BIST synchronizer, hold -31.5 ps on a drain merge register.
+
+Global route then stopped at pin access: the top's M5 straps stood in front
+of engine L2 pins (DRT-0073). The grid now keeps its M5 straps out of the L2
+pin columns; a check of the rebuilt grid found none of the 4,368 L2 pins in
+line with a strap.
