@@ -209,8 +209,12 @@ if {$design eq "dve_engine"} {
   source $platform_dir/openRoad/make_tracks.tcl
 
   # ENGINES
-  # Row 0 is the north row, where the L2 buses enter.
-  set west_x $core_margin
+  # Row 0 is the north row, where the L2 buses enter. The west engines stand
+  # on x_grid, so that their L2 pins (on the engine's own M5 tracks) meet the
+  # top's M5 tracks; at the core's edge they stood half a track off, and the
+  # router found no access point for one of them (DRT-0073). The mirrored
+  # east engines meet the tracks at the core's edge.
+  set west_x [snap_up $core_margin $x_grid]
   set east_x [expr {$die_width - $core_margin - $engine_width}]
   foreach side {w e} x [list $west_x $east_x] orientation {R0 MY} {
     for {set row 0} {$row < 4} {incr row} {
