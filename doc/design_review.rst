@@ -249,3 +249,35 @@ valid behind its clock gate (DR-1) or ``tap_tdo_en`` without its reset
        quads to a draining engine.
      - documented only. The cycle model has no drain option, and no bench
        run measures the stall.
+
+Runs for the layout findings
+============================
+
+DR-8 to DR-11 are settled by sign-off runs. The engine's figures are from the
+recorded run of ``signoff/dve_engine.toml`` (SIGNOFF PASS, flow at commit
+``b823579``, :doc:`../runs/engine-route`); the top's from the top's make run at commit `42a0102` (build/dve, `runs/top-clock.rst`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - id
+     - engine
+     - top
+   * - DR-8
+     - ``scan_out[0:3]`` leave their chains through a buffer at the pin,
+       with no lockup latch on the last hop; timing passed in all four modes
+       at SS, TT and FF (setup +44.5 ps func SS, +4,200.7 ps scan shift SS).
+     - not run: the top has no routed database yet.
+   * - DR-9
+     - power 23.34 mW, of which the eight SRAMs 17.10 mW (the run-time view
+       without the placeholder internal power, so about 2.1 mW each with
+       leakage).
+     - not run.
+   * - DR-10
+     - static IR drop 0.290% (2.03 mV) against the engine's 0.4% share.
+     - not run; ``make check-targets-final`` adds the two shares at 1.25 times peak once it is.
+   * - DR-11
+     - 15,898 synthesized cells against the checked ceiling of 43,950
+       (1.5 times 29,300); size passed.
+     - 29,195 synthesized cells against the ceiling of 30,000 (1.5 times 20,000), from the synthesis log; the size check itself has not run on the top.

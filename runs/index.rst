@@ -87,16 +87,27 @@ exist.
      - 
      - 45 chains, spread 2.24%
      - :doc:`scan`
-   * - engine-route
+   * - engine-route (first)
      - ``801e29b``
      - dve_engine
-     - GDS and sign-off
+     - GDS and sign-off, no scan
      - +91.1
      - 0
      - +6.8 (FF); sign-off +4.7 func, -140 scan shift
      - 0
      - 0
      - 47.3%, 20,005 cells
+     - earlier version of :doc:`engine-route`
+   * - engine-route
+     - ``b823579``
+     - dve_engine
+     - GDS and recorded sign-off, SIGNOFF PASS
+     - +44.5
+     - 0
+     - +5.3 (FF, every mode)
+     - 0
+     - 0
+     - 52.6%, 23,032 cells
      - :doc:`engine-route`
    * - top-cts
      - ``801e29b``
@@ -120,3 +131,14 @@ exist.
      - 
      - 187.92 x 600.48 um
      - :doc:`top-spine`
+   * - top-clock
+     - ``631f52e`` placement, plan at ``5b363db``
+     - dve
+     - clock tree and repair (pilot against the first routed engine)
+     - -66.1 after repair
+     - -230.8
+     - -31.5, 13,408 hold buffers
+     - pin access stopped global route
+     - 
+     - 49,521 cells, 84.8% with the engines
+     - :doc:`top-clock`

@@ -121,3 +121,49 @@ Global route then stopped at pin access: the top's M5 straps stood in front
 of engine L2 pins (DRT-0073). The grid now keeps its M5 straps out of the L2
 pin columns; a check of the rebuilt grid found none of the 4,368 L2 pins in
 line with a strap.
+
+Top through the tree at commit 42a0102
+=======================================
+
+``make top-gds`` against the recorded engine's views (``build/dve``), with
+the strips, the grid's L2 keep-outs and the west engines on the M5 tracks.
+Figures from the stage summaries and reports (setup SS, hold FF, placement
+parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - cells
+     - note
+   * - placement
+     - -8.8 / -8.8
+     -
+     - 33,586
+     - 82.1% of the core with the engines; 615.60 x 187.92 um
+   * - scan
+     - -8.8
+     -
+     -
+     - 13 chains of 1,025 and 1,026 cells, 3 lockup latches
+   * - clock tree and repair
+     - -67.6 / -585.5
+     - -45.6 / -148.0
+     - 48,896
+     - 11,413 hold endpoints, 11,560 and 1,208 hold buffers
+
+::
+
+  clk: mean register arrival 251.3 ps over 13291 registers, engine pin target 131.3 ps
+  round 3: u_engine_e1/clk 134.6 ps (+3.3) over 5 stages
+  round 3: u_engine_w2/clk 131.6 ps (+0.3) over 4 stages
+  round 3: u_engine_e0/clk 171.9 ps (+40.7) over 2 stages
+  round 3: u_engine_w3/clk 155.3 ps (+24.0) over 2 stages
+
+The worst setup path runs from ``scan_in[32]`` to the first stage of a BIST
+done synchronizer (-67.6 ps against half a period of input budget); the worst
+hold, -45.6 ps, lands on a BIST start register's scan input. Global route
+passed its overflow check and was repairing hold when the session ended, so
+the top has no detailed route yet.

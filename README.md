@@ -2,41 +2,49 @@
 
 durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, built in ASAP7 at 891 MHz. It takes two 2x2 quads a cycle from the rasterizer, steers each quad to the engine that owns its 16x16-sample tile, keeps a depth-sorted list of an opaque entry and up to four translucent layers for every sample in SRAM, and drains each finished tile one sample a cycle to shader launch. Eight hardened engines (`dve_engine`, eight 128x64 SRAMs each) stand in two columns about the spine of the top level (`dve`), which holds the input register, the per-engine quad queues, the drain tree, the configuration ring node and an IEEE 1149.1 TAP with memory BIST control.
 
-<img src="runs/trial-top-place.png" width="150" alt="placed top level: eight engines in two columns about the spine">
+<img src="runs/top-cts-place.png" width="150" alt="placed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The picture is the placed top level of the trial run (engines as blue abstracts, spine and channel logic between them).
+The pictures are the placed top level of the run at commit `42a0102` (engines as blue abstracts, spine and channel logic between them, the L2 strips at the top and bottom edges; `scripts/layout_image.py` on `build/dve/3_place.def`) and the routed engine of the recorded run.
 
-**Status: not signed off.** Both levels are placed at full size. The engine has been taken through its clock tree, routing and GDS and has had one whole sign-off run (SIGNOFF FAIL, 23 checks passing; the misses stand in `signoff/pending`). The top's clock tree failed to legalize its hold buffers in the narrow spine, so the top has no routed database or GDS. The scan stage runs on the placed databases but is not yet part of the routed engine. The RTL is not frozen.
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level is placed, scan-stitched and taken through its clock tree and repair; global route was still repairing hold when this record was written, at commit `42a0102` (`make top-gds`, build/dve); it has no detailed route, GDS or sign-off run yet. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Figures are from the trial run (commit `0f59a7b`, `make synth engine-place top-place`, recorded in `runs/trial.rst`) unless the row says otherwise. Placement timing uses ideal clocks and estimated wires, the SRAM's typical-only Liberty with a 10% derate, and at the top the placed engine's timing model, so every timing figure here is an estimate.
+Engine figures are from the recorded engine run above; the top's are from the top's make run at commit `42a0102` (build/dve, `runs/top-clock.rst`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 34 ps uncertainty | 1.122 ns, placed WNS no worse than -56 ps | placed: engine +163.9 ps, top +150.7 ps, TNS 0 at both; routed engine at sign-off +91.1 ps (`runs/engine-route.rst`, commit `801e29b`) | met at placement; engine met routed |
-| hold at FF, 8 ps uncertainty | no violation | routed engine +4.7 ps in func; -140 ps in scan shift on one crossing (no scan cells yet); top not routed | open |
-| sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (commit `0757a98`) | met (bench) |
+| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -67.6 ps after the clock tree's repair (TNS -585.5 ps, a few scan-port and clock-gate enable paths), not yet routed | engine met; top open |
+| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top -45.6 ps after the clock tree's repair (TNS -148.0 ps), 12,768 hold buffers | engine met; top open |
+| sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
-| engine size | about 22,000 instances, ceiling 44,000 | 15,898 cells at LANES = 2, 12,337 at LANES = 1 | under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 28,902 | met |
-| SLVT share | at most 32% of cells | 0% (LVT only) | met |
-| engine utilization | 46% | 44.2% placed; 45.9% with scan-flop area allowed for | met |
+| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,032 placed cells after scan, tree and repair | synthesized count under the estimate by 28% |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 48,896 cells after the clock tree and repair | met |
+| SLVT share | at most 32% of cells | 0% at both levels (LVT only) | met |
+| engine utilization | 46% | 52.6% routed (45.0% placed, before the 4,013 scan flops and 5,018 hold buffers) | over by 6.6 points, listed |
 | channels between engines | at most 12 um | 11.88 um | met |
-| routing layers | engine M1-M6, top up to M7, power M8-M9 | routed engine M2-M6 signal wiring; top not routed | engine met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.375% (sign-off ir); top not run | engine met |
-| scan chains | balanced within 5%, 3% of wirelength | on placement: 45 chains within 2.24%; scan distance 2.93% of HPWL over the design, 3.35% in the engine alone (`runs/scan.rst`) | partly met, not routed |
-| MBIST through the TAP | March C-, first failing address per macro | passes on RTL (`test=mbist`, with and without an injected fault) | RTL only |
+| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine M2-M6; top not routed | engine met; top not routed |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top not run; the IR split check (`make check-targets-final`) waits for it | engine met; top not run |
+| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); engine 4 chains of 1,003 and 1,004; shift simulation through the routed engine's 4 chains, 4,023 bits, no error; scan distance 2.83% of the routed engine's signal wire; the top's routed chains wait for its route | engine met; top open |
+| MBIST through the TAP | March C-, first failing address per macro | engine gatesim 22 of 22 on the routed netlist, with and without an injected fault; top not run on a routed netlist | engine met; top open |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | engine: SIGNOFF FAIL with 23 checks passing (gatesim since fixed); top: `--only lock,design,bench,mutants` and `--early` pass | not signed off |
+| coverage | 90% of lines and branches | engine 100% and 100% at sign-off; in CI at both levels | met |
+| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (27 checks); top not run on a layout (bench, mutants, coverage and `--early` pass in CI) | not signed off |
 
 ## Open items
 
-- The engine: scan stage ahead of the clock tree, port buffers, one over-slew net, and a record run (`signoff/pending`).
-- The top: the floorplan now gives the spine the 30 um its vertical nets need (`runs/top-spine.rst`), which cut the unplaced hold buffers from 303 to 47 but not to zero; a clock structure of the top's own along the spine comes next, then routing, GDS and its sign-off run.
-- Flat timing across the hierarchy and the scan shift simulation on routed netlists. The four-state reset run (`scripts/four_state.sh`) and the target check (`scripts/check_targets.py`) pass on the RTL and the trial placement; the routing-layer target waits for routing.
+- The top level: detailed route, GDS and its whole sign-off run, then flat timing (`make flat-timing`), the clock report, the routed-chain checks and the IR split. The clock plan (`flow/clock_top.tcl`, `runs/top-clock.rst`) replaced the stock tree, whose hold buffers could not be legalized; the top now legalizes its 12,768 hold buffers, but they take the cell count to 48,896, and the north and south engines stand 10 to 40 ps outside the hold window that the engine's views leave, because no chain from the clock port reaches them in time.
+- Hold buffers on scan inputs dominate at both levels (about 11,400 top endpoints after the tree): the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, and would change the engine's scan stage.
+- The own checks that need the routed top fail for want of it and stand in `signoff/pending` under their target names.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
-- No sign-off item is listed in `signoff/pending` yet, because only the bench, mutants and early checks have been run; the full run will list every miss there with its figure.
+- Three top-level mutants survive (the ready rule's constant, a read enable stuck at 1, the counters' request synchronizer), listed in `runs/mutants.rst`.
+- Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers (mostly on scan inputs between flops of different clock leaves) came after the core was sized. A chain order that follows the clock leaves would need fewer.
+- The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
+- `make signoff` has not been run from a clean checkout; see Running.
+
+## RTL freeze
+
+The RTL is frozen at commit `e503a2a` (45 scan ports): no file under `rtl/` has changed since, and none of the runs above called for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -66,4 +74,11 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench and mutants at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top. Other targets: `make synth` (both levels and the one-lane engine count), `make engine-place`, `make engine-abstract`, `make top-place`, `make engine-cts`, `make engine-route`, `make engine-gds` and the same for the top (whose clock tree does not legalize yet). The own checks are `scripts/four_state.sh`, `scripts/check_targets.py`, `scripts/check_scan.py` and `scripts/scan_shift_sim.py`. A stage reruns only when the content of its inputs changes.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 8 min 18 s on a clean clone with an empty HOME at commit `5b363db`.
+
+Other targets:
+
+- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. It has not been run end to end: the top is not routed yet, and a rebuild from a clean checkout (about three hours) was not run.
+- `make handoff`: collects GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and each mode's SDC into `build/handoff/LEVEL/`.
+- Stages: `make synth`, `make engine-place`, `engine-scan`, `engine-cts`, `engine-grt`, `engine-route`, `engine-gds`, `engine-abstract`, and `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-gds`. A stage reruns only when the content of its inputs changes.
+- Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` and `scan-check-final` (chain balance, scan wirelength, shift simulation through every chain), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
