@@ -142,3 +142,14 @@ exist.
      - 
      - 49,521 cells, 84.8% with the engines
      - :doc:`top-clock`
+   * - top-clock (final)
+     - ``42a0102``
+     - dve
+     - global route and repair
+     - -25.6
+     - -85.2
+     - +8.5 (FF, estimate); 13,873 hold buffers in all
+     - 0
+     - not routed
+     - 50,947 cells, 84.9% with the engines
+     - :doc:`top-clock`

@@ -153,6 +153,11 @@ parasitics).
      - -45.6 / -148.0
      - 48,896
      - 11,413 hold endpoints, 11,560 and 1,208 hold buffers
+   * - global route and repair
+     - -25.6 / -85.2
+     - +8.5 / 0
+     - 50,947
+     - overflow 0, antennas 0; 1,105 hold buffers for the 15 ps margin, then the 25 ps functional pass; 84.9%
 
 ::
 
@@ -165,5 +170,7 @@ parasitics).
 The worst setup path runs from ``scan_in[32]`` to the first stage of a BIST
 done synchronizer (-67.6 ps against half a period of input budget); the worst
 hold, -45.6 ps, lands on a BIST start register's scan input. Global route
-passed its overflow check and was repairing hold when the session ended, so
-the top has no detailed route yet.
+and its repair left no overflow and no antenna violation; setup -25.6 ps
+(five endpoints, worst ``scan_out[0]`` against its half-period budget) and
+hold +8.5 ps on global-route parasitics. The detailed route had only just
+started when this record was written, so the top has no GDS yet.

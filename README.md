@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the placed top level of the run at commit `42a0102` (engines as blue abstracts, spine and channel logic between them, the L2 strips at the top and bottom edges; `scripts/layout_image.py` on `build/dve/3_place.def`) and the routed engine of the recorded run.
 
-**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level is placed, scan-stitched and taken through its clock tree and repair; global route was still repairing hold when this record was written, at commit `42a0102` (`make top-gds`, build/dve); it has no detailed route, GDS or sign-off run yet. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level is placed, scan-stitched and taken through its clock tree and global route at commit `42a0102` (`make top-gds`, build/dve): no overflow, no antenna violation, setup -25.6 ps and hold +8.5 ps on global-route parasitics; its detailed route had just started when this record was written, so it has no GDS or sign-off run yet. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
@@ -14,12 +14,12 @@ Engine figures are from the recorded engine run above; the top's are from the to
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -67.6 ps after the clock tree's repair (TNS -585.5 ps, a few scan-port and clock-gate enable paths), not yet routed | engine met; top open |
-| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top -45.6 ps after the clock tree's repair (TNS -148.0 ps), 12,768 hold buffers | engine met; top open |
+| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -25.6 ps at global route (TNS -85.2 ps over 5 endpoints, worst on `scan_out[0]`; -67.6 ps after the clock tree), not yet detail-routed | engine met; top open |
+| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top +8.5 ps at global route (-45.6 ps after the clock tree), with 12,768 hold buffers at the tree and 1,105 more at global route | engine met; top open |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,032 placed cells after scan, tree and repair | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 48,896 cells after the clock tree and repair | met |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,947 cells after global route and its repair | met |
 | SLVT share | at most 32% of cells | 0% at both levels (LVT only) | met |
 | engine utilization | 46% | 52.6% routed (45.0% placed, before the 4,013 scan flops and 5,018 hold buffers) | over by 6.6 points, listed |
 | channels between engines | at most 12 um | 11.88 um | met |
@@ -74,7 +74,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 8 min 18 s on a clean clone with an empty HOME at commit `5b363db`.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 8 min 51 s on a clean clone with an empty HOME at commit `a9247c6`.
 
 Other targets:
 
