@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the placed top level of the run at commit `42a0102` (engines as blue abstracts, spine and channel logic between them, the L2 strips at the top and bottom edges; `scripts/layout_image.py` on `build/dve/3_place.def`) and the routed engine of the recorded run.
 
-**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level is placed, scan-stitched and taken through its clock tree and global route at commit `42a0102` (`make top-gds`, build/dve): no overflow, no antenna violation, setup -25.6 ps and hold +8.5 ps on global-route parasitics; its detailed route had just started when this record was written, so it has no GDS or sign-off run yet. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level is placed, scan-stitched and taken through its clock tree and global route at commit `42a0102` (`make top-gds`, build/dve): no overflow, no antenna violation, setup -25.6 ps and hold +8.5 ps on global-route parasitics; its detailed route was started and stopped for this landing, so it has no GDS or sign-off run yet. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
