@@ -214,12 +214,18 @@ if {$design eq "dve_engine"} {
   # top's M5 tracks; at the core's edge they stood half a track off, and the
   # router found no access point for one of them (DRT-0073). The mirrored
   # east engines meet the tracks at the core's edge.
+  # The engines' side pins are on M4 (0.048 um pitch) and M6 (0.064 um), so
+  # their rows stand on 0.192 um, the smallest step that keeps both on the
+  # top's tracks; on 0.048 um alone, rows 2 and 3 had their M6 pins between
+  # tracks and the detailed route stopped (DRT-0255). Rounding to the nearest
+  # step keeps the channels at 11.856 um.
+  set engine_y_grid 0.192
   set west_x [snap_up $core_margin $x_grid]
   set east_x [expr {$die_width - $core_margin - $engine_width}]
   foreach side {w e} x [list $west_x $east_x] orientation {R0 MY} {
     for {set row 0} {$row < 4} {incr row} {
       set y [expr {$die_height - $core_margin - $l2_strip - ($row + 1) * $engine_height - $row * $channel}]
-      set y [snap_down $y $macro_y_grid]
+      set y [expr {round($y / $engine_y_grid) * $engine_y_grid}]
       place_macro -macro_name u_engine_$side$row -location [list $x $y] -orientation $orientation -exact
     }
   }
@@ -298,6 +304,44 @@ foreach inst [$block getInsts] {
   set origin_y [ord::dbu_to_microns [lindex [$inst getOrigin] 1]]
   if {abs($origin_y / $macro_y_grid - round($origin_y / $macro_y_grid)) > 1e-6} {
     error "macro [$inst getName] is off the track grid at y $origin_y"
+  }
+  # A block's pins must have a track of their own layer through their
+  # centre, across the pin for a vertical layer and along it for a
+  # horizontal one.
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set mpins [$mterm getMPins]
+    if {[llength $mpins] == 0 || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      error "layer [$layer getName] has no tracks"
+    }
+    set pin_box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set patterns [$grid getNumGridPatternsY]
+      set getter getGridPatternY
+    } else {
+      set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set patterns [$grid getNumGridPatternsX]
+      set getter getGridPatternX
+    }
+    set on_track 0
+    for {set index 0} {$index < $patterns} {incr index} {
+      lassign [$grid $getter $index] origin count step
+      if {$centre >= $origin && ($centre - $origin) % $step == 0 && ($centre - $origin) / $step < $count} {
+        set on_track 1
+      }
+    }
+    if {!$on_track} {
+      error "pin [$inst getName]/[$mterm getName] on [$layer getName] has no track through its centre"
+    }
   }
   foreach other $placed_blocks {
     set other_box [$other getBBox]
