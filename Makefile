@@ -163,6 +163,19 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # with the chains stitched, or 3_place for a run without them. The seventh
 # argument is the level's own clock plan (flow/cts.tcl, CLOCK PLAN), if it
 # has one.
+# ECO
+# A level that names it repairs on its routed wires before the finishing
+# stage (flow/eco.tcl), which then starts from 5_3_eco.odb.
+define eco_stage
+$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl $(COMMON_TCL) $(3) $(4) FORCE
+	$$(call content_hash,$(2) $(ROUTE_THREADS))
+
+$(1)/5_3_eco.odb: $(1)/eco.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	@cat $(1)/eco_summary.txt
+endef
+
 define backend_stages
 $(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
 	$$(call content_hash,$(2) $(CTS_SOURCE))
@@ -189,11 +202,13 @@ $(1)/5_2_route.odb: $(1)/route.hash
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(1)/route.log 2>&1 || { tail -30 $(1)/route.log; exit 1; }
 	@cat $(1)/route_summary.txt
 
-$(1)/finish.hash: $(1)/5_2_route.odb flow/finish.tcl $(COMMON_TCL) $(3) $(4) FORCE
+$(if $(8),$$(eval $$(call eco_stage,$(1),$(2),$(3),$(4))))
+
+$(1)/finish.hash: $(1)/$(if $(8),5_3_eco,5_2_route).odb flow/finish.tcl $(COMMON_TCL) $(3) $(4) FORCE
 	$$(call content_hash,$(2))
 
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/finish.hash
-	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) \
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) FINISH_INPUT=$(if $(8),5_3_eco,5_2_route) \
 	  $(OPENROAD) flow/finish.tcl > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
 	@cat $(1)/final_summary.txt
 
@@ -209,7 +224,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call backend_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef))
-$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef,flow/clock_top.tcl))
+$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef,flow/clock_top.tcl,eco))
 
 engine-cts: $(ENGINE)/4_cts.odb
 engine-grt: $(ENGINE)/5_1_grt.odb

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $out_dir/5_2_route.odb
+# The routed database, or the ECO stage's where the level has one.
+set finish_input 5_2_route
+if {[info exists ::env(FINISH_INPUT)]} {
+  set finish_input $::env(FINISH_INPUT)
+}
+read_db $out_dir/$finish_input.odb
 read_repair_views
 set block [ord::get_db_block]
 

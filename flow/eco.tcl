@@ -1,0 +1,177 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# ECO ON THE ROUTED DATABASE
+# Repairs the setup and hold misses that the detailed route leaves, on the
+# parasitics extracted from its wires, then legalizes only the new and
+# resized cells and routes again only the nets whose pins changed or moved.
+# It writes 5_3_eco.odb, from which the finishing stage goes on.
+
+read_db $out_dir/5_2_route.odb
+read_repair_views
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# As in the repair at global route: scan_en is freed, so that the shift
+# paths are repaired too.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# PARASITICS
+# One set of extraction rules serves every corner; the SPEF is read once for
+# each, since a single read leaves the fast corner's hold a few ps off.
+# The repair reads the extracted wires of the nets that it leaves alone; the
+# margins below stand for the wires of the cells that it adds.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {name} {
+  global out_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}
+extract_routed eco_before
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_before_hold.rpt
+write_summary eco_before
+
+# TRIGGER
+# Sign-off read the engine's hold 4 ps worse than this extraction did, and
+# the same setup, so the repair runs only where setup is under 5 ps or hold
+# under 8 ps. Otherwise the routed database goes on unchanged.
+set time_unit [sta::unit_scale time]
+set setup_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] / $time_unit}]
+set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] / $time_unit}]
+if {$setup_before >= 5.0 && $hold_before >= 8.0} {
+  puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_before $hold_before]
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_hold.rpt
+  write_summary eco " new_cells 0 touched_nets 0 repaired no"
+  write_db $out_dir/5_3_eco.odb
+  exit
+}
+
+# SNAPSHOT
+# Master and location of every cell, and the pins of every net, before the
+# repair.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set before_master {}
+array set before_location {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set before_master($name) [[$inst getMaster] getName]
+  set before_location($name) [$inst getLocation]
+}
+array set before_net {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set before_net([$net getName]) [net_signature $net]
+}
+
+# REPAIR
+# Setup with a margin of 5 ps, hold with 10 ps: the 4 ps by which sign-off
+# read the engine's hold worse, and the wires of the added cells.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net is routed again when its pins changed, when one of its cells moved
+# or changed master, or when it is new.
+set touched {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_master($name)]} {
+    incr new_cells
+  } elseif {$before_master($name) ne [[$inst getMaster] getName] || $before_location($name) ne [$inst getLocation]} {
+    incr changed_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before_net($name)] || $before_net($name) ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts [format "eco: %d new cells, %d moved or resized, %d nets touched, %d wires destroyed" \
+  $new_cells $changed_cells [dict size $touched] $destroyed]
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+
+# DETAILED ROUTE
+# The thread count is pinned so that runs repeat exactly.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $out_dir/eco_drc.rpt \
+  -output_maze $out_dir/eco_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $out_dir/eco_antennas.rpt
+
+# REPORTS
+set violations 0
+if {[file exists $out_dir/eco_drc.rpt]} {
+  set report_file [open $out_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report_file]]
+  close $report_file
+}
+extract_routed eco_after
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_drv.rpt
+write_summary eco [format " new_cells %d touched_nets %d drc_violations %d repaired yes" $new_cells [dict size $touched] $violations]
+
+write_db $out_dir/5_3_eco.odb
