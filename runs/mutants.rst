@@ -68,3 +68,29 @@ Still surviving at the top: a constant in the ready rule of one slot queue
 read enable stuck at 1 (reads that no output uses) and the counters'
 request synchronizer in one engine. No test at the ports was found for
 them yet.
+
+Two more bench checks (``test=distance``, cases ``ready_rule`` and
+``snapshot_window``) then took the top's draw to 30 of 30 over all modules
+and 19 of 20 in control logic (``signoff run signoff/dve.toml --only
+mutants -j 4``, same draw, 377 s; the engine's draw was not run again):
+
+- The ready rule: during the clear sweep after reset no queue pops, so three
+  uncovered quads in each of the sixteen slot queues must keep
+  ``rast_ready`` high, and one more quad in one slot queue must take it low
+  for good (doc/interface.rst, Operation, Rasterizer port). It kills the
+  changed constant in engine 6's slot-0 rule (``rtl/dve.sv`` line 156).
+- The snapshot window: fragments fed from the first ``clk`` edge after the
+  engine's node takes the SNAPSHOT word must not show in the copy, in two
+  rounds an engine with the request toggle going to 1 and back to 0. It
+  kills the counters' request synchronizer stuck at 1 in engine e1
+  (``rtl/eng_counters.sv`` line 78).
+
+Still surviving: a macro read enable stuck at 1 outside BIST
+(``rtl/eng_row_bank.sv`` line 39, engine w1, bank 0, word 0). By reading
+the RTL, every user of a bank's read data loads it only in the cycle after
+a real read (the lane's row register on ``read_valid``, the drain's output
+queue on ``landing``, the BIST compare on ``compare_valid``), so the extra
+reads change only power; the same stuck enable in every bank of every
+engine still passed ``test=distance`` in a local Verilator run. No check at
+the ports can tell it from the design; it is listed, not proven equivalent.
+

@@ -15,6 +15,8 @@ module dve_tb;
   localparam real TAP_RESET_NS = 10.0;    // minimum trst_n low time
   localparam int LONE_LATENCY_MAX = 16;   // tile end beat to first shd_valid, engine idle
   localparam int QUAD_LATENCY_EXTRA = 7;  // a quad ahead adds at most its write latency
+  localparam int PHASES = 32;             // pauses a case may hold
+  localparam int SWEEP_CYCLES = 128;      // clear sweep after reset and after BIST
 
   // CLOCKS
   real  period_ns;
@@ -154,7 +156,7 @@ module dve_tb;
   int                    engine_list [8][0:MAX_ROWS-1];
   int                    engine_total [8];
   int                    engine_seen [8];
-  int                    phase_total [0:15];
+  int                    phase_total [0:PHASES-1];
   int                    drained;
   int                    unexpected;
 
@@ -179,7 +181,7 @@ module dve_tb;
       engine_total[engine] = 0;
       engine_seen[engine] = 0;
     end
-    for (int phase = 0; phase < 16; phase++) begin
+    for (int phase = 0; phase < PHASES; phase++) begin
       phase_total[phase] = 0;
     end
     for (int index = 1; index <= row_total; index++) begin
@@ -189,7 +191,7 @@ module dve_tb;
       phase = int'(rows[index][295:288]);
       engine_list[engine][engine_total[engine]] = index;
       engine_total[engine]++;
-      for (int later = phase; later < 16; later++) begin
+      for (int later = phase; later < PHASES; later++) begin
         phase_total[later]++;
       end
     end
@@ -626,12 +628,10 @@ module dve_tb;
     end
   endtask
 
-  // snapshot, then read the three counters of one engine
-  task automatic read_counters(int engine, output logic [95:0] value);
-    logic [15:0] word;
+  // polls SNAPSHOT until it reads idle
+  task automatic snapshot_done(int engine);
     logic [15:0] busy;
     int          polls;
-    ring_write(engine_hop(engine), 8'h01, 16'h0001);
     polls = 0;
     busy = 16'h0001;
     while (busy[0] !== 1'b0 && polls < 20) begin
@@ -641,6 +641,13 @@ module dve_tb;
     if (busy[0] !== 1'b0) begin
       fail($sformatf("engine %0d snapshot stays busy", engine));
     end
+  endtask
+
+  // snapshot, then read the three counters of one engine
+  task automatic read_counters(int engine, output logic [95:0] value);
+    logic [15:0] word;
+    ring_write(engine_hop(engine), 8'h01, 16'h0001);
+    snapshot_done(engine);
     for (int address = 2; address < 8; address++) begin
       ring_read(engine_hop(engine), 8'(address), word);
       value[16*(address-2) +: 16] = word;
@@ -835,9 +842,46 @@ module dve_tb;
     end
   endtask
 
+  // READY RULE
+  // No queue pops during the clear sweep after reset, so three uncovered
+  // quads in each of the sixteen slot queues keep rast_ready high, and one
+  // more slot leaves no room for the beat not yet seen.
+  localparam int READY_BEATS = 25;
+  localparam int READY_LOW_CYCLES = 20;
+
+  task automatic ready_rule();
+    int taken_before;
+    int low_cycles;
+    load_beats("ready_rule");
+    feed_index = 0;
+    presenting = 1'b0;
+    taken_before = taken_count;
+    low_cycles = 0;
+    fork
+      feed_phase(200);
+      while (low_cycles < READY_LOW_CYCLES) begin
+        @(negedge clk);
+        if (taken_count - taken_before < READY_BEATS) begin
+          if (rast_ready !== 1'b1) begin
+            fail($sformatf("rast_ready low with %0d beats queued, three or fewer in every slot queue", taken_count - taken_before));
+          end
+        end else begin
+          if (rast_ready !== 1'b0) begin
+            fail($sformatf("rast_ready high %0d cycles after the fourth slot for one slot queue", low_cycles));
+          end
+          low_cycles++;
+        end
+      end
+    join
+    if (high_edges >= SWEEP_CYCLES) begin
+      fail($sformatf("ready rule check ended %0d cycles after reset, past the clear sweep", high_edges));
+    end
+  endtask
+
   task automatic test_distance();
     int lone;
     int with_quad;
+    ready_rule();
     l2_single_beat();
     set_config(3, 16'h0002);
     set_config(7, 16'h0002);
@@ -885,6 +929,7 @@ module dve_tb;
     wait_drained(3, 5000);
     check_counters(5, counts[5]);
     snapshot_hold(0, counts[0]);
+    snapshot_window();
   endtask
 
   // The three counters as the ring side reads them, without a new snapshot
@@ -953,6 +998,67 @@ module dve_tb;
     if (value !== expected) begin
       fail($sformatf("engine %0d snapshot after clk restarts reads %024h, expected %024h", engine, value, expected));
     end
+  endtask
+
+  // SNAPSHOT WINDOW
+  // The counters are copied at the third or fourth clk edge after the
+  // engine's node takes the SNAPSHOT data word, so fragments taken from the
+  // first clk edge after that ring edge must not show in the snapshot.
+  localparam int WINDOW_SETTLE_CYCLES = 100;
+
+  task automatic window_round(int engine, logic [95:0] expected);
+    logic [95:0] value;
+    fork
+      ring_write(engine_hop(engine), 8'h01, 16'h0001);
+      begin
+        // the top node takes the data word at the first rising edge after
+        // the second falling one, and each node after it one edge later
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        repeat (engine_hop(engine) + 1) @(posedge ring_clk);
+        feed_phase(200);
+      end
+    join
+    snapshot_done(engine);
+    read_snapshot(engine, value);
+    if (value !== expected) begin
+      fail($sformatf("engine %0d snapshot with fragments after its request: opaque %0d covered %0d merge %0d, expected %0d %0d %0d",
+                     engine, value[31:0], value[63:32], value[95:64], expected[31:0], expected[63:32], expected[95:64]));
+    end
+    repeat (WINDOW_SETTLE_CYCLES) @(negedge clk);
+  endtask
+
+  // Two rounds an engine with an odd number of snapshots between them, so
+  // one round moves the request toggle to 1 and the other back to 0.
+  task automatic snapshot_window();
+    logic [95:0] opening;
+    logic [95:0] middle;
+    logic [95:0] closing;
+    for (int engine = 0; engine < 8; engine++) begin
+      set_config(engine, 16'h0002);
+    end
+    start_case("snapshot_window");
+    feed_phase(2000);
+    repeat (WINDOW_SETTLE_CYCLES) @(negedge clk);
+    for (int engine = 0; engine < 8; engine++) begin
+      read_counters(engine, opening);
+      window_round(engine, opening);
+      read_counters(engine, middle);
+
+      // one more snapshot to reverse the toggle
+      ring_write(engine_hop(engine), 8'h01, 16'h0001);
+      snapshot_done(engine);
+      window_round(engine, middle);
+      read_counters(engine, closing);
+      for (int counter = 0; counter < 3; counter++) begin
+        if (closing[32*counter +: 32] - opening[32*counter +: 32] !== counts[engine][32*counter +: 32]) begin
+          fail($sformatf("engine %0d counter %0d rose by %0d over the snapshot window rounds, expected %0d", engine, counter,
+                         closing[32*counter +: 32] - opening[32*counter +: 32], counts[engine][32*counter +: 32]));
+        end
+      end
+    end
+    feed_phase(2000);
+    wait_drained(2 * 8 + 1, 5000);
   endtask
 
   task automatic test_resets_alone();
@@ -1242,7 +1348,6 @@ module dve_tb;
 
   // MBIST
   localparam int MARCH_CYCLES = 6 * 128;   // six March C- elements over 128 rows
-  localparam int SWEEP_CYCLES = 128;
   localparam int QUEUE_BEATS = 4;          // paired beats that fill a stalled engine's queue
 
   task automatic mbist(logic [7:0] mask, output logic [519:0] status);
@@ -1545,7 +1650,7 @@ module dve_tb;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
     row_total = 0;
-    for (int phase = 0; phase < 16; phase++) begin
+    for (int phase = 0; phase < PHASES; phase++) begin
       phase_total[phase] = 0;
     end
 

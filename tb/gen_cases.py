@@ -322,6 +322,45 @@ def layer_case():
     case.write()
 
 
+# READY RULE
+
+def ready_rule_case():
+    # uncovered quads, three in every slot queue, then one more slot 0
+    case = Case("ready_rule")
+    for engine in range(ENGINES):
+        for _ in range(3):
+            case.beat(Slot(engine), Slot(engine))
+    case.beat(Slot(0), gap=6)
+    case.pause()
+    case.write()
+
+
+# SNAPSHOT WINDOW
+
+def snapshot_window_case():
+    # Every fragment of a round lies behind the opaque row and is discarded,
+    # so each round adds a known count while a snapshot is in flight.
+    case = Case("snapshot_window")
+    generator = random.Random(11)
+    for engine in range(0, ENGINES, 2):
+        case.beat(*[hazard_quad(number, 0, 0, (0, 1, 2, 3), (0x000100,) * 4, generator.randint(0, PRIM_LIMIT), 255,
+                                translucent=False) for number in (engine, engine + 1)])
+    case.pause()
+    for engine in range(ENGINES):
+        for _ in range(2):
+            for _ in range(4):
+                slots = []
+                for _ in range(2):
+                    depths = [generator.randint(0x000101, DEPTH_LIMIT) for _ in range(4)]
+                    slots.append(hazard_quad(engine, 0, 0, (0, 1, 2, 3), depths, generator.randint(0, PRIM_LIMIT),
+                                             generator.randint(1, 255), generator.random() < 0.5))
+                case.beat(*slots)
+            case.pause()
+    close_tiles(case, list(range(ENGINES)))
+    case.pause()
+    case.write()
+
+
 # RESET CASES
 
 def traffic(case, source, engines, beats, generator, idle_share, close, pause=True):
@@ -377,6 +416,8 @@ def main():
 
     distance_case()
     layer_case()
+    ready_rule_case()
+    snapshot_window_case()
 
     # resets alone: traffic across ring and TAP resets, then across a core reset
     generator = random.Random(6)
