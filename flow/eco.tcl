@@ -13,12 +13,15 @@ set block [ord::get_db_block]
 
 # CONSTRAINTS
 # As in the repair at global route: scan_en is freed, so that the shift
-# paths are repaired too.
+# paths are repaired too. test_mode is freed for the design repair only:
+# held at 0 by case analysis, its net was left unbuffered and reached 733 ps
+# of slew against the 320 ps limit at the top's global route.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # PARASITICS
@@ -42,13 +45,18 @@ write_summary eco_before
 
 # TRIGGER
 # Sign-off read the engine's hold 4 ps worse than this extraction did, and
-# the same setup, so the repair runs only where setup is under 5 ps or hold
-# under 8 ps. Otherwise the routed database goes on unchanged.
+# the same setup, so the repair runs where setup is under 5 ps, hold under
+# 8 ps, or a slew, capacitance or fanout limit is broken. Otherwise the
+# routed database goes on unchanged.
 set time_unit [sta::unit_scale time]
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] / $time_unit}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] / $time_unit}]
-if {$setup_before >= 5.0 && $hold_before >= 8.0} {
-  puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_before $hold_before]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_before_drv.rpt
+set drv_file [open $out_dir/eco_before_drv.rpt]
+set drv_before [regexp -all {\(VIOLATED\)} [read $drv_file]]
+close $drv_file
+if {$setup_before >= 5.0 && $hold_before >= 8.0 && $drv_before == 0} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps and no limit broken need no repair" $setup_before $hold_before]
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_hold.rpt
   write_summary eco " new_cells 0 touched_nets 0 repaired no"
@@ -85,9 +93,11 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Setup with a margin of 5 ps, hold with 10 ps: the 4 ps by which sign-off
+# Limits first, then setup with a margin of 5 ps, hold with 10 ps: the 4 ps by which sign-off
 # read the engine's hold worse, and the wires of the added cells.
 global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
