@@ -255,7 +255,7 @@ Runs for the layout findings
 
 DR-8 to DR-11 are settled by sign-off runs. The engine's figures are from the
 recorded run of ``signoff/dve_engine.toml`` (SIGNOFF PASS, flow at commit
-``b823579``, :doc:`../runs/engine-route`); the top's from the top's make run at commit `42a0102` (build/dve, `runs/top-clock.rst`).
+``b823579``, :doc:`../runs/engine-route`); the top's from the top's make run at commit `2a7f6ac` (build/dve, :doc:`../runs/top-route`).
 
 .. list-table::
    :header-rows: 1

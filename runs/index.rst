@@ -153,3 +153,14 @@ exist.
      - not routed
      - 50,947 cells, 84.9% with the engines
      - :doc:`top-clock`
+   * - top-route
+     - ``2a7f6ac``
+     - dve
+     - detailed route (running)
+     - -63.6 (global route)
+     - -158.7
+     - -9.2
+     - 0
+     - 3,131 after iteration 1
+     - 50,470 cells, 84.9%
+     - :doc:`top-route`

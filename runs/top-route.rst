@@ -1,0 +1,98 @@
+=========================
+Top level: route attempts
+=========================
+
+First detailed route
+====================
+
+``make top-gds`` at commit ``42a0102`` (build/dve). Global route: no
+overflow, no antenna violation, setup -25.6 ps, hold +8.5 ps, 50,947 cells.
+The detailed route (eight threads) stopped in its first iteration with
+DRT-0255, no path for ``drain_data``, ``drain_payload`` and
+``bist_fail_addr`` pins of engines in rows 2 and 3. The router's DRT-0419
+warnings named the same engines: their M6 pins had no track through their
+centre. The engines' side pins are on M4 (0.048 um pitch) and M6
+(0.064 um); the rows had been snapped to 0.048 um only, which put rows 0 and
+1 on both grids by chance and rows 2 and 3 a third of an M6 pitch off.
+
+Fix (commit ``2a7f6ac``): engine rows round to 0.192 um, the smallest step on
+both pitches, which keeps the three channels at 11.856 um; the floorplan's
+legality step now fails when any signal pin of a block has no track of its
+layer through its centre. On the old floorplan that check names the
+``bist_done`` pins of e2, e3, w2 and w3; on the new one and on the engine it
+passes.
+
+Second run
+==========
+
+``make top-gds`` at commit ``2a7f6ac`` (build/dve), stage summaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - utilization
+   * - placement
+     - -27.0
+     - -27.0
+     - 
+     - 33,553
+     - 82.1%
+   * - scan (13 chains of 1,025 to 1,026 cells, 3 lockups)
+     - -27.1
+     - 
+     - 
+     - 
+     - 
+   * - clock tree and repair
+     - -72.7
+     - -449.5
+     - -32.4
+     - 48,392
+     - 84.7%
+   * - global route and repair (no overflow, no antenna)
+     - -63.6
+     - -158.7
+     - -9.2
+     - 50,470
+     - 84.9%
+
+Setup misses at global route: ``rast_valid`` to the input clock gate's
+enable (-63.6 ps; two hold buffers at the port take 133 ps before the
+split, and the gate's clock arrives 191 ps before the registers'),
+``scan_out[1]`` and ``scan_out[0]`` from engine w0 (-37.3, -11.6),
+``scan_in[32]`` to a BIST done synchronizer (-3.2) and ``shd_ready`` to the
+drain's clock gate (-1.0). Hold misses: input-queue registers, worst -9.2 ps.
+Limits: the ``test_mode`` net, held at 0 by case analysis in the flow's
+SDC, was never buffered and reached 733 ps of slew against 320 ps.
+
+Detailed route, eight threads: iteration 0 took 37 min and left 20,885
+violations, iteration 1 took 68 min and left 3,131 (most on M2 and M3:
+end-of-line keep-out, spacing, shorts), and a later iteration stood at 50
+when this record was written. The spine at 84.9% is the cause: its density,
+most of it hold buffers on scan inputs, is the next thing to reduce.
+
+The ECO stage (``flow/eco.tcl``, commits ``590da7e`` and ``ea25957``) follows
+the detailed route: it extracts the routed wires, and where setup is under
+5 ps, hold under 8 ps or a limit is broken, repairs the limits (with
+``test_mode`` freed), setup and hold, legalizes only new and resized cells,
+drops the wires of touched nets and routes again. On the engine (a copy of
+its routed database) the trigger read setup +44.5 ps and hold +9.5 ps and
+left it unchanged; the repair branch was run there through the hold repair
+(236 hold buffers at a 25 ps margin, since lowered to 10 ps), legalization
+and the start of the detailed route, which was stopped: its detailed route
+routes the whole block again, about as long as the first.
+
+Reproducibility
+===============
+
+``make signoff`` from a clean clone (commit ``a2c7da8``, continued at
+``590da7e``) rebuilt the engine to the same final netlist, DEF, GDS and
+timing views byte for byte, and the top through its clock tree with the same
+summaries. Its global route found 1,123 hold endpoints against 1,150 here:
+placement's mirroring step flipped one cell differently. It was stopped at
+the top's detailed route to free the cores.

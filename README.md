@@ -6,20 +6,20 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the placed top level of the run at commit `42a0102` (engines as blue abstracts, spine and channel logic between them, the L2 strips at the top and bottom edges; `scripts/layout_image.py` on `build/dve/3_place.def`) and the routed engine of the recorded run.
 
-**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level is placed, scan-stitched and taken through its clock tree and global route at commit `42a0102` (`make top-gds`, build/dve): no overflow, no antenna violation, setup -25.6 ps and hold +8.5 ps on global-route parasitics; its detailed route was started and stopped for this landing, so it has no GDS or sign-off run yet. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level's first detailed route (commit `42a0102`) stopped with DRT-0255 on engine pins of rows 2 and 3, whose M6 pins stood between the top's tracks; the engine rows now stand on a 0.192 um grid with a floorplan check of every engine pin (commit `2a7f6ac`). The top was taken again through placement, scan, the clock tree and global route (`make top-gds`, build/dve, `runs/top-route.rst`): no overflow, setup -63.6 ps and hold -9.2 ps on global-route parasitics. Its detailed route was still running at this landing (iteration 0 left 20,885 violations, iteration 1 3,131, and the count was down to 50 midway through a later iteration), so the top has no GDS or sign-off run yet. An ECO stage on the routed database (`flow/eco.tcl`) follows it in the flow. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Engine figures are from the recorded engine run above; the top's are from the top's make run at commit `42a0102` (build/dve, `runs/top-clock.rst`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
+Engine figures are from the recorded engine run above; the top's are from the top's make run at commit `2a7f6ac` (build/dve, `runs/top-route.rst`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -25.6 ps at global route (TNS -85.2 ps over 5 endpoints, worst on `scan_out[0]`; -67.6 ps after the clock tree), not yet detail-routed | engine met; top open |
-| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top +8.5 ps at global route (-45.6 ps after the clock tree), with 12,768 hold buffers at the tree and 1,105 more at global route | engine met; top open |
+| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -63.6 ps at global route (TNS -158.7 ps; clock-gate enables from `rast_valid` and `shd_ready`, `scan_out[0:1]`; -72.7 ps after the clock tree), not yet detail-routed | engine met; top open |
+| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top -9.2 ps at global route (TNS -19.4 ps, input-queue registers; -32.4 ps after the clock tree) | engine met; top open |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,032 placed cells after scan, tree and repair | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,947 cells after global route and its repair | met |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,470 cells after global route and its repair | met |
 | SLVT share | at most 32% of cells | 0% at both levels (LVT only) | met |
 | engine utilization | 46% | 52.6% routed (45.0% placed, before the 4,013 scan flops and 5,018 hold buffers) | over by 6.6 points, listed |
 | channels between engines | at most 12 um | 11.88 um | met |
@@ -27,20 +27,20 @@ Engine figures are from the recorded engine run above; the top's are from the to
 | static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top not run; the IR split check (`make check-targets-final`) waits for it | engine met; top not run |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); engine 4 chains of 1,003 and 1,004; shift simulation through the routed engine's 4 chains, 4,023 bits, no error; scan distance 2.83% of the routed engine's signal wire; the top's routed chains wait for its route | engine met; top open |
 | MBIST through the TAP | March C-, first failing address per macro | engine gatesim 22 of 22 on the routed netlist, with and without an injected fault; top not run on a routed netlist | engine met; top open |
-| mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
+| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 19 of 20 with the ready-rule and snapshot-window checks (commit `9e8e91b`), engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
 | coverage | 90% of lines and branches | engine 100% and 100% at sign-off; in CI at both levels | met |
 | sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (27 checks); top not run on a layout (bench, mutants, coverage and `--early` pass in CI) | not signed off |
 
 ## Open items
 
-- The top level: detailed route, GDS and its whole sign-off run, then flat timing (`make flat-timing`), the clock report, the routed-chain checks and the IR split. The clock plan (`flow/clock_top.tcl`, `runs/top-clock.rst`) replaced the stock tree, whose hold buffers could not be legalized; the top now legalizes its 12,768 hold buffers, but they take the cell count to 48,896, and the north and south engines stand 10 to 40 ps outside the hold window that the engine's views leave, because no chain from the clock port reaches them in time.
+- The top level: detailed route (running at this landing), the ECO stage, GDS and its whole sign-off run, then flat timing (`make flat-timing`), the clock report, the routed-chain checks and the IR split. The spine stands at 84.9% utilization after global route, and the detailed route needs about an hour an iteration at eight threads while the violations on M2 and M3 come down: the spine's density, most of it hold buffers, is the next thing to reduce. Global route left setup at -63.6 ps on clock-gate enables behind hold buffers on `rast_valid` and `shd_ready` and on two `scan_out` ports, and the unbuffered `test_mode` net at 733 ps of slew (the ECO stage repairs it with `test_mode` freed). The clock plan (`flow/clock_top.tcl`, `runs/top-clock.rst`) replaced the stock tree, whose hold buffers could not be legalized; the north and south engines stand 10 to 40 ps outside the hold window that the engine's views leave.
 - Hold buffers on scan inputs dominate at both levels (about 11,400 top endpoints after the tree): the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, and would change the engine's scan stage.
 - The own checks that need the routed top fail for want of it and stand in `signoff/pending` under their target names.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
-- Three top-level mutants survive (the ready rule's constant, a read enable stuck at 1, the counters' request synchronizer), listed in `runs/mutants.rst`.
+- One top-level mutant survives: a macro read enable stuck at 1 outside BIST, whose extra reads no output uses (`runs/mutants.rst`); no check at the ports can see it.
 - Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers (mostly on scan inputs between flops of different clock leaves) came after the core was sized. A chain order that follows the clock leaves would need fewer.
 - The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
-- `make signoff` has not been run from a clean checkout; see Running.
+- `make signoff` from a clean checkout (commit `a2c7da8`, then `590da7e`) rebuilt the engine to the same netlist, DEF, GDS and views byte for byte, and the top through its clock tree with the same figures; its global route completed, and it was stopped at the start of the top's detailed route to free the cores, so it has not run end to end. Global route there found 1,123 hold endpoints against 1,150 here: placement's mirroring flipped one cell differently, so the top's runs do not repeat exactly.
 
 ## RTL freeze
 
@@ -78,7 +78,7 @@ It runs the sign-off bench, mutants and coverage at both levels, the engine flow
 
 Other targets:
 
-- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. It has not been run end to end: the top is not routed yet, and a rebuild from a clean checkout (about three hours) was not run.
+- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. It has not been run end to end: a rebuild from a clean checkout reproduced the engine and completed the top's global route, and was stopped at its detailed route (see Open items).
 - `make handoff`: collects GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and each mode's SDC into `build/handoff/LEVEL/`.
 - Stages: `make synth`, `make engine-place`, `engine-scan`, `engine-cts`, `engine-grt`, `engine-route`, `engine-gds`, `engine-abstract`, and `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-gds`. A stage reruns only when the content of its inputs changes.
 - Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` and `scan-check-final` (chain balance, scan wirelength, shift simulation through every chain), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
