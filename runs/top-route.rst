@@ -72,8 +72,10 @@ SDC, was never buffered and reached 733 ps of slew against 320 ps.
 
 Detailed route, eight threads: iteration 0 took 37 min and left 20,885
 violations, iteration 1 took 68 min and left 3,131 (most on M2 and M3:
-end-of-line keep-out, spacing, shorts), and a later iteration stood at 50
-when this record was written. The spine at 84.9% is the cause: its density,
+end-of-line keep-out, spacing, shorts), and the count then fell to 50 by
+iteration 3 and to 2 (metal spacing on M6) by iteration 51, about four hours
+into the stage, where it stood through the stubborn-tile iterations that
+followed. The stage had not ended at this landing. The spine at 84.9% is the cause: its density,
 most of it hold buffers on scan inputs, is the next thing to reduce.
 
 The ECO stage (``flow/eco.tcl``, commits ``590da7e`` and ``ea25957``) follows

@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the placed top level of the run at commit `42a0102` (engines as blue abstracts, spine and channel logic between them, the L2 strips at the top and bottom edges; `scripts/layout_image.py` on `build/dve/3_place.def`) and the routed engine of the recorded run.
 
-**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level's first detailed route (commit `42a0102`) stopped with DRT-0255 on engine pins of rows 2 and 3, whose M6 pins stood between the top's tracks; the engine rows now stand on a 0.192 um grid with a floorplan check of every engine pin (commit `2a7f6ac`). The top was taken again through placement, scan, the clock tree and global route (`make top-gds`, build/dve, `runs/top-route.rst`): no overflow, setup -63.6 ps and hold -9.2 ps on global-route parasitics. Its detailed route was still running at this landing (iteration 0 left 20,885 violations, iteration 1 3,131, and the count was down to 50 midway through a later iteration), so the top has no GDS or sign-off run yet. An ECO stage on the routed database (`flow/eco.tcl`) follows it in the flow. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level's first detailed route (commit `42a0102`) stopped with DRT-0255 on engine pins of rows 2 and 3, whose M6 pins stood between the top's tracks; the engine rows now stand on a 0.192 um grid with a floorplan check of every engine pin (commit `2a7f6ac`). The top was taken again through placement, scan, the clock tree and global route (`make top-gds`, build/dve, `runs/top-route.rst`): no overflow, setup -63.6 ps and hold -9.2 ps on global-route parasitics. Its detailed route was still running at this landing (iteration 0 left 20,885 violations, iteration 1 3,131, and the count stood at 2, metal spacing on M6, from iteration 51 on, about four hours in), so the top has no GDS or sign-off run yet. An ECO stage on the routed database (`flow/eco.tcl`) follows it in the flow. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
