@@ -8,7 +8,7 @@ PYTHON ?= python3
 PLACE_REPAIR_TIMING ?= 0
 ROUTE_THREADS ?= 8
 CTS_SOURCE ?= 3_scan
-ENGINE_VIEW_SOURCE ?= 3_place
+ENGINE_VIEW_SOURCE ?= 6_final
 
 export PLATFORM_DIR
 export LIB_CACHE := $(abspath $(BUILD))/lib
@@ -135,8 +135,10 @@ $(eval $(call physical_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine.lef $(E
 
 # ENGINE VIEWS
 # Each corner is written in a session of its own. ENGINE_VIEW_SOURCE picks the
-# engine database: 3_place for an early top, 6_final (with its SPEF) for the
-# top that is routed.
+# engine database: 6_final (with its SPEF), the default, for the top that is
+# routed, or 3_place for an early top. The default was 3_place until a make
+# of a top target without ENGINE_VIEW_SOURCE=6_final rewrote the views from
+# the placed engine and so set the whole routed top to run again.
 ENGINE_VIEW_INPUTS := $(ENGINE)/$(ENGINE_VIEW_SOURCE).odb $(if $(filter 6_final,$(ENGINE_VIEW_SOURCE)),$(ENGINE)/6_final.spef)
 
 $(ENGINE)/abstract.hash: $(ENGINE_VIEW_INPUTS) flow/abstract.tcl $(COMMON_TCL) $(ENGINE_SDC) FORCE
@@ -165,7 +167,13 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # has one.
 # ECO
 # A level that names it repairs on its routed wires before the finishing
-# stage (flow/eco.tcl), which then starts from 5_3_eco.odb.
+# stage (flow/eco.tcl), which then starts from 5_3_eco.odb. TOP_ECO=eco
+# names it for the top. It is off by default: on the top's routed database
+# (commit 2a7f6ac) the stage's repair took setup from -115.8 to -29.1 ps and
+# hold from -9.9 to +10.1 ps with 44 new cells, but its detailed route then
+# stood at 811,330 violations at 30% of its first iteration, against 5,403
+# in the first route, and was stopped.
+TOP_ECO ?=
 define eco_stage
 $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl $(COMMON_TCL) $(3) $(4) FORCE
 	$$(call content_hash,$(2) $(ROUTE_THREADS))
@@ -224,7 +232,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call backend_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef))
-$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef,flow/clock_top.tcl,eco))
+$(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef,flow/clock_top.tcl,$(TOP_ECO)))
 
 engine-cts: $(ENGINE)/4_cts.odb
 engine-grt: $(ENGINE)/5_1_grt.odb

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -15,6 +16,23 @@ parser.add_argument("--allow-empty", default="")
 parser.add_argument("--out", required=True)
 parser.add_argument("--image")
 arguments = parser.parse_args()
+
+# INPUTS
+# Every LEF and GDS is given whole and must exist. The technology file counts
+# a relative LEF path from the DEF's folder and skips a LEF that it cannot
+# find without an error: a relative path to the engine's LEF once left the
+# engine's size unknown, and every mirrored engine of the top stood 77.76 um
+# west of its place in the GDS.
+missing = 0
+for group in ("lef", "gds", "block_gds"):
+    paths = [os.path.abspath(path) for path in getattr(arguments, group)]
+    for path in paths:
+        if not os.path.isfile(path):
+            print(f"error: missing {group.replace('_', '-')} file {path}")
+            missing += 1
+    setattr(arguments, group, paths)
+if missing:
+    sys.exit(f"{missing} input files missing, no GDS written")
 
 # DEF
 # LEF paths are given whole, since the technology file counts its own from

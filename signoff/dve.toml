@@ -109,14 +109,17 @@ scheme = "qualified"
 from = ["mbist_mask"]
 reason = "engine mask held in the TAP and read on the synchronized start toggle"
 
+# The engines' BIST outputs are named at the engine pins, as the routed
+# top's flat netlist names them; the synthesized netlist named the
+# synchronizer's input pin and the result buses instead.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_control.g_done*.u_done_sync.data_in"]
+from = ["u_engine_*.bist_done"]
 reason = "engine BIST done levels from clk into tck through dve_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bist_fail", "bist_fail_addr"]
+from = ["u_engine_*.bist_fail", "u_engine_*.bist_fail_addr"]
 reason = "engine BIST results held from done until the next start, captured in tck after the synchronized done"
 
 # POWER
