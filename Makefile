@@ -329,6 +329,8 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	  --constraints tests/cases/clock_report --corners slow --work $(CHECKS)/failures/clock_report_unclocked,clock ring_clk reaches no register)
 	$(call expect_failure,ir_split_over,$(PYTHON) scripts/check_targets.py --build tests/cases/ir_split \
 	  --stage 6_final --only ir_split --signoff tests/cases/ir_split,FAIL ir_split VDD)
+	$(call expect_failure,routing_layers_over,$(PYTHON) scripts/check_targets.py --build tests/cases/routing_layers \
+	  --stage 6_final --only routing_layers,FAIL routing_layers dve: signal wires up to M8)
 	$(call expect_failure,scan_input_cut,mkdir -p $(CHECKS)/failures/scan_input_cut/dve_engine && \
 	  INPUT_ODB=$(abspath $(SCAN_ENGINE_DB)) OUTPUT_ODB=$(abspath $(CHECKS))/failures/scan_input_cut/dve_engine/3_scan.odb \
 	  openroad -no_init -exit tests/cases/scan_input_cut.tcl && \

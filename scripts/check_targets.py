@@ -130,7 +130,13 @@ class Def:
             for token in re.findall(r"\)\s*([A-Za-z_]\w*)", segment):
                 if token not in ("RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE"):
                     vias.add(token)
-        pins = set(re.findall(r"\+\s*LAYER\s+(\S+)", section(self.text, "PINS")))
+        # Supply pins are not signal wires: a level's grid pins stand on its
+        # power layers.
+        pins = set()
+        for statement in section(self.text, "PINS").split(";"):
+            if re.search(r"\+\s*USE\s+(?:POWER|GROUND)\b", statement):
+                continue
+            pins |= set(re.findall(r"\+\s*LAYER\s+(\S+)", statement))
         return layers, vias, pins
 
     def via_layers(self):

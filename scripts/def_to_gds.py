@@ -80,7 +80,12 @@ for cell in output.each_cell():
 if errors:
     sys.exit(f"{errors} errors, no GDS written")
 
-output.write(arguments.out)
+# The GDS is written without time stamps, so that the same layout gives the
+# same file and a sign-off run of a level still matches its GDS once the file
+# is written again.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(arguments.out, save_options)
 print(f"wrote {arguments.out}: {sum(1 for _ in output.each_cell())} cells")
 
 # IMAGE
