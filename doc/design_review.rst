@@ -255,7 +255,9 @@ Runs for the layout findings
 
 DR-8 to DR-11 are settled by sign-off runs. The engine's figures are from the
 recorded run of ``signoff/dve_engine.toml`` (SIGNOFF PASS, flow at commit
-``b823579``, :doc:`../runs/engine-route`); the top's from the top's make run at commit `2a7f6ac` (build/dve, :doc:`../runs/top-route`).
+``b823579``, :doc:`../runs/engine-route`); the top's from its first whole
+sign-off run (``make signoff-dve`` at commit ``5c13134`` on the top routed
+at commit ``2a7f6ac``, :doc:`../runs/top-signoff`).
 
 .. list-table::
    :header-rows: 1
@@ -268,16 +270,29 @@ recorded run of ``signoff/dve_engine.toml`` (SIGNOFF PASS, flow at commit
      - ``scan_out[0:3]`` leave their chains through a buffer at the pin,
        with no lockup latch on the last hop; timing passed in all four modes
        at SS, TT and FF (setup +44.5 ps func SS, +4,200.7 ps scan shift SS).
-     - not run: the top has no routed database yet.
+     - ``tap_tdo`` and ``tap_tdo_en`` pass in every mode at SS, TT and FF;
+       ``scan_out`` passes in scan_shift, while ``scan_out[13]`` (-59.6 ps)
+       and ``scan_out[0]`` (-35.3 ps) miss output setup at SS in func,
+       scan_capture and mbist, where the chains idle (listed in
+       ``signoff/pending``). No chain of the routed top ends on a lockup
+       latch (``make check-targets-final`` reads the chains and stops on
+       one).
    * - DR-9
      - power 23.34 mW, of which the eight SRAMs 17.10 mW (the run-time view
        without the placeholder internal power, so about 2.1 mW each with
        leakage).
-     - not run.
+     - power 14.38 mW for the top's own cells in ``test=workload`` (no
+       SRAM at the top; the engines and their SRAMs count in the engine's
+       run).
    * - DR-10
      - static IR drop 0.290% (2.03 mV) against the engine's 0.4% share.
-     - not run; ``make check-targets-final`` adds the two shares at 1.25 times peak once it is.
+     - static IR drop 6.28% (VDD) and 6.71% (VSS) against the top's 2.0%,
+       in the strip above the north engines where M5 is kept off the L2
+       pin buses; elsewhere at most 1.0%. Listed in ``signoff/pending``;
+       ``make check-targets-final`` reads 7.84% and 8.38% at 1.25 times
+       peak.
    * - DR-11
      - 15,898 synthesized cells against the checked ceiling of 43,950
        (1.5 times 29,300); size passed.
-     - 29,195 synthesized cells against the ceiling of 30,000 (1.5 times 20,000), from the synthesis log; the size check itself has not run on the top.
+     - 29,195 synthesized cells against the ceiling of 30,000 (1.5 times
+       20,000); size passed.

@@ -53,7 +53,11 @@ if {$design eq "dve_engine"} {
   add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8}
+  # The M5-to-M8 stacks under the 1.6 um M8 straps had M6 landings 1.57 um
+  # tall (M6.W.2 allows 640 nm) and V6 cuts 34 nm apart (V6.S.1-2-3 wants
+  # 45): sign-off found 513 and 34,960 of them in the top. Six rows of cuts
+  # at 0.08 um keep the landing under 0.64 um and the cuts apart.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
   # Default via arrays between M8 and M9 break the cut spacing rule.
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -105,7 +109,30 @@ if {$design eq "dve_engine"} {
 
 pdngen -failed_via_report $out_dir/pdn_failed_vias.rpt
 if {$design ne "dve_engine"} {
+  # CELLS OFF THE STRIPS' BUS COLUMNS
+  # In the strips along the die's north and south edges, the cells inside a
+  # bus column had only the 18 nm M1 and M2 rails from the nearest M5 strap,
+  # 13 um away at most: sign-off read 44 mV (6.3%) of drop there, against
+  # at most 7 mV elsewhere. No cell is placed in those two strips' columns.
+  set south_edge [ord::dbu_to_microns [[[$block findInst u_engine_w3] getBBox] yMin]]
   foreach keepout $bus_keepouts {
+    set box [$keepout getBBox]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {abs($y0 - $north_edge) < 0.001 || abs($y1 - $south_edge) < 0.001} {
+      # The column's tap cells go too: no cell there needs them.
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_cell} {
+          continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
+            && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
     odb::dbObstruction_destroy $keepout
   }
 }

@@ -156,11 +156,22 @@ exist.
    * - top-route
      - ``2a7f6ac``
      - dve
-     - detailed route (running)
-     - -63.6 (global route)
-     - -158.7
-     - -9.2
+     - detailed route, 57 iterations
+     - -115.8 (extracted at finish)
+     - -316.5
+     - -9.9
      - 0
-     - 3,131 after iteration 1
+     - 2 (M6 spacing at west-edge pins)
      - 50,470 cells, 84.9%
      - :doc:`top-route`
+   * - top-signoff
+     - ``5c13134``
+     - dve
+     - whole sign-off run, four modes, three corners
+     - -109.6 (SS)
+     - -209.2
+     - -8.1 (FF)
+     - 0
+     - 35,473 deck markers in 2 rules (grid via stacks)
+     - 187.92 x 615.60 um, 50,470 cells
+     - :doc:`top-signoff`

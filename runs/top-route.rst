@@ -75,8 +75,11 @@ violations, iteration 1 took 68 min and left 3,131 (most on M2 and M3:
 end-of-line keep-out, spacing, shorts), and the count then fell to 50 by
 iteration 3 and to 2 (metal spacing on M6) by iteration 51, about four hours
 into the stage, where it stood through the stubborn-tile iterations that
-followed. The stage had not ended at this landing. The spine at 84.9% is the cause: its density,
-most of it hold buffers on scan inputs, is the next thing to reduce.
+followed. The stage ended after 57 iterations and 4 h 06 min with those 2
+(``tck`` against ``ring_in_data[1]`` and ``[13]`` at the west edge, M6).
+The spine at 84.9% is the cause of the long route: its density, most of it
+hold buffers on scan inputs, is the next thing to reduce. Finish, GDS and
+the whole sign-off run of this database are in :doc:`top-signoff`.
 
 The ECO stage (``flow/eco.tcl``, commits ``590da7e`` and ``ea25957``) follows
 the detailed route: it extracts the routed wires, and where setup is under

@@ -1,0 +1,157 @@
+=====================================
+Top level: first whole sign-off run
+=====================================
+
+The database
+============
+
+The top routed at commit ``2a7f6ac`` (``make top-gds``, build/dve,
+:doc:`top-route`): detailed route of 57 iterations in 4 h 06 min at eight
+threads, ending with 2 violations (metal spacing on M6 between the ``tck``
+pin and the ``ring_in_data[1]`` and ``ring_in_data[13]`` pins at the west
+edge, y = 308 um). Finish and GDS at commit ``5c13134`` from
+``5_2_route.odb`` (the ECO stage is off, see below), written again without
+time stamps at commit ``b2a752b``.
+
+Extracted at finish: setup -115.8 ps, TNS -316.5 ps, hold -9.9 ps,
+50,470 cells, 84.9% of the spine's rows.
+
+The ECO stage
+=============
+
+``flow/eco.tcl`` on this database (commit ``5c13134``, build/dve/eco.log):
+the repair took setup from -115.8 to -29.1 ps (9 cells resized) and hold
+from -9.9 to +10.1 ps (20 hold buffers), and repaired 23 slew limits with 24
+buffers; 44 new cells, 95 nets touched, 51 wires destroyed. Its detailed
+route then read 642,546 violations at 20% of the first iteration and
+811,330 at 30%, against 4,364 and 5,403 in the top's first route, and was
+stopped. The same method on a copy of the routed engine (560 hold buffers
+at a 16 ps margin) read 282,438 at 40% against 1,249. The counts look as
+if the router laid new wires over the kept ones; that was not examined
+further. The stage is off for
+the top (``TOP_ECO`` in the Makefile) until an incremental route is found
+that keeps the untouched nets.
+
+Sign-off
+========
+
+``make signoff-dve`` (``signoff run signoff/dve.toml``, all checks, four
+modes, SS, TT and FF) at commit ``5c13134``, build/signoff/dve, 3,847 s at
+ten jobs. A first attempt stopped after 30 minutes on two findings, both
+mended in that commit: the four mirrored east engines stood 77.76 um west of
+their place in the GDS (``def_to_gds.py`` had passed the engine's LEF by a
+relative path, which the technology file counts from the DEF's folder and
+skips without an error), and the BIST crossings were named as in the
+synthesized netlist, not at the engine pins of the flat routed netlist.
+
+Verdict SIGNOFF FAIL, 23 checks passed. Every failure below stands in
+``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - check
+     - result
+   * - slack
+     - setup -109.6 ps at SS in func, scan_capture and mbist, 4 endpoints,
+       TNS -209.2 ps: ``rast_valid`` to ``clone_1_u_input_gate.u_icg/ENA``
+       (-109.6) and ``u_input_gate.u_icg/ENA`` (-58.9), ``rast_data[173]``
+       to ``ready_register`` (-29.8), ``scan_in[32]`` to a BIST done
+       synchronizer (-10.8, max-delay group). Output setup -59.6 ps:
+       ``scan_out[13]`` from engine w3 and ``scan_out[0]`` from w0 (-35.3).
+       Hold -8.1 ps at FF, one endpoint: ``scan_in[39]`` to a drain skid
+       register's SI; SS +14.6, TT +3.5.
+   * - clocks
+     - ``clk`` port registers spread 103.7 ps at SS (77.0 TT, 63.0 FF)
+       against 56.1 ps, 180 of 674 (input-queue slot registers early);
+       ``tck`` clock slew 255.8 ps at TT against 60 ps on the TAP registers,
+       245 of 13,926 clock pins. Latency: ``clk`` 396 ps mean at SS,
+       ``ring_clk`` 239, ``tck`` 303.
+   * - electrical
+     - slew over 320 ps on 148 pins at SS, 20 at TT and FF. The worst
+       three are the ``test_mode`` net (832 ps at
+       ``u_tap.u_status_gate.u_icg/SE``, 811 ps at ``_38577_/A2``, 509 ps at
+       the port): case analysis held it at 0 while the flow repaired, so it
+       was never buffered. The rest lie at 321 to 472 ps on routed wires.
+   * - ir
+     - VDD 6.28% (43.9 mV at ``input73``, 122.8, 607.8 um), VSS 6.71%
+       (46.9 mV) against 2.0%. The drop map (ir/VDD.voltage.csv, 20 x 40 um
+       bins) puts 35 to 44 mV in the strip above the north engines, over the
+       spans of their L2 pins, where the grid keeps M5 off the pin buses and
+       only the M1 and M2 rails feed the cells; 9.6 to 12.6 mV in the south
+       strip, and at most 7.3 mV (1.0%) elsewhere.
+   * - drc
+     - 513 markers of M6.W.2 (M6 wider than 640 nm in the vertical) and
+       34,960 of V6.S.1-2-3 (V6 closer than 45 nm), all in the top grid's
+       M5-to-M8 via stacks under the 1.6 um M8 straps (the M6 landing is
+       0.12 x 1.57 um, the V6 array 24 x 2 cuts at 66 nm). 236 of the
+       1,178 windows ran.
+   * - levels
+     - the engine's GDS had been written again (with a new time stamp) since
+       its own run; mended by writing GDS without time stamps (commit
+       ``b2a752b``) and running the engine again.
+   * - record
+     - no row for the top in ``runs/signoff.csv`` yet.
+
+Passed: lock, size, design, structure, bench, coverage, equiv, rtl,
+gatesim, placement, grid, macros, crossings (13 of 13), lvs (7 of 7), power
+(14.38 mW for the top's own cells; the engines count in their own run),
+mutants, parasitics, corners, exceptions, constrained, sdc, routing, goals.
+Not applicable: frozen, antenna (the kit has none), rebuilt, faults.
+
+Own checks on the routed levels
+===============================
+
+Run at commit ``b2a752b`` on the same files.
+
+- ``make clock-report``: PASS. Flat, eight engine copies, slow corner:
+  ``clk`` 44,451 sinks, 315 to 551 ps, skew 235 ps (engine registers
+  31,032, top registers 13,291 at 315 to 488 ps); ``ring_clk`` 1,101 sinks,
+  skew 106 ps; ``tck`` 614 registers, 272 to 392 ps. The engine pins of
+  ``clk`` arrive at 242 to 269 ps, 171 ps ahead of the top registers' mean.
+- ``make scan-check-final``: PASS. Shift simulation through the routed
+  netlists: engine 4 chains, 4,023 bits; top 45 chains of 1,003 to 1,026
+  cells, 46,954 bits, no error.
+- ``make flat-timing``: FAIL at the slow corner in func, scan_capture and
+  mbist: setup -166.4 ps (TNS -839.1 ps), ``rast_valid`` to the input clock
+  gate, then ``rast_data[173]`` to ``ready_register`` (-86.6),
+  ``scan_in[32]`` to a BIST done synchronizer (-67.6), ``scan_in[13]`` into
+  engine w3 (-64.5). Hold passes in every mode (worst +0.5 ps at fast,
+  against -8.1 ps in the top's own run); scan_shift passes.
+- ``make check-targets-final``: SLVT 0.1% at the top, 0.0% for the chip;
+  channels 11.856 um; signal layers engine M2 to M6, top up to M7 (a first
+  pass counted the top's M9 supply pins as signal wires; mended at commit
+  ``b2a752b``); chain balance 2.24%; scan distance 2.61% of the routed
+  signal wire (engine 2.83%, top 2.14%); engine utilization 52.6% against
+  46% fails; the top's IR share 6.27% (VDD) and 6.70% (VSS), 7.84% and
+  8.38% at 1.25 times peak, fails.
+
+What it calls for
+=================
+
+Read from the paths, the drop map and the via stacks.
+
+- Grid, in the flow at the commit that lands this record (``flow/pdn.tcl``):
+  the M5-to-M8 connection takes six rows of cuts at a 0.08 um pitch. On the
+  top's floorplan, with the grid alone streamed to GDS, the kit deck's
+  M6.W.2 and V6.S.1-2-3 rules (run by KLayout on those two layers only)
+  found 770 and 53,780 shapes with the old stacks and none with the new,
+  with the same 6,807 stacks. Cells are kept off the bus columns of the
+  north and south strips by placement blockages, their tap cells removed.
+  A trial placement on that grid (scratch folder, flow of this commit):
+  no cell in the four columns, WNS +18.3 ps, 33,502 cells, 82.1%. The IR
+  drop of that layout is not measured until it is routed.
+- ``test_mode``: freeing it for the design repair in the clock-tree stage
+  (trial through the tree on the placement above) did not buffer it: its
+  clock-gate pin read 1,067 ps and the TAP's tie-high net came into the
+  slew report. That change was dropped. The kit notes say that
+  buffer_ports skips inputs under case analysis and that insert_buffer
+  serves; that is the next thing to try, at placement.
+- The input clock gate: its clock pin sits about 190 ps ahead of the
+  registers, behind the port's hold buffers; the gate wants a later tap,
+  or the hold buffers after the split to the registers.
+- Port registers balanced within 56 ps, ``tck`` leaves with smaller
+  clusters, and the ``scan_out`` ports placed by the engines that drive
+  them.
+- The west-edge pins of ``tck`` and ``ring_in_data`` farther apart on M6.

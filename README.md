@@ -2,45 +2,46 @@
 
 durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, built in ASAP7 at 891 MHz. It takes two 2x2 quads a cycle from the rasterizer, steers each quad to the engine that owns its 16x16-sample tile, keeps a depth-sorted list of an opaque entry and up to four translucent layers for every sample in SRAM, and drains each finished tile one sample a cycle to shader launch. Eight hardened engines (`dve_engine`, eight 128x64 SRAMs each) stand in two columns about the spine of the top level (`dve`), which holds the input register, the per-engine quad queues, the drain tree, the configuration ring node and an IEEE 1149.1 TAP with memory BIST control.
 
-<img src="runs/top-cts-place.png" width="150" alt="placed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
+<img src="runs/top-route.png" width="150" alt="routed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The pictures are the placed top level of the run at commit `42a0102` (engines as blue abstracts, spine and channel logic between them, the L2 strips at the top and bottom edges; `scripts/layout_image.py` on `build/dve/3_place.def`) and the routed engine of the recorded run.
+The pictures are the routed top level (engines as blue abstracts, the spine's cells between the columns; `scripts/layout_image.py` on `build/dve/6_final.def` of the run in `runs/top-signoff.rst`) and the routed engine of its recorded run.
 
-**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`, run folder `build/signoff/engine_full`, figures in `runs/signoff.csv` and `runs/engine-route.rst`). The top level's first detailed route (commit `42a0102`) stopped with DRT-0255 on engine pins of rows 2 and 3, whose M6 pins stood between the top's tracks; the engine rows now stand on a 0.192 um grid with a floorplan check of every engine pin (commit `2a7f6ac`). The top was taken again through placement, scan, the clock tree and global route (`make top-gds`, build/dve, `runs/top-route.rst`): no overflow, setup -63.6 ps and hold -9.2 ps on global-route parasitics. Its detailed route was still running at this landing (iteration 0 left 20,885 violations, iteration 1 3,131, and the count stood at 2, metal spacing on M6, from iteration 51 on, about four hours in), so the top has no GDS or sign-off run yet. An ECO stage on the routed database (`flow/eco.tcl`) follows it in the flow. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`; run again at commit `b2a752b` on its GDS written without time stamps, with the same recorded figures; `build/signoff/dve_engine`, `runs/signoff.csv`, `runs/engine-route.rst`). The top level is routed and has GDS and its first whole sign-off run in all four modes at SS, TT and FF (`make signoff-dve` at commit `5c13134`, on the top routed with the flow of commit `2a7f6ac`; `runs/top-signoff.rst`): 23 checks pass and seven fail, and every failure stands in `signoff/pending` with its figure: setup -109.6 ps (the input clock gate's enable), output setup -59.6 ps (`scan_out`), hold -8.1 ps, `clk` port skew 103.7 ps against 56.1, `tck` clock slew 255.8 ps against 60, signal slew (the unbuffered `test_mode` net at 832 ps), static IR drop 6.3% and 6.7% against 2.0%, and 35,473 DRC markers in the grid's M5-to-M8 via stacks. The flow at this commit mends the grid's via stacks and keeps cells off the strips' bus columns (`flow/pdn.tcl`); the top has not been routed with it. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Engine figures are from the recorded engine run above; the top's are from the top's make run at commit `2a7f6ac` (build/dve, `runs/top-route.rst`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
+Engine figures are from the recorded engine run above; the top's from its whole sign-off run (`make signoff-dve` at commit `5c13134`, build/signoff/dve, `runs/top-signoff.rst`) and the own checks run on the same files at commit `b2a752b`. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -63.6 ps at global route (TNS -158.7 ps; clock-gate enables from `rast_valid` and `shd_ready`, `scan_out[0:1]`; -72.7 ps after the clock tree), not yet detail-routed | engine met; top open |
-| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top -9.2 ps at global route (TNS -19.4 ps, input-queue registers; -32.4 ps after the clock tree) | engine met; top open |
+| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -109.6 ps at sign-off (func, scan_capture and mbist at SS; 4 endpoints, TNS -209.2 ps: `rast_valid` to the input clock gate's enable, `rast_data[173]` to `ready_register`, `scan_in[32]` to a BIST synchronizer), `scan_out[13]` -59.6 ps; flat timing of the chip -166.4 ps on the same gate | engine met; top missed, listed |
+| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top -8.1 ps at FF (one scan input into a drain skid register); flat timing of the chip passes (+0.5 ps) | engine met; top missed by one endpoint, listed |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,032 placed cells after scan, tree and repair | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,470 cells after global route and its repair | met |
-| SLVT share | at most 32% of cells | 0% at both levels (LVT only) | met |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,470 routed cells, 84.9% of the spine's rows; size check passed | met |
+| SLVT share | at most 32% of cells | engine 0.0%, top 0.1% (53 cells), chip 0.0% (`make check-targets-final`) | met |
 | engine utilization | 46% | 52.6% routed (45.0% placed, before the 4,013 scan flops and 5,018 hold buffers) | over by 6.6 points, listed |
-| channels between engines | at most 12 um | 11.88 um | met |
-| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine M2-M6; top not routed | engine met; top not routed |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top not run; the IR split check (`make check-targets-final`) waits for it | engine met; top not run |
-| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); engine 4 chains of 1,003 and 1,004; shift simulation through the routed engine's 4 chains, 4,023 bits, no error; scan distance 2.83% of the routed engine's signal wire; the top's routed chains wait for its route | engine met; top open |
-| MBIST through the TAP | March C-, first failing address per macro | engine gatesim 22 of 22 on the routed netlist, with and without an injected fault; top not run on a routed netlist | engine met; top open |
+| channels between engines | at most 12 um | 11.856 um (`make check-targets-final`) | met |
+| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7 (`make check-targets-final`); grids on M8 and M9 | met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top 6.28% (VDD) and 6.71% (VSS) at sign-off, in the strips above and below the engine columns where M5 is kept off the L2 buses, at most 1.0% elsewhere; 7.84% and 8.38% at 1.25 times peak (`make check-targets-final`) | engine met; top missed, listed; grid fix in the flow, not yet routed |
+| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.61% of the routed signal wire (engine 2.83%, top 2.14%); shift simulation through the routed netlists: engine 4 chains, 4,023 bits, top 45 chains, 46,954 bits, no error | met |
+| MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 19 of 20 with the ready-rule and snapshot-window checks (commit `9e8e91b`), engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
-| coverage | 90% of lines and branches | engine 100% and 100% at sign-off; in CI at both levels | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (27 checks); top not run on a layout (bench, mutants, coverage and `--early` pass in CI) | not signed off |
+| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% at sign-off; in CI at both levels | met |
+| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 23 checks passed, failures in slack, clocks, electrical, ir and drc listed in `signoff/pending` | not signed off |
 
 ## Open items
 
-- The top level: detailed route (running at this landing), the ECO stage, GDS and its whole sign-off run, then flat timing (`make flat-timing`), the clock report, the routed-chain checks and the IR split. The spine stands at 84.9% utilization after global route, and the detailed route needs about an hour an iteration at eight threads while the violations on M2 and M3 come down: the spine's density, most of it hold buffers, is the next thing to reduce. Global route left setup at -63.6 ps on clock-gate enables behind hold buffers on `rast_valid` and `shd_ready` and on two `scan_out` ports, and the unbuffered `test_mode` net at 733 ps of slew (the ECO stage repairs it with `test_mode` freed). The clock plan (`flow/clock_top.tcl`, `runs/top-clock.rst`) replaced the stock tree, whose hold buffers could not be legalized; the north and south engines stand 10 to 40 ps outside the hold window that the engine's views leave.
-- Hold buffers on scan inputs dominate at both levels (about 11,400 top endpoints after the tree): the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, and would change the engine's scan stage.
-- The own checks that need the routed top fail for want of it and stand in `signoff/pending` under their target names.
+- The top's sign-off misses (`runs/top-signoff.rst`, each in `signoff/pending`): setup on the input clock gate's enable (its clock pin sits about 190 ps ahead of the registers, behind the port's hold buffers), `rast_data[173]` to `ready_register` and a BIST synchronizer's scan input; `scan_out[13]` and `scan_out[0]` output setup (the engines' scan-out arc is about 530 ps and the ports stand far from w3 and w0); one hold endpoint (-8.1 ps); `clk` port-register skew (103.7 ps against 56.1); `tck` leaf slew (255.8 ps against 60); the `test_mode` net, left unbuffered because case analysis held it while the flow repaired, and 145 more pins 1 to 152 ps over the slew limit on routed wires; IR drop in the edge strips; the grid's via stacks under the DRC deck. Flat timing of the chip (`make flat-timing`) reads the same gate at -166.4 ps.
+- Mended in the flow at this commit and not yet routed: the grid's M5-to-M8 stacks (six rows of cuts at 0.08 um; on the top's floorplan, the grid alone streamed to GDS, the kit deck's M6.W.2 and V6.S.1-2-3 rules run by KLayout find none, against 770 and 53,780 with the old stacks) and no cells in the edge strips' bus columns (`flow/pdn.tcl`). A trial placement on that grid put no cell in the columns (WNS +18.3 ps, 33,502 cells); the IR drop is measured only once it is routed. Freeing `test_mode` for the tree stage's design repair left the net unbuffered in a trial (1,067 ps at the clock gate's pin) and was dropped. Still to do in the flow: a buffer on `test_mode` at placement (the kit notes say buffer_ports skips inputs under case analysis), a slew margin for routed wires, the clock gate's tap, port-register balance and the `tck` leaves, `scan_out` port places, and wider spacing of the `tck` and `ring_in_data` pins on the west edge (the top's detailed route ended with 2 M6 spacing violations there).
+- The ECO stage (`flow/eco.tcl`) repairs well on the routed top (setup -115.8 to -29.1 ps, hold to +10.1 ps, 44 cells) but its detailed route laid new wires over the kept ones (811,330 violations at 30% of the first iteration) and was stopped; it is off for the top (`TOP_ECO`).
+- The spine stands at 84.9% and its detailed route took 4 h 06 min at eight threads; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, at both levels.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - One top-level mutant survives: a macro read enable stuck at 1 outside BIST, whose extra reads no output uses (`runs/mutants.rst`); no check at the ports can see it.
-- Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers (mostly on scan inputs between flops of different clock leaves) came after the core was sized. A chain order that follows the clock leaves would need fewer.
-- The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
-- `make signoff` from a clean checkout (commit `a2c7da8`, then `590da7e`) rebuilt the engine to the same netlist, DEF, GDS and views byte for byte, and the top through its clock tree with the same figures; its global route completed, and it was stopped at the start of the top's detailed route to free the cores, so it has not run end to end. Global route there found 1,123 hold endpoints against 1,150 here: placement's mirroring flipped one cell differently, so the top's runs do not repeat exactly.
+- Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers came after the core was sized.
+- The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone (flat timing of this chip passes hold).
+- `make signoff` has not run end to end from a clean checkout. A clean clone at commit `a2c7da8`, then `590da7e`, rebuilt the engine byte for byte and the top through global route (1,123 hold endpoints against 1,150 here: placement's mirroring flipped one cell differently, so the top's runs do not repeat exactly); the same clone, moved to commit `5c13134`, was in the top's detailed route at this landing.
 
 ## RTL freeze
 
@@ -78,7 +79,7 @@ It runs the sign-off bench, mutants and coverage at both levels, the engine flow
 
 Other targets:
 
-- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. It has not been run end to end: a rebuild from a clean checkout reproduced the engine and completed the top's global route, and was stopped at its detailed route (see Open items).
+- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. It has not yet run end to end from a clean checkout (see Open items).
 - `make handoff`: collects GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and each mode's SDC into `build/handoff/LEVEL/`.
 - Stages: `make synth`, `make engine-place`, `engine-scan`, `engine-cts`, `engine-grt`, `engine-route`, `engine-gds`, `engine-abstract`, and `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-gds`. A stage reruns only when the content of its inputs changes.
 - Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` and `scan-check-final` (chain balance, scan wirelength, shift simulation through every chain), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
