@@ -256,8 +256,8 @@ Runs for the layout findings
 DR-8 to DR-11 are settled by sign-off runs. The engine's figures are from the
 recorded run of ``signoff/dve_engine.toml`` (SIGNOFF PASS, flow at commit
 ``b823579``, :doc:`../runs/engine-route`); the top's from its first whole
-sign-off run (``make signoff-dve`` at commit ``5c13134`` on the top routed
-at commit ``2a7f6ac``, :doc:`../runs/top-signoff`).
+sign-off run (recorded at commit ``b2a752b``, SIGNOFF OPEN, on the top
+routed at commit ``2a7f6ac``, :doc:`../runs/top-signoff`).
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +281,9 @@ at commit ``2a7f6ac``, :doc:`../runs/top-signoff`).
      - power 23.34 mW, of which the eight SRAMs 17.10 mW (the run-time view
        without the placeholder internal power, so about 2.1 mW each with
        leakage).
-     - power 14.38 mW for the top's own cells in ``test=workload`` (no
-       SRAM at the top; the engines and their SRAMs count in the engine's
-       run).
+     - power 201.11 mW in ``test=workload``: the top's own cells
+       14.38 mW and each engine, SRAMs included, at its own run's
+       23.34 mW (no SRAM at the top).
    * - DR-10
      - static IR drop 0.290% (2.03 mV) against the engine's 0.4% share.
      - static IR drop 6.28% (VDD) and 6.71% (VSS) against the top's 2.0%,

@@ -165,7 +165,7 @@ exist.
      - 50,470 cells, 84.9%
      - :doc:`top-route`
    * - top-signoff
-     - ``5c13134``
+     - ``b2a752b``
      - dve
      - whole sign-off run, four modes, three corners
      - -109.6 (SS)

@@ -44,8 +44,15 @@ relative path, which the technology file counts from the DEF's folder and
 skips without an error), and the BIST crossings were named as in the
 synthesized netlist, not at the engine pins of the flat routed netlist.
 
-Verdict SIGNOFF FAIL, 23 checks passed. Every failure below stands in
-``signoff/pending`` with its figure.
+Verdict SIGNOFF FAIL, 23 checks passed. Every failure below was then
+listed in ``signoff/pending`` with its figure (commit ``b2a752b``), the
+engine was run again on its GDS written without time stamps (SIGNOFF PASS,
+27 checks, the same recorded figures), and the top's run was repeated with
+``--record`` at that commit (``make signoff-dve SIGNOFF_FLAGS=--record``,
+3,974 s): SIGNOFF OPEN, 24 checks passed, open: ir, drc, slack, clocks,
+electrical, with the same figures as below; levels passed and the top's
+figures stand in ``runs/signoff.csv``. Power with the engines counted at
+their own run's 23.34 mW each: 201.11 mW (the top's own cells 14.38 mW).
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +97,11 @@ Verdict SIGNOFF FAIL, 23 checks passed. Every failure below stands in
    * - levels
      - the engine's GDS had been written again (with a new time stamp) since
        its own run; mended by writing GDS without time stamps (commit
-       ``b2a752b``) and running the engine again.
+       ``b2a752b``) and running the engine again; passed in the recorded
+       run.
    * - record
-     - no row for the top in ``runs/signoff.csv`` yet.
+     - no row for the top in ``runs/signoff.csv``; written by the recorded
+       run.
 
 Passed: lock, size, design, structure, bench, coverage, equiv, rtl,
 gatesim, placement, grid, macros, crossings (13 of 13), lvs (7 of 7), power

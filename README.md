@@ -6,11 +6,11 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level (engines as blue abstracts, the spine's cells between the columns; `scripts/layout_image.py` on `build/dve/6_final.def` of the run in `runs/top-signoff.rst`) and the routed engine of its recorded run.
 
-**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`; run again at commit `b2a752b` on its GDS written without time stamps, with the same recorded figures; `build/signoff/dve_engine`, `runs/signoff.csv`, `runs/engine-route.rst`). The top level is routed and has GDS and its first whole sign-off run in all four modes at SS, TT and FF (`make signoff-dve` at commit `5c13134`, on the top routed with the flow of commit `2a7f6ac`; `runs/top-signoff.rst`): 23 checks pass and seven fail, and every failure stands in `signoff/pending` with its figure: setup -109.6 ps (the input clock gate's enable), output setup -59.6 ps (`scan_out`), hold -8.1 ps, `clk` port skew 103.7 ps against 56.1, `tck` clock slew 255.8 ps against 60, signal slew (the unbuffered `test_mode` net at 832 ps), static IR drop 6.3% and 6.7% against 2.0%, and 35,473 DRC markers in the grid's M5-to-M8 via stacks. The flow at this commit mends the grid's via stacks and keeps cells off the strips' bus columns (`flow/pdn.tcl`); the top has not been routed with it. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off: `signoff run signoff/dve_engine.toml --record` gave SIGNOFF PASS with 27 checks (flow at commit `b823579`; run again at commit `b2a752b` on its GDS written without time stamps, with the same recorded figures; `build/signoff/dve_engine`, `runs/signoff.csv`, `runs/engine-route.rst`). The top level is routed and has GDS and a whole sign-off run in all four modes at SS, TT and FF (`make signoff-dve SIGNOFF_FLAGS=--record` at commit `b2a752b`, on the top routed with the flow of commit `2a7f6ac`; build/signoff/dve, `runs/signoff.csv`, `runs/top-signoff.rst`): SIGNOFF OPEN, 24 checks pass and every failure stands in `signoff/pending` with its figure: setup -109.6 ps (the input clock gate's enable), output setup -59.6 ps (`scan_out`), hold -8.1 ps, `clk` port skew 103.7 ps against 56.1, `tck` clock slew 255.8 ps against 60, signal slew (the unbuffered `test_mode` net at 832 ps), static IR drop 6.3% and 6.7% against 2.0%, and 35,473 DRC markers in the grid's M5-to-M8 via stacks. The flow at this commit mends the grid's via stacks and keeps cells off the strips' bus columns (`flow/pdn.tcl`); the top has not been routed with it. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Engine figures are from the recorded engine run above; the top's from its whole sign-off run (`make signoff-dve` at commit `5c13134`, build/signoff/dve, `runs/top-signoff.rst`) and the own checks run on the same files at commit `b2a752b`. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
+Engine figures are from the recorded engine run above; the top's from its recorded sign-off run (commit `b2a752b`, build/signoff/dve, `runs/top-signoff.rst`) and the own checks run on the same files at that commit. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
 
 | target | specification | measured | state |
 |---|---|---|---|
