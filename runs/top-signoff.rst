@@ -154,9 +154,11 @@ Read from the paths, the drop map and the via stacks.
 - ``test_mode``: freeing it for the design repair in the clock-tree stage
   (trial through the tree on the placement above) did not buffer it: its
   clock-gate pin read 1,067 ps and the TAP's tie-high net came into the
-  slew report. That change was dropped. The kit notes say that
-  buffer_ports skips inputs under case analysis and that insert_buffer
-  serves; that is the next thing to try, at placement.
+  slew report. Freeing it at placement instead, before buffer_ports
+  (trial placement, WNS +3.3 ps, 33,654 cells), gave the port its buffer,
+  and the design repair then left that one BUFx2 driving every clock
+  gate's test enable (2,459 ps). Both changes were dropped; the net wants
+  a buffer tree built for it.
 - The input clock gate: its clock pin sits about 190 ps ahead of the
   registers, behind the port's hold buffers; the gate wants a later tap,
   or the hold buffers after the split to the registers.

@@ -34,14 +34,14 @@ Engine figures are from the recorded engine run above; the top's from its record
 ## Open items
 
 - The top's sign-off misses (`runs/top-signoff.rst`, each in `signoff/pending`): setup on the input clock gate's enable (its clock pin sits about 190 ps ahead of the registers, behind the port's hold buffers), `rast_data[173]` to `ready_register` and a BIST synchronizer's scan input; `scan_out[13]` and `scan_out[0]` output setup (the engines' scan-out arc is about 530 ps and the ports stand far from w3 and w0); one hold endpoint (-8.1 ps); `clk` port-register skew (103.7 ps against 56.1); `tck` leaf slew (255.8 ps against 60); the `test_mode` net, left unbuffered because case analysis held it while the flow repaired, and 145 more pins 1 to 152 ps over the slew limit on routed wires; IR drop in the edge strips; the grid's via stacks under the DRC deck. Flat timing of the chip (`make flat-timing`) reads the same gate at -166.4 ps.
-- Mended in the flow at this commit and not yet routed: the grid's M5-to-M8 stacks (six rows of cuts at 0.08 um; on the top's floorplan, the grid alone streamed to GDS, the kit deck's M6.W.2 and V6.S.1-2-3 rules run by KLayout find none, against 770 and 53,780 with the old stacks) and no cells in the edge strips' bus columns (`flow/pdn.tcl`). A trial placement on that grid put no cell in the columns (WNS +18.3 ps, 33,502 cells); the IR drop is measured only once it is routed. Freeing `test_mode` for the tree stage's design repair left the net unbuffered in a trial (1,067 ps at the clock gate's pin) and was dropped. Still to do in the flow: a buffer on `test_mode` at placement (the kit notes say buffer_ports skips inputs under case analysis), a slew margin for routed wires, the clock gate's tap, port-register balance and the `tck` leaves, `scan_out` port places, and wider spacing of the `tck` and `ring_in_data` pins on the west edge (the top's detailed route ended with 2 M6 spacing violations there).
+- Mended in the flow at this commit and not yet routed: the grid's M5-to-M8 stacks (six rows of cuts at 0.08 um; on the top's floorplan, the grid alone streamed to GDS, the kit deck's M6.W.2 and V6.S.1-2-3 rules run by KLayout find none, against 770 and 53,780 with the old stacks) and no cells in the edge strips' bus columns (`flow/pdn.tcl`). A trial placement on that grid put no cell in the columns (WNS +18.3 ps, 33,502 cells); the IR drop is measured only once it is routed. Two trials of freeing `test_mode` for the design repair were dropped: at the clock tree the net stayed unbuffered (1,067 ps at a clock gate's test enable), and at placement, where the freed port got its port buffer, that one buffer was left driving every clock gate's test enable (2,459 ps); the design repair does not take this net. Still to do in the flow: a buffer tree of its own on `test_mode`, a slew margin for routed wires, the clock gate's tap, port-register balance and the `tck` leaves, `scan_out` port places, and wider spacing of the `tck` and `ring_in_data` pins on the west edge (the top's detailed route ended with 2 M6 spacing violations there).
 - The ECO stage (`flow/eco.tcl`) repairs well on the routed top (setup -115.8 to -29.1 ps, hold to +10.1 ps, 44 cells) but its detailed route laid new wires over the kept ones (811,330 violations at 30% of the first iteration) and was stopped; it is off for the top (`TOP_ECO`).
 - The spine stands at 84.9% and its detailed route took 4 h 06 min at eight threads; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, at both levels.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - One top-level mutant survives: a macro read enable stuck at 1 outside BIST, whose extra reads no output uses (`runs/mutants.rst`); no check at the ports can see it.
 - Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers came after the core was sized.
 - The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone (flat timing of this chip passes hold).
-- `make signoff` has not run end to end from a clean checkout. A clean clone at commit `a2c7da8`, then `590da7e`, rebuilt the engine byte for byte and the top through global route (1,123 hold endpoints against 1,150 here: placement's mirroring flipped one cell differently, so the top's runs do not repeat exactly); the same clone, moved to commit `5c13134`, was in the top's detailed route at this landing.
+- `make signoff` has not run end to end from a clean checkout. A clean clone at commit `a2c7da8`, then `590da7e`, rebuilt the engine byte for byte and the top through global route (1,123 hold endpoints against 1,150 here: placement's mirroring flipped one cell differently, so the top's runs do not repeat exactly); the same clone, moved to commit `5c13134`, was stopped again in the top's detailed route (2,432 violations after iteration 1, against 3,131 here), since the route, the engine's and the top's runs would not have ended within the session.
 
 ## RTL freeze
 
