@@ -134,7 +134,9 @@ Run at commit ``b2a752b`` on the same files.
   ``b2a752b``); chain balance 2.24%; scan distance 2.61% of the routed
   signal wire (engine 2.83%, top 2.14%); engine utilization 52.6% against
   46% fails; the top's IR share 6.27% (VDD) and 6.70% (VSS), 7.84% and
-  8.38% at 1.25 times peak, fails.
+  8.38% at 1.25 times peak, fails, and with the engine's 0.33% and 0.36%
+  the split reads 8.17% and 8.74% against 3% (run again once the engine's
+  run was repeated).
 
 What it calls for
 =================

@@ -24,7 +24,7 @@ Engine figures are from the recorded engine run above; the top's from its record
 | engine utilization | 46% | 52.6% routed (45.0% placed, before the 4,013 scan flops and 5,018 hold buffers) | over by 6.6 points, listed |
 | channels between engines | at most 12 um | 11.856 um (`make check-targets-final`) | met |
 | routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7 (`make check-targets-final`); grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top 6.28% (VDD) and 6.71% (VSS) at sign-off, in the strips above and below the engine columns where M5 is kept off the L2 buses, at most 1.0% elsewhere; 7.84% and 8.38% at 1.25 times peak (`make check-targets-final`) | engine met; top missed, listed; grid fix in the flow, not yet routed |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top 6.28% (VDD) and 6.71% (VSS) at sign-off, in the strips above and below the engine columns where M5 is kept off the L2 buses, at most 1.0% elsewhere; 7.84% and 8.38% at 1.25 times peak, and with the engine's 0.33% and 0.36% a split of 8.17% and 8.74% against 3% (`make check-targets-final`) | engine met; top missed, listed; grid fix in the flow, not yet routed |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.61% of the routed signal wire (engine 2.83%, top 2.14%); shift simulation through the routed netlists: engine 4 chains, 4,023 bits, top 45 chains, 46,954 bits, no error | met |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 19 of 20 with the ready-rule and snapshot-window checks (commit `9e8e91b`), engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
