@@ -108,11 +108,11 @@ $(1)/2_2_pdn.odb: $(1)/pdn.hash
 	@if grep -E "\[(ERROR|WARNING) PDN-" $(1)/pdn.log; then echo "power grid incomplete"; exit 1; fi
 
 $(1)/place.hash: $(1)/2_2_pdn.odb flow/place.tcl $(COMMON_TCL) $(3) FORCE
-	$$(call content_hash,$(2) $(6) $(PLACE_REPAIR_TIMING))
+	$$(call content_hash,$(2) $(6) $(PLACE_REPAIR_TIMING)$(if $(7), $(7)))
 
 $(1)/3_place.odb: $(1)/place.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) STRICT_CHECKS=$(6) \
-	  PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
+	  PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) $(7) \
 	  $(OPENROAD) flow/place.tcl > $(1)/place.log 2>&1 || { tail -30 $(1)/place.log; exit 1; }
 	@cat $(1)/place_summary.txt
 
@@ -131,7 +131,7 @@ endef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 $(eval $(call physical_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,1))
-$(eval $(call physical_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine.lef $(ENGINE)/dve_engine_slow.lib,$(ENGINE)/dve_engine.lef,0))
+$(eval $(call physical_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine.lef $(ENGINE)/dve_engine_slow.lib,$(ENGINE)/dve_engine.lef,0,PLACE_FREE_PORTS=test_mode PLACE_SPLIT_TIES=1))
 
 # ENGINE VIEWS
 # Each corner is written in a session of its own. ENGINE_VIEW_SOURCE picks the

@@ -33,14 +33,39 @@ if {$setup_report ne ""} {
 # Each port that switches meets one buffer and nothing else, so the level
 # above sees the same pin at every port. Constant and unread ports are
 # skipped, and the scan stage buffers the chain ports that it connects.
+# PLACE_FREE_PORTS names inputs that the functional constraints hold at 0
+# and that still need buffering: buffer_ports and the design repair skip an
+# input under case analysis, which left the top's test_mode net unbuffered
+# (811 ps of slew at sign-off against 320). They are freed until the design
+# repair is done.
+set free_ports {}
+if {[info exists ::env(PLACE_FREE_PORTS)]} {
+  set free_ports $::env(PLACE_FREE_PORTS)
+}
+foreach port $free_ports {
+  unset_case_analysis [get_ports $port]
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# TIE CELLS
+# With PLACE_SPLIT_TIES, each load of a tie cell gets a tie cell of its own
+# beside it: one TIELO that held 14 clock gates' test enables low across the
+# top reached 832 ps of slew at sign-off.
+if {[info exists ::env(PLACE_SPLIT_TIES)] && $::env(PLACE_SPLIT_TIES) eq "1"} {
+  foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation 1.0 */$tie
+  }
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
+foreach port $free_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING) eq "1"} {
   repair_timing -setup -skip_pin_swap
 }

@@ -77,10 +77,11 @@ their own run's 23.34 mW each: 201.11 mW (the top's own cells 14.38 mW).
        ``ring_clk`` 239, ``tck`` 303.
    * - electrical
      - slew over 320 ps on 148 pins at SS, 20 at TT and FF. The worst
-       three are the ``test_mode`` net (832 ps at
-       ``u_tap.u_status_gate.u_icg/SE``, 811 ps at ``_38577_/A2``, 509 ps at
-       the port): case analysis held it at 0 while the flow repaired, so it
-       was never buffered. The rest lie at 321 to 472 ps on routed wires.
+       are a TIELO cell that holds 14 clock gates' test enables low across
+       the top (832 ps at ``u_tap.u_status_gate.u_icg/SE``) and the
+       ``test_mode`` net (811 ps at ``_38577_/A2``, 509 ps at the port),
+       which case analysis held at 0 while the flow repaired, so it was
+       never buffered. The rest lie at 321 to 472 ps on routed wires.
    * - ir
      - VDD 6.28% (43.9 mV at ``input73``, 122.8, 607.8 um), VSS 6.71%
        (46.9 mV) against 2.0%. The drop map (ir/VDD.voltage.csv, 20 x 40 um
@@ -153,14 +154,20 @@ Read from the paths, the drop map and the via stacks.
   A trial placement on that grid (scratch folder, flow of this commit):
   no cell in the four columns, WNS +18.3 ps, 33,502 cells, 82.1%. The IR
   drop of that layout is not measured until it is routed.
-- ``test_mode``: freeing it for the design repair in the clock-tree stage
-  (trial through the tree on the placement above) did not buffer it: its
-  clock-gate pin read 1,067 ps and the TAP's tie-high net came into the
-  slew report. Freeing it at placement instead, before buffer_ports
-  (trial placement, WNS +3.3 ps, 33,654 cells), gave the port its buffer,
-  and the design repair then left that one BUFx2 driving every clock
-  gate's test enable (2,459 ps). Both changes were dropped; the net wants
-  a buffer tree built for it.
+- Tie cells and ``test_mode``, in the flow at the commit that lands this
+  note (``flow/place.tcl``, top only): ``test_mode`` is freed from case
+  analysis for the port buffers and the design repair at placement, and
+  each tie cell's loads get tie cells of their own beside them
+  (repair_tie_fanout). A trial on the new grid (scratch folder): 26 TIELO
+  and 51 TIEHI cells added, ``test_mode`` behind its port buffer,
+  placement WNS +3.3 ps at 33,729 cells; after scan and the clock tree no
+  tie or ``test_mode`` net breaks a limit (11 pins over, worst 362.9 ps,
+  against 27 and 466.6 ps on ``test_mode`` in the routed run's tree
+  stage), setup -78.5 ps, TNS -572.5 ps, hold -39.4 ps, 48,844 cells.
+  An earlier reading of the two trials, which freed ``test_mode`` at the
+  tree and then at placement, took the 832 ps pin for ``test_mode`` and
+  the placement's 2,459 ps pins (``scan_en``, which the tree stage
+  repairs) for a failure; both were misread.
 - The input clock gate: its clock pin sits about 190 ps ahead of the
   registers, behind the port's hold buffers; the gate wants a later tap,
   or the hold buffers after the split to the registers.
