@@ -101,3 +101,54 @@ timing views byte for byte, and the top through its clock tree with the same
 summaries. Its global route found 1,123 hold endpoints against 1,150 here:
 placement's mirroring step flipped one cell differently. It was stopped at
 the top's detailed route to free the cores.
+
+Third run, through global route
+===============================
+
+``make top-gds`` at commit ``106ea85`` (the grid's via stacks and the
+strips' bus columns in ``flow/pdn.tcl``, ``test_mode`` buffered and tie
+cells split in ``flow/place.tcl``; build/dve, the routed database of the
+second run kept aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - utilization
+   * - placement
+     - +3.3
+     - 0
+     - 
+     - 33,729
+     - 82.2%
+   * - scan (13 chains of 1,025 to 1,026 cells, 3 lockups)
+     - +3.3
+     - 
+     - 
+     - 
+     - 
+   * - clock tree and repair
+     - -78.5
+     - -572.5
+     - -39.4
+     - 48,844
+     - 84.7%
+   * - global route and repair (no overflow, no antenna)
+     - -63.2
+     - -235.2
+     - +6.1
+     - 51,251
+     - 84.9%
+
+At global route the worst setup paths run from ``shd_ready`` to the drain
+clock gates' enables (-63.2 and -54.9 ps at two of them), then
+``scan_out[16]`` from engine e0 (-38.9 ps); ``rast_valid`` to the input
+clock gate no longer misses. Hold passes on global-route parasitics (+6.1
+ps, against -9.2 in the second run). One pin breaks the slew limit
+(``place6223/A``, 382.9 ps), against the second run's unbuffered
+``test_mode`` net. The detailed route started after this and had not ended
+when this record was written.

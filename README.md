@@ -34,7 +34,7 @@ Engine figures are from the recorded engine run above; the top's from its record
 ## Open items
 
 - The top's sign-off misses (`runs/top-signoff.rst`, each in `signoff/pending`): setup on the input clock gate's enable (its clock pin sits about 190 ps ahead of the registers, behind the port's hold buffers), `rast_data[173]` to `ready_register` and a BIST synchronizer's scan input; `scan_out[13]` and `scan_out[0]` output setup (the engines' scan-out arc is about 530 ps and the ports stand far from w3 and w0); one hold endpoint (-8.1 ps); `clk` port-register skew (103.7 ps against 56.1); `tck` leaf slew (255.8 ps against 60); a tie cell spread over 14 clock gates (832 ps) and the `test_mode` net, left unbuffered because case analysis held it while the flow repaired (811 ps), and 145 more pins 1 to 152 ps over the slew limit on routed wires; IR drop in the edge strips; the grid's via stacks under the DRC deck. Flat timing of the chip (`make flat-timing`) reads the same gate at -166.4 ps.
-- Mended in the flow at this commit and not yet routed: the grid's M5-to-M8 stacks (six rows of cuts at 0.08 um; on the top's floorplan, the grid alone streamed to GDS, the kit deck's M6.W.2 and V6.S.1-2-3 rules run by KLayout find none, against 770 and 53,780 with the old stacks) and no cells in the edge strips' bus columns (`flow/pdn.tcl`). A trial placement on that grid put no cell in the columns (WNS +18.3 ps, 33,502 cells); the IR drop is measured only once it is routed. Also in the flow and not yet routed (the engine's placement with these scripts is byte for byte the signed-off one): `test_mode` freed from case analysis for the port buffers and the design repair at placement, and tie cells split to one a load (`flow/place.tcl`, top only); a trial through the clock tree on the new grid left no tie or `test_mode` net over the slew limit (11 pins over, worst 362.9 ps), with setup -78.5 ps and hold -39.4 ps after the tree. Still to do in the flow: a slew margin for routed wires, the clock gate's tap, port-register balance and the `tck` leaves, `scan_out` port places, and wider spacing of the `tck` and `ring_in_data` pins on the west edge (the top's detailed route ended with 2 M6 spacing violations there).
+- Mended in the flow at this commit and not yet routed: the grid's M5-to-M8 stacks (six rows of cuts at 0.08 um; on the top's floorplan, the grid alone streamed to GDS, the kit deck's M6.W.2 and V6.S.1-2-3 rules run by KLayout find none, against 770 and 53,780 with the old stacks) and no cells in the edge strips' bus columns (`flow/pdn.tcl`). A trial placement on that grid put no cell in the columns (WNS +18.3 ps, 33,502 cells); the IR drop is measured only once it is routed. Also in the flow and not yet routed (the engine's placement with these scripts is byte for byte the signed-off one): `test_mode` freed from case analysis for the port buffers and the design repair at placement, and tie cells split to one a load (`flow/place.tcl`, top only); a trial through the clock tree on the new grid left no tie or `test_mode` net over the slew limit (11 pins over, worst 362.9 ps), with setup -78.5 ps and hold -39.4 ps after the tree. The top taken again with these changes through global route (commit `106ea85`, `runs/top-route.rst`): no overflow, setup -63.2 ps (now `shd_ready` to the drain clock gates' enables, then `scan_out[16]` -38.9 ps), hold +6.1 ps, one pin over the slew limit (382.9 ps), 51,251 cells at 84.9%; its detailed route was running at the end of the session. Still to do in the flow: a slew margin for routed wires, the clock gate's tap, port-register balance and the `tck` leaves, `scan_out` port places, and wider spacing of the `tck` and `ring_in_data` pins on the west edge (the top's detailed route ended with 2 M6 spacing violations there).
 - The ECO stage (`flow/eco.tcl`) repairs well on the routed top (setup -115.8 to -29.1 ps, hold to +10.1 ps, 44 cells) but its detailed route laid new wires over the kept ones (811,330 violations at 30% of the first iteration) and was stopped; it is off for the top (`TOP_ECO`).
 - The spine stands at 84.9% and its detailed route took 4 h 06 min at eight threads; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, at both levels.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
