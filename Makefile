@@ -7,6 +7,11 @@ SYNTH_VT ?= LVT RVT SLVT
 PYTHON ?= python3
 PLACE_REPAIR_TIMING ?= 0
 ROUTE_THREADS ?= 8
+# The detailed route of each level runs at a pinned thread count, since the
+# router's result depends on it. The top's route is the longest stage of the
+# build and runs alone, so it takes twelve of the fifteen cores.
+ROUTE_THREADS_dve_engine ?= $(ROUTE_THREADS)
+ROUTE_THREADS_dve ?= 12
 CTS_SOURCE ?= 3_scan
 ENGINE_VIEW_SOURCE ?= 6_final
 
@@ -203,11 +208,11 @@ $(1)/5_1_grt.odb: $(1)/grt.hash
 	@cat $(1)/grt_summary.txt
 
 $(1)/route.hash: $(1)/5_1_grt.odb flow/route.tcl $(COMMON_TCL) FORCE
-	$$(call content_hash,$(2) $(ROUTE_THREADS))
+	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)))
 
 $(1)/5_2_route.odb: $(1)/route.hash
-	DESIGN=$(2) OUT_DIR=$(abspath $(1)) ROUTE_STEP=detailed ROUTE_THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(1)/route.log 2>&1 || { tail -30 $(1)/route.log; exit 1; }
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) ROUTE_STEP=detailed ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
+	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/route.tcl > $(1)/route.log 2>&1 || { tail -30 $(1)/route.log; exit 1; }
 	@cat $(1)/route_summary.txt
 
 $(if $(8),$$(eval $$(call eco_stage,$(1),$(2),$(3),$(4))))
