@@ -68,3 +68,54 @@ flops stay off the chains: the TAP and its registers.
 
 Not run yet: the checks on clock-tree and routed netlists, and the scan
 stage inside ``make`` (it runs as a script on the placed databases).
+
+Chains ordered by clock branch (trial)
+======================================
+
+The engine's clock tree stage adds about 2,500 hold buffers on scan inputs,
+where consecutive cells hang on different clock gates. We tried ordering
+each domain's cells branch by branch (a branch is the clock gate that drives
+a cell's clock net; the engine has 17), or with a penalty added to the
+distance of every hop between branches. Engine only, placement of commit
+``eb286cd``, scan and clock tree stages run as scripts with the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - scan distance (um)
+     - share of HPWL
+     - scan hold endpoints
+     - hold buffers (scan, functional)
+     - cells after the tree
+   * - by place (committed)
+     - 5,053
+     - 3.44%
+     - 2,303
+     - 2,548, 707
+     - 21,259
+   * - penalty 5 um a branch change
+     - 7,450
+     - 5.01%
+     - 913
+     - 913, 957
+     - 19,873
+   * - penalty 15 um
+     - 7,946
+     - 5.33%
+     - 749
+     - 749, 795
+     - 19,552
+   * - branch by branch
+     - 8,702
+     - 5.82%
+     - 637
+     - 532, 877
+     - 19,413
+
+Grouping cuts the scan hold buffers by up to four fifths but adds half as
+much scan wire again, while the 3% bar on scan wirelength is already tight
+(above). The branches' registers are spread across the block, so no order
+both keeps the chains short and stays on one branch. The change was not
+taken. Fewer hold buffers must come from a tree that puts the gated
+branches closer to the mean.
