@@ -76,7 +76,8 @@ The engine's clock tree stage adds about 2,500 hold buffers on scan inputs,
 where consecutive cells hang on different clock gates. We tried ordering
 each domain's cells branch by branch (a branch is the clock gate that drives
 a cell's clock net; the engine has 17), or with a penalty added to the
-distance of every hop between branches. Engine only, placement of commit
+distance of every hop between branches. The tree stage repairs hold twice:
+every endpoint to 10 ps, then the functional ones to 20 ps. Engine only, placement of commit
 ``eb286cd``, scan and clock tree stages run as scripts with the change:
 
 .. list-table::
@@ -85,8 +86,8 @@ distance of every hop between branches. Engine only, placement of commit
    * - order
      - scan distance (um)
      - share of HPWL
-     - scan hold endpoints
-     - hold buffers (scan, functional)
+     - hold endpoints under 10 ps
+     - hold buffers (first pass, second pass)
      - cells after the tree
    * - by place (committed)
      - 5,053
