@@ -215,6 +215,127 @@ module dve_tb;
     return total;
   endfunction
 
+  // MACRO READS
+  // A covered sample costs one read of its bank and a tile end one read of
+  // every row (durgapur-dve interface, Update rule and Tile end and drain), and
+  // a BIST run reads each row in five of its six March C- elements. Any other
+  // read is SRAM power that no result uses (durgapur-dve specification,
+  // Power), so each macro's reads over a window must equal what the window
+  // fed. A core reset closes the window, which opens again when the reset
+  // has acted, and a check point with the window closed only opens it.
+  localparam int MACROS = 64;
+  localparam int DRAIN_READS = 128;       // rows of a bank
+  localparam int BIST_READS = 5 * 128;
+
+  int          reads_needed [8][2];       // engine, bank
+  int unsigned reads_start [MACROS];
+  logic        reads_open;
+  int          reads_checked;
+  logic        macros_placed;
+  int          macro_engine [MACROS];
+  int          macro_bank [MACROS];
+  int          macro_word [MACROS];
+
+  // engine, bank and word of each counting instance, from its name
+  function automatic void place_macros();
+    int seen [8][8];
+    for (int engine = 0; engine < 8; engine++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        seen[engine][macro] = 0;
+      end
+    end
+    if (sram_reads::total != MACROS) begin
+      fail($sformatf("%0d macro models count reads, expected %0d", sram_reads::total, MACROS));
+    end
+    for (int slot = 0; slot < sram_reads::total; slot++) begin
+      string name;
+      int    row;
+      name = sram_reads::names[slot];
+      row = digit_after(name, "engine_e");
+      macro_engine[slot] = (row >= 0) ? 4 + row : digit_after(name, "engine_w");
+      macro_bank[slot] = digit_after(name, "bank");
+      macro_word[slot] = digit_after(name, "word");
+      if (macro_engine[slot] < 0 || macro_engine[slot] > 7 || macro_bank[slot] < 0 || macro_bank[slot] > 1
+          || macro_word[slot] < 0 || macro_word[slot] > 3) begin
+        fail($sformatf("cannot place macro %s", name));
+        macro_engine[slot] = -1;
+      end else begin
+        seen[macro_engine[slot]][4 * macro_bank[slot] + macro_word[slot]]++;
+      end
+    end
+    for (int engine = 0; engine < 8; engine++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        if (seen[engine][macro] != 1) begin
+          fail($sformatf("engine %0d macro %0d counted by %0d models", engine, macro, seen[engine][macro]));
+        end
+      end
+    end
+    macros_placed = 1'b1;
+  endfunction
+
+  function automatic void reads_restart();
+    for (int engine = 0; engine < 8; engine++) begin
+      reads_needed[engine][0] = 0;
+      reads_needed[engine][1] = 0;
+    end
+    for (int slot = 0; slot < sram_reads::total; slot++) begin
+      reads_start[slot] = sram_reads::counts[slot];
+    end
+    reads_open = 1'b1;
+  endfunction
+
+  // reads that a taken beat needs
+  function automatic void reads_fed(logic [351:0] data);
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [175:0] quad;
+      int           engine;
+      quad = data[176*slot +: 176];
+      engine = int'(quad[173:171]);
+      if (quad[175] && quad[174]) begin
+        reads_needed[engine][0] += DRAIN_READS;
+        reads_needed[engine][1] += DRAIN_READS;
+      end else if (quad[175]) begin
+        for (int sample = 0; sample < 4; sample++) begin
+          if (quad[32*sample +: 8] != 8'd0) begin
+            reads_needed[engine][sample % 2]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void reads_bist(logic [7:0] mask);
+    for (int engine = 0; engine < 8; engine++) begin
+      if (mask[engine]) begin
+        reads_needed[engine][0] += BIST_READS;
+        reads_needed[engine][1] += BIST_READS;
+      end
+    end
+  endfunction
+
+  // compares the window with every macro's count, then opens the next one
+  function automatic void reads_check(string place);
+    if (!macros_placed) begin
+      place_macros();
+    end
+    if (reads_open) begin
+      for (int slot = 0; slot < sram_reads::total; slot++) begin
+        int unsigned reads;
+        int          needed;
+        if (macro_engine[slot] >= 0) begin
+          reads = sram_reads::counts[slot] - reads_start[slot];
+          needed = reads_needed[macro_engine[slot]][macro_bank[slot]];
+          if (reads != needed) begin
+            fail($sformatf("engine %0d bank %0d word %0d read %0d times %s, the window fed %0d", macro_engine[slot],
+                           macro_bank[slot], macro_word[slot], reads, place, needed));
+          end
+        end
+      end
+      reads_checked++;
+    end
+    reads_restart();
+  endfunction
+
   // RESET WATCH
   // rst_n passes a two-flop synchronizer, so the port may still take a beat
   // at the first two edges after it falls; from the third edge, and until the
@@ -222,6 +343,7 @@ module dve_tb;
   int   low_edges;
   int   high_edges;
   logic core_in_reset;
+  logic was_in_reset;
   logic beat_lost;
   int   first_after_release;   // cycles from rst_n rising to the next beat taken
 
@@ -238,6 +360,13 @@ module dve_tb;
     end
     core_in_reset = (low_edges >= 3) || (low_edges > 0 && high_edges > 0 && high_edges <= 2);
     beat_lost = (low_edges > 0);
+    if (rst_n === 1'b0) begin
+      reads_open = 1'b0;
+    end
+    if (was_in_reset && !core_in_reset) begin
+      reads_restart();
+    end
+    was_in_reset = core_in_reset;
   endfunction
 
   // RASTERIZER FEEDER
@@ -280,6 +409,9 @@ module dve_tb;
       last_taken_cycle = cycle;
       if (first_after_release < 0 && !beat_lost) begin
         first_after_release = high_edges;
+      end
+      if (!beat_lost) begin
+        reads_fed(rast_data);
       end
       if (beat_lost) begin
         lost_count++;
@@ -441,6 +573,7 @@ module dve_tb;
     if (drained != phase_total[phase]) begin
       fail($sformatf("drained %0d samples, expected %0d", drained, phase_total[phase]));
     end
+    reads_check($sformatf("by the drain of phase %0d", phase));
   endtask
 
   // L2 BUSES
@@ -1311,7 +1444,9 @@ module dve_tb;
         core_reset(RESET_CYCLES);
       end
     join
+    // the start may survive the reset and run after it
     wait (core_in_reset == 1'b0);
+    reads_open = 1'b0;
     set_config(0, 16'h0002);
     start_case("probe_w0");
     feed_phase(6000);
@@ -1319,6 +1454,7 @@ module dve_tb;
     check_counters(0, counts[0]);
 
     tap_shift_dr(8, {512'd0, 8'h01}, unused);
+    reads_bist(8'h01);
     #4000.0;
     tap_shift_ir(4'b0101);
     tap_shift_dr(72, '0, status);
@@ -1355,6 +1491,7 @@ module dve_tb;
     int polls;
     tap_shift_ir(4'b0100);
     tap_shift_dr(8, {512'd0, mask}, unused);
+    reads_bist(mask);
 
     // a run takes longer than the two shifts, so no started engine is done yet
     tap_shift_ir(4'b0101);
@@ -1481,6 +1618,7 @@ module dve_tb;
     int           taken_before;
     int           waited;
     tap_shift_dr(8, {512'd0, 8'(1 << engine)}, unused);
+    reads_bist(8'(1 << engine));
     // Update-DR came at most one TCK period before the return
     update_time = $realtime - 40.0;
     start_cycle = cycle - int'(($realtime - update_time) / period_ns) - 1;
@@ -1612,7 +1750,11 @@ module dve_tb;
     high_edges = 0;
     first_after_release = 0;
     core_in_reset = 1'b0;
+    was_in_reset = 1'b0;
     beat_lost = 1'b0;
+    reads_open = 1'b0;
+    reads_checked = 0;
+    macros_placed = 1'b0;
     feed_index = 0;
     feed_request = 0;
     feed_served = 0;
@@ -1678,6 +1820,8 @@ module dve_tb;
     end
 
     repeat (20) @(negedge clk);
+    reads_check("by the end of the test");
+    note($sformatf("macro reads equal the needed reads in each of %0d windows", reads_checked));
     if (unexpected != 0) begin
       fail($sformatf("%0d unexpected samples", unexpected));
     end

@@ -1,4 +1,33 @@
 // Simulation model of the 128x64 1R1W register-file macro with its real ports.
+
+// READ COUNTS
+// Every instance counts its read edges here under its plain hierarchical
+// name, so the bench can compare them with the reads that it fed without a
+// path into the design, which a flattened netlist would not keep.
+package sram_reads;
+  localparam int MACROS = 64;
+
+  string       names [0:MACROS-1];
+  int unsigned counts [0:MACROS-1];
+  int          total = 0;
+
+  function automatic int enroll(string name);
+    if (total >= MACROS) begin
+      return -1;
+    end
+    names[total] = name;
+    counts[total] = 0;
+    total++;
+    return total - 1;
+  endfunction
+
+  function automatic void count(int slot);
+    if (slot >= 0) begin
+      counts[slot]++;
+    end
+  endfunction
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -11,7 +40,11 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
+  import sram_reads::enroll;
+  import sram_reads::count;
+
   logic [63:0] memory [0:127];
+  int          read_slot;
 
   // FAULT INJECTION
   // +sram_fault=PATH:ADDRESS:BIT:VALUE makes one bit of the instance whose
@@ -90,6 +123,7 @@ module fakeregfile_128x64 (
   initial begin
     fault_enable = 1'b0;
     my_path = plain($sformatf("%m"));
+    read_slot = enroll(my_path);
     if ($value$plusargs("sram_fault=%s", fault_arg)) begin
       separator = -1;
       for (int index = 0; index < fault_arg.len(); index++) begin
@@ -144,6 +178,7 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk) begin
     if (ren_in) begin
+      count(read_slot);
       if (wen_in && wclk && waddr_in == raddr_in) begin
         rdata_out <= {$urandom(), $urandom()};
       end else begin
