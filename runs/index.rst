@@ -76,6 +76,17 @@ exist.
      - 
      - 
      - :doc:`mutants`
+   * - mutants (macro read count)
+     - ``998a8fb``
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
    * - scan
      - ``801e29b``
      - both

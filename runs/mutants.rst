@@ -94,3 +94,54 @@ reads change only power; the same stuck enable in every bank of every
 engine still passed ``test=distance`` in a local Verilator run. No check at
 the ports can tell it from the design; it is listed, not proven equivalent.
 
+
+Macro read count
+----------------
+
+The bench now counts the reads of every macro (commit ``998a8fb``). Each
+instance of the macro model counts its own read edges, and at the end of
+every drain wait and of every run the bench compares each macro's count over
+the window with the reads that the window fed. A covered sample needs one
+read of its bank, a tile end one read of every row of both banks
+(durgapur-dve interface, Update rule and Tile end and drain), and a BIST run
+640 reads of every macro. A core reset closes the window until the reset has
+acted. The RTL matches these counts exactly in all eleven runs. The counts
+reach the bench through a package in the model instead of a path into the
+design, because a flattened netlist renames the macro instances. The netlist
+runs (gatesim) were not made with this bench.
+
+The read enable stuck at 1 is now caught (number 95 of the top's draw, in
+``test=paired_beats``). The stuck enable drives all four macros of the bank:
+
+.. code-block:: text
+
+   BENCH FAIL 2901.802 ns: engine 1 bank 0 word 0 read 2543 times by the drain of phase 1, the window fed 0
+   BENCH FAIL 2901.802 ns: engine 1 bank 0 word 1 read 2543 times by the drain of phase 1, the window fed 0
+
+With the enable of ``u_word0`` stuck at 1 outside BIST in every bank (a
+scratch copy of rtl/, not committed), every one of the eleven runs failed at
+its first check.
+
+Both levels at commit ``998a8fb``, same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - all modules
+     - control logic
+     - time
+   * - ``signoff run signoff/dve.toml --only mutants -j 4``
+     - 30 of 30
+     - 20 of 20
+     - 363 s
+   * - ``signoff run signoff/dve_engine.toml --only mutants -j 4``
+     - 29 of 30
+     - 20 of 20
+     - 172 s
+
+``signoff run signoff/dve.toml --only bench -j 4`` and the same for
+``dve_engine`` both pass at that commit. The engine's survivor inverts one L2
+data bit (``rtl/eng_l2_stage.sv`` line 28, bit 71) in all eight engines, so
+four inversions cancel down each column as before. Its draw also set aside a
+clock gate's ``scan_en`` pin and proved two mutants equivalent.
