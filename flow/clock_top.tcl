@@ -202,8 +202,105 @@ proc remove_engine_chain {iterm buffers} {
   }
 }
 
+# CLOCK LEAVES
+# The tree builder hangs small groups of sinks straight on an upper-level
+# buffer up to 130 um away, and some of its leaf nets span 150 um, which
+# broke the clock slew limit on tck. Each such net is split: its sinks are
+# grouped within the leaf diameter, the driver moves to the largest group,
+# and every other group gets a copy of the driver on the same input net.
+proc repair_clock_leaves {clocks diameter reach} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock $clocks {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set split 0
+  set moved 0
+  dict for {name net} $nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+      continue
+    }
+    set limit [ord::microns_to_dbu $diameter]
+    set groups {}
+    set left [lsort -integer -index 2 $sinks]
+    while {[llength $left] > 0} {
+      lassign [lindex $left 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $left {
+        lassign $sink iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      lappend groups $group
+      set left $rest
+    }
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set centres {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    set driver_box [$driver getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    lassign [lindex $centres 0] x y
+    set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $reach]}]
+    if {[llength $groups] == 1 && !$far} {
+      continue
+    }
+    if {$far} {
+      $driver setLocation [expr {$x - [$driver_box getDX] / 2}] [expr {$y - [$driver_box getDY] / 2}]
+      incr moved
+    }
+    set input [[$driver findITerm A] getNet]
+    set index 0
+    foreach group [lrange $groups 1 end] centre [lrange $centres 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$driver getMaster] ${name}_leaf_$index]
+      set output [odb::dbNet_create $block ${name}_leaf_$index]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $output
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $output
+      }
+      lassign $centre x y
+      $copy setLocation [expr {$x - [$driver_box getDX] / 2}] [expr {$y - [$driver_box getDY] / 2}]
+      $copy setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "clock leaves: $moved drivers moved to their sinks, $split copies added"
+}
+
 proc clock_plan_after {} {
   global engine_clock_pins engine_clock_lead out_dir
+  repair_clock_leaves {tck} 20 30
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -261,10 +358,21 @@ proc clock_plan_after {} {
   # HOLD BUFFER CEILING
   # Even so, repair stopped at its ceiling of 20% of the instances with
   # 78 ps of hold TNS left, so the top's hold passes may add up to 40%.
+  #
+  # HOLD AHEAD OF THE SPLIT
+  # Allowed to break setup, hold repair put a 184 ps delay cell on the
+  # shd_ready and rast_valid ports, ahead of the split to the clock gates'
+  # enables, whose clock arrives about 190 ps before the registers'. Each
+  # hold pass therefore runs first with setup kept, which moves its buffers
+  # onto the register branches, and only then as asked.
   rename ::repair_timing ::repair_timing_stock
   proc ::repair_timing {args} {
     if {"-hold" in $args} {
       lappend args -max_buffer_percent 40
+      set kept [lsearch -all -inline -not -exact $args -allow_setup_violations]
+      if {[llength $kept] < [llength $args]} {
+        uplevel 1 [list ::repair_timing_stock {*}$kept]
+      }
     }
     uplevel 1 [list ::repair_timing_stock {*}$args]
   }

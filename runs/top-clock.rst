@@ -174,3 +174,47 @@ and its repair left no overflow and no antenna violation; setup -25.6 ps
 (five endpoints, worst ``scan_out[0]`` against its half-period budget) and
 hold +8.5 ps on global-route parasitics. The detailed route had only just
 started when this record was written, so the top has no GDS yet.
+
+tck leaves and hold passes (trial at the clock tree)
+====================================================
+
+The sign-off run of ``runs/top-signoff.rst`` failed the clock slew limit on
+245 ``tck`` pins (255.8 ps at TT against 60). In the clock tree stage of
+the rebuild at commit ``eb286cd`` the reason is plain: the tree builder hung
+groups of 7 to 20 TAP registers straight on level-3 buffers up to 130 um
+away (``clkbuf_3_1_0_tck_regs`` at y = 178.7 um drives registers at y = 305
+to 309 um), and some leaf nets of ``u_tap.status_clock`` span 150 um. The
+worst ``tck`` clock pin read 181.2 ps on placement parasitics.
+
+``flow/clock_top.tcl`` now splits such nets after the tree is built
+(``repair_clock_leaves``, ``tck`` only): sinks are grouped within 20 um,
+the driver moves to its largest group when that lies more than 30 um away,
+and every other group gets a copy of the driver on the same input. The top's
+hold passes also run twice, first with setup kept and then as asked. The
+clock tree stage run with both changes on the rebuild's scanned placement
+(scratch folder, engine views of that rebuild):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage
+     - worst tck clock pin slew
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - flow at ``eb286cd``
+     - 181.2 ps
+     - -78.5 / -572.5
+     - -39.4
+     - 48,844
+   * - with the two changes
+     - 37.7 ps
+     - -78.5 / -586.9
+     - +5.8
+     - 48,885
+
+``clock leaves: 11 drivers moved to their sinks, 18 copies added``. The
+setup misses are unchanged: ``scan_out`` ports and the drain clock gates'
+enables. The delay cell on the ``shd_ready`` port (174 ps at SS) stays
+even with setup kept, since repair weighs the cell's fast-corner delay
+against the slow-corner slack. Not routed yet.
