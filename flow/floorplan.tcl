@@ -255,7 +255,10 @@ if {$design eq "dve_engine"} {
   # WEST AND EAST PINS
   # Rasterizer slots enter through the upper and lower west channels, ring,
   # TAP, scan and clocks through the middle one. Shader launch leaves through
-  # the middle east channel.
+  # the middle east channel. The scan ports of the north and south engines'
+  # chains join the slots in the upper and lower channels: from the middle
+  # one, scan_out of engines e3 and w0 missed its budget by up to 79 ps
+  # after the tree, most of it wire.
   proc channel_range {row_above} {
     global die_height core_margin engine_height channel l2_strip
     set top [expr {$die_height - $core_margin - $l2_strip - ($row_above + 1) * $engine_height - $row_above * $channel}]
@@ -268,9 +271,32 @@ if {$design eq "dve_engine"} {
     lappend slot1_pins "rast_data\[[expr {$bit + 176}]\]"
   }
   lappend slot0_pins rast_valid rast_ready
+  set moved_scan_pins {}
+  foreach row {0 3} pins {slot0_pins slot1_pins} {
+    foreach side {w e} {
+      foreach iterm [[$block findInst u_engine_$side$row] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          lappend $pins [$bterm getName]
+          lappend moved_scan_pins [$bterm getName]
+        }
+      }
+    }
+  }
+  set middle_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match scan_* $name] && [lsearch -exact $moved_scan_pins $name] < 0} {
+      lappend middle_pins $name
+    }
+  }
+  puts "scan ports in the upper and lower channels: [llength $moved_scan_pins], middle: [llength $middle_pins]"
   set_io_pin_constraint -pin_names [get_ports $slot0_pins] -region left:[channel_range 0]
   set_io_pin_constraint -pin_names [get_ports $slot1_pins] -region left:[channel_range 2]
-  set_io_pin_constraint -pin_names [get_ports {ring_* tck trst_n tap_* test_mode scan_* clk rst_n}] \
+  set_io_pin_constraint -pin_names [concat [get_ports {ring_* tck trst_n tap_* test_mode clk rst_n}] [get_ports $middle_pins]] \
     -region left:[channel_range 1]
   set_io_pin_constraint -pin_names [get_ports {shd_*}] -region right:[channel_range 1]
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.048

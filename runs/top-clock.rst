@@ -218,3 +218,49 @@ setup misses are unchanged: ``scan_out`` ports and the drain clock gates'
 enables. The delay cell on the ``shd_ready`` port (174 ps at SS) stays
 even with setup kept, since repair weighs the cell's fast-corner delay
 against the slow-corner slack. Not routed yet.
+
+Scan ports by their engines (trial at the clock tree)
+=====================================================
+
+Every scan port sat in the middle west channel, so ``scan_out`` of the
+north and south engines ran up to 150 um further than needed, and missed
+its budget after the tree (``scan_out[28]`` from e3, ``[16]`` from e0,
+``[12]`` and ``[13]`` from w3). ``flow/floorplan.tcl`` now puts the
+``scan_in`` and ``scan_out`` ports of the chains through engines in rows 0
+and 3 in the upper and lower west channels, beside the rasterizer slots (32
+ports moved, 59 stay in the middle). The top taken from floorplan through
+the clock tree with this and the two changes above (scratch folder, engine
+views of the rebuild at commit ``eb286cd``), read by one STA session on
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage
+     - worst ``scan_out``
+     - worst clock gate enable
+     - setup WNS / TNS (stage report)
+     - hold WNS
+     - cells
+   * - rebuild at ``eb286cd``
+     - -94.0 ps (``scan_out[28]``)
+     - -65.6 ps
+     - -78.5 / -572.5 ps
+     - -39.4 ps
+     - 48,844
+   * - ports moved, tck leaves, hold passes
+     - +27.1 ps (``scan_out[29]``)
+     - -94.6 ps (``u_drain_final.u_main_gate``)
+     - -94.5 / -264.6 ps
+     - +7.4 ps
+     - 48,145
+
+Placement came out at +76.1 ps (was +3.3). The worst path of the stage is
+now ``scan_in[32]`` to the first cell of the top's first chain, the first
+stage of a BIST done synchronizer in the ``tck`` domain (-94.5 ps, was -58.5
+in the rebuild): the port's input delay is on ``clk``, so the hop is a
+``clk`` to ``tck`` crossing held to one period from the mean register
+arrival, which leaves about 130 ps for the wire from the west edge. Starting
+the ``tck`` cells at the cell nearest the port gave -82.5 ps and was not
+taken. The drain clock gates' enables behind the ``shd_ready`` delay cell
+are the other open misses.
