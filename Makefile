@@ -180,10 +180,12 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # in the first route, and was stopped.
 TOP_ECO ?=
 define eco_stage
-$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl $(COMMON_TCL) $(3) $(4) FORCE
+$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) FORCE
 	$$(call content_hash,$(2) $(ROUTE_THREADS))
 
 $(1)/5_3_eco.odb: $(1)/eco.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_2_route.odb SPEF_FILE=$(abspath $(1))/eco_before.spef \
+	  $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || { tail -30 $(1)/eco_extract.log; exit 1; }
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cat $(1)/eco_summary.txt

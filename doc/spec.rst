@@ -363,7 +363,11 @@ and leaves at the south edge of its column.
 
 The rasterizer port crosses the west column in the upper and lower channels,
 one quad slot in each, to the input registers at the channel mouths. The
-middle west channel carries the ring, TAP and scan ports. The shader port
+middle west channel carries the ring, TAP, test and clock ports and the scan
+ports of the top's chains and of the chains through the middle engines. The
+scan ports of the north and south engines' chains share the upper and lower
+channels with the slots, since from the middle their ``scan_out`` wires ran
+up to 150 um further and missed their budget. The shader port
 leaves through the middle east channel. The slot queues of each engine sit
 in the spine beside it, and the drain tree merges pairs of engines row by row
 toward the middle.
@@ -463,13 +467,13 @@ are 11.88 um (44 rows), which have
      - count
      - tracks used
    * - upper and lower west
-     - one quad slot, ``rast_valid`` and ``rast_ready``
-     - 178
-     - 41%
+     - one quad slot, ``rast_valid`` and ``rast_ready``, 16 scan ports
+     - 194
+     - 45%
    * - middle west
-     - ring, TAP, 90 scan, test and clock pins
-     - about 136
-     - 32%
+     - ring, TAP, 58 scan, test and clock pins
+     - about 104
+     - 24%
    * - middle east
      - ``shd_*``
      - 286

@@ -25,20 +25,15 @@ unset_case_analysis [get_ports test_mode]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # PARASITICS
-# One set of extraction rules serves every corner; the SPEF is read once for
-# each, since a single read leaves the fast corner's hold a few ps off.
-# The repair reads the extracted wires of the nets that it leaves alone; the
-# margins below stand for the wires of the cells that it adds.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  global out_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/$name.spef
-  }
+# The routed wires come from the extraction of the routed database
+# (flow/extract.tcl, eco_before.spef), read once for each corner, since a
+# single read leaves the fast corner's hold a few ps off. Extraction in this
+# session would drop the router's patches, and the detailed route below
+# then read the whole block as violating (286,757 violations at 30% of its
+# first iteration on the engine, against 35 without it).
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/eco_before.spef
 }
-extract_routed eco_before
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_before_hold.rpt
 write_summary eco_before
@@ -172,16 +167,17 @@ detailed_route \
 check_antennas -report_file $out_dir/eco_antennas.rpt
 
 # REPORTS
+# Timing on the new wires is reported by the finishing stage, which
+# extracts them.
 set violations 0
 if {[file exists $out_dir/eco_drc.rpt]} {
   set report_file [open $out_dir/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report_file]]
   close $report_file
 }
-extract_routed eco_after
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_drv.rpt
-write_summary eco [format " new_cells %d touched_nets %d drc_violations %d repaired yes" $new_cells [dict size $touched] $violations]
+set summary [open $out_dir/eco_summary.txt w]
+puts $summary [format "design %s stage eco new_cells %d touched_nets %d drc_violations %d repaired yes" \
+  $design $new_cells [dict size $touched] $violations]
+close $summary
 
 write_db $out_dir/5_3_eco.odb
