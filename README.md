@@ -27,7 +27,7 @@ Engine figures are from the recorded engine run above; the top's from its record
 | static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top 6.28% (VDD) and 6.71% (VSS) at sign-off, in the strips above and below the engine columns where M5 is kept off the L2 buses, at most 1.0% elsewhere; 7.84% and 8.38% at 1.25 times peak, and with the engine's 0.33% and 0.36% a split of 8.17% and 8.74% against 3% (`make check-targets-final`) | engine met; top missed, listed; grid fix in the flow, not yet routed |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.61% of the routed signal wire (engine 2.83%, top 2.14%); shift simulation through the routed netlists: engine 4 chains, 4,023 bits, top 45 chains, 46,954 bits, no error | met |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
-| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 19 of 20 with the ready-rule and snapshot-window checks (commit `9e8e91b`), engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
+| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20 with the macro read count check (bench at commit `c7f4732`), engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
 | coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% at sign-off; in CI at both levels | met |
 | sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 23 checks passed, failures in slack, clocks, electrical, ir and drc listed in `signoff/pending` | not signed off |
 
@@ -36,9 +36,8 @@ Engine figures are from the recorded engine run above; the top's from its record
 - The top's sign-off misses (`runs/top-signoff.rst`, each in `signoff/pending`): setup on the input clock gate's enable (its clock pin sits about 190 ps ahead of the registers, behind the port's hold buffers), `rast_data[173]` to `ready_register` and a BIST synchronizer's scan input; `scan_out[13]` and `scan_out[0]` output setup (the engines' scan-out arc is about 530 ps and the ports stand far from w3 and w0); one hold endpoint (-8.1 ps); `clk` port-register skew (103.7 ps against 56.1); `tck` leaf slew (255.8 ps against 60); a tie cell spread over 14 clock gates (832 ps) and the `test_mode` net, left unbuffered because case analysis held it while the flow repaired (811 ps), and 145 more pins 1 to 152 ps over the slew limit on routed wires; IR drop in the edge strips; the grid's via stacks under the DRC deck. Flat timing of the chip (`make flat-timing`) reads the same gate at -166.4 ps.
 - Mended in the flow at this commit and not yet routed: the grid's M5-to-M8 stacks (six rows of cuts at 0.08 um; on the top's floorplan, the grid alone streamed to GDS, the kit deck's M6.W.2 and V6.S.1-2-3 rules run by KLayout find none, against 770 and 53,780 with the old stacks) and no cells in the edge strips' bus columns (`flow/pdn.tcl`). A trial placement on that grid put no cell in the columns (WNS +18.3 ps, 33,502 cells); the IR drop is measured only once it is routed. Also in the flow and not yet routed (the engine's placement with these scripts is byte for byte the signed-off one): `test_mode` freed from case analysis for the port buffers and the design repair at placement, and tie cells split to one a load (`flow/place.tcl`, top only); a trial through the clock tree on the new grid left no tie or `test_mode` net over the slew limit (11 pins over, worst 362.9 ps), with setup -78.5 ps and hold -39.4 ps after the tree. The top taken again with these changes through global route (commit `106ea85`, `runs/top-route.rst`): no overflow, setup -63.2 ps (now `shd_ready` to the drain clock gates' enables, then `scan_out[16]` -38.9 ps), hold +6.1 ps, one pin over the slew limit (382.9 ps), 51,251 cells at 84.9%; its detailed route was running at the end of the session. Still to do in the flow: a slew margin for routed wires, the clock gate's tap, port-register balance and the `tck` leaves, `scan_out` port places, and wider spacing of the `tck` and `ring_in_data` pins on the west edge (the top's detailed route ended with 2 M6 spacing violations there).
 - The ECO stage (`flow/eco.tcl`) repairs well on the routed top (setup -115.8 to -29.1 ps, hold to +10.1 ps, 44 cells) but its detailed route laid new wires over the kept ones (811,330 violations at 30% of the first iteration) and was stopped; it is off for the top (`TOP_ECO`).
-- The spine stands at 84.9% and its detailed route took 4 h 06 min at eight threads; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. A chain order that follows the clock branches would need fewer, at both levels.
+- The spine stands at 84.9% and its detailed route took 4 h 06 min at eight threads; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. Ordering the chains branch by branch cut the engine's scan hold buffers from 2,548 to 532 but added 72% of scan wire, over the 3% bar, and was not taken (`runs/scan.rst`); fewer buffers must come from a tree that keeps the gated branches nearer the mean.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
-- One top-level mutant survives: a macro read enable stuck at 1 outside BIST, whose extra reads no output uses (`runs/mutants.rst`); no check at the ports can see it.
 - Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers came after the core was sized.
 - The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone (flat timing of this chip passes hold).
 - `make signoff` has not run end to end from a clean checkout. A clean clone at commit `a2c7da8`, then `590da7e`, rebuilt the engine byte for byte and the top through global route (1,123 hold endpoints against 1,150 here: placement's mirroring flipped one cell differently, so the top's runs do not repeat exactly); the same clone, moved to commit `5c13134`, was stopped again in the top's detailed route (2,432 violations after iteration 1, against 3,131 here), since the route, the engine's and the top's runs would not have ended within the session.
