@@ -359,12 +359,12 @@ proc clock_plan_after {} {
   # Even so, repair stopped at its ceiling of 20% of the instances with
   # 78 ps of hold TNS left, so the top's hold passes may add up to 40%.
   #
-  # HOLD AHEAD OF THE SPLIT
-  # Allowed to break setup, hold repair put a 184 ps delay cell on the
-  # shd_ready and rast_valid ports, ahead of the split to the clock gates'
-  # enables, whose clock arrives about 190 ps before the registers'. Each
-  # hold pass therefore runs first with setup kept, which moves its buffers
-  # onto the register branches, and only then as asked.
+  # HOLD PASSES
+  # Each hold pass runs first with setup kept and then as asked, which took
+  # the tree stage's hold from -39.4 to +5.8 ps. The delay cell that repair
+  # puts on the shd_ready port, ahead of the split to the drain clock gates'
+  # enables, stays either way: repair weighs its fast-corner delay against
+  # the slow-corner slack.
   rename ::repair_timing ::repair_timing_stock
   proc ::repair_timing {args} {
     if {"-hold" in $args} {

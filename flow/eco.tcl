@@ -157,13 +157,34 @@ puts [format "eco: %d new cells, %d moved or resized, %d nets touched, %d wires 
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
 
 # DETAILED ROUTE
-# The thread count is pinned so that runs repeat exactly.
+# The thread count is pinned so that runs repeat exactly. On a routed block
+# the router can stop with DRT-1231, a pin without an access point, on a net
+# that the repair left alone. That net's wires are destroyed too, and the
+# route starts again.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc $out_dir/eco_drc.rpt \
-  -output_maze $out_dir/eco_maze.log \
-  -drc_report_iter_step 10 \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $out_dir/eco_drc.rpt \
+      -output_maze $out_dir/eco_maze.log \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error "eco: detailed route failed: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched [$net getName] $net
+  puts "eco: DRT-1231 at $inst_name/$pin_name, net [$net getName] routed again"
+}
 check_antennas -report_file $out_dir/eco_antennas.rpt
 
 # REPORTS
