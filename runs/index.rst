@@ -77,7 +77,7 @@ exist.
      - 
      - :doc:`mutants`
    * - mutants (macro read count)
-     - ``998a8fb``
+     - ``c7f4732``
      - both
      - RTL
      - 

@@ -98,7 +98,7 @@ the ports can tell it from the design; it is listed, not proven equivalent.
 Macro read count
 ----------------
 
-The bench now counts the reads of every macro (commit ``998a8fb``). Each
+The bench now counts the reads of every macro (commit ``c7f4732``). Each
 instance of the macro model counts its own read edges, and at the end of
 every drain wait and of every run the bench compares each macro's count over
 the window with the reads that the window fed. A covered sample needs one
@@ -122,7 +122,7 @@ With the enable of ``u_word0`` stuck at 1 outside BIST in every bank (a
 scratch copy of rtl/, not committed), every one of the eleven runs failed at
 its first check.
 
-Both levels at commit ``998a8fb``, same draw:
+Both levels at commit ``c7f4732``, same draw:
 
 .. list-table::
    :header-rows: 1
