@@ -296,10 +296,23 @@ if {$design eq "dve_engine"} {
   puts "scan ports in the upper and lower channels: [llength $moved_scan_pins], middle: [llength $middle_pins]"
   set_io_pin_constraint -pin_names [get_ports $slot0_pins] -region left:[channel_range 0]
   set_io_pin_constraint -pin_names [get_ports $slot1_pins] -region left:[channel_range 2]
-  set_io_pin_constraint -pin_names [concat [get_ports {ring_* tck trst_n tap_* test_mode clk rst_n}] [get_ports $middle_pins]] \
+  set_io_pin_constraint -pin_names [concat [get_ports {ring_* trst_n tap_* test_mode rst_n}] [get_ports $middle_pins]] \
     -region left:[channel_range 1]
   set_io_pin_constraint -pin_names [get_ports {shd_*}] -region right:[channel_range 1]
-  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.048
+
+  # CLOCK PORTS
+  # The clock nets route with double spacing, which broke the spacing rule
+  # against pins at the minimum distance beside clk, ring_clk and tck (five
+  # violations on M4 and M6 left by the top's detailed route). Each clock
+  # port is placed on its own with 0.6 um clear on either side.
+  lassign [split [channel_range 1] -] middle_low middle_high
+  set clock_exclusions {}
+  foreach port {clk ring_clk tck} offset {2.0 4.0 6.0} {
+    set y [expr {round(($middle_low + $offset) / 0.048) * 0.048}]
+    place_pin -pin_name $port -layer M4 -location [list 0 $y] -pin_size {0.240 0.024} -force_to_die_boundary
+    lappend clock_exclusions -exclude left:[expr {$y - 0.6}]-[expr {$y + 0.6}]
+  }
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.048 {*}$clock_exclusions
 
   # KEEP-OUTS
   set halo 1.080
