@@ -97,21 +97,34 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new and resized cells move. These
+# keep a site clear on each side, so that the pins of their routed
+# neighbours keep their access points.
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $name
   }
+}
+if {[llength $placed] > 0} {
+  set_placement_padding -instances [get_cells $placed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach name $placed {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s (%s) at %.3f %.3f" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 # TOUCHED NETS
 # A net is routed again when its pins changed, when one of its cells moved
@@ -159,8 +172,8 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rp
 # DETAILED ROUTE
 # The thread count is pinned so that runs repeat exactly. On a routed block
 # the router can stop with DRT-1231, a pin without an access point, on a net
-# that the repair left alone. That net's wires are destroyed too, and the
-# route starts again.
+# that the repair left alone. The wires of every net on the cells within
+# 3 um of that pin are destroyed too, and the route starts again.
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -178,12 +191,30 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
     error "eco: detailed route failed: $message"
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set inst [$block findInst $inst_name]
+  set box [$inst getBBox]
+  set reach [ord::microns_to_dbu 3.0]
+  set nets {}
+  foreach neighbour [$block getInsts] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
-  dict set touched [$net getName] $net
-  puts "eco: DRT-1231 at $inst_name/$pin_name, net [$net getName] routed again"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+  }
+  puts "eco: DRT-1231 at $inst_name/$pin_name, [dict size $nets] nets within 3 um routed again"
 }
 check_antennas -report_file $out_dir/eco_antennas.rpt
 

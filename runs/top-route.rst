@@ -152,3 +152,62 @@ ps, against -9.2 in the second run). One pin breaks the slew limit
 (``place6223/A``, 382.9 ps), against the second run's unbuffered
 ``test_mode`` net. The detailed route started after this and had not ended
 when this record was written.
+
+Clean rebuild
+=============
+
+``make -j 3 signoff SIGNOFF_CORES=14`` in a clean clone at commit ``eb286cd``
+(the flow of ``106ea85`` with the top's detailed route pinned at twelve
+threads), on a machine with an empty build folder, from 20:49 to the end of
+its own checks. The engine came out with the same stage summaries and sign-off figures as its recorded run (setup +44.5 ps, hold +5.3 ps, 23.34 mW). The top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - utilization
+   * - placement
+     - +3.3
+     - 0
+     - 
+     - 33,729
+     - 82.2%
+   * - scan (13 chains of 1,025 to 1,026 cells, 3 lockups)
+     - +3.3
+     - 
+     - 
+     - 
+     - 
+   * - clock tree and repair
+     - -78.5
+     - -572.5
+     - -39.4
+     - 48,844
+     - 84.7%
+   * - global route and repair (no overflow)
+     - -74.0
+     - -244.9
+     - +9.7
+     - 51,255
+     - 84.9%
+   * - detailed route, finish (extracted)
+     - -79.2
+     - -321.1
+     - +1.6
+     - 51,255
+     - 84.9%
+
+Placement and the tree repeat the third run exactly; global route differs a
+little (-74.0 ps against -63.2, hold +9.7 against +6.1). The detailed route
+took 1 h 59 min at twelve threads (iteration 0 17 min, 20,389 violations;
+iteration 1 3,006; 57 iterations) and ended with the same 2 M6 spacing
+violations between ``tck`` and ``ring_in_data[1]`` and ``[13]`` at the west
+edge. The report at iteration 20 shows three more on M4 between ``clk``,
+``ring_clk`` and their neighbours, all between a double-spaced clock wire
+and a pin at the minimum distance; the floorplan now keeps 0.6 um clear
+beside each clock port (commit ``297c83f``, not yet routed). Engine GDS at
+21:23, top GDS at 00:20.
