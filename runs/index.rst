@@ -186,3 +186,47 @@ exist.
      - 35,473 deck markers in 2 rules (grid via stacks)
      - 187.92 x 615.60 um, 50,470 cells
      - :doc:`top-signoff`
+   * - top-route (clean rebuild)
+     - ``eb286cd``
+     - dve
+     - ``make signoff`` from a clean clone, detailed route 57 iterations
+     - -79.2 (extracted at finish)
+     - -321.1
+     - +1.6
+     - 0
+     - 2 (M6 spacing at west-edge clock pins)
+     - 51,255 cells, 84.9%
+     - :doc:`top-route`
+   * - top-signoff (clean rebuild)
+     - ``eb286cd``
+     - dve
+     - whole sign-off run, four modes, three corners, own checks
+     - -88.6 (SS)
+     - -162.2
+     - +1.6 (FF)
+     - 0
+     - none in judged rules
+     - 51,255 cells, 694,180 um of wire
+     - :doc:`top-signoff`
+   * - top clock tree trials
+     - ``1f38933``, ``03cf629``
+     - dve
+     - clock tree stage
+     - -94.5
+     - -264.6
+     - +7.4
+     - 
+     - 
+     - 48,145 cells
+     - :doc:`top-clock`
+   * - eco
+     - ``eb286cd`` database
+     - dve_engine
+     - ECO detailed route
+     - 
+     - 
+     - 
+     - 
+     - DRT-1231 in iteration 2
+     - 4 hold buffers
+     - :doc:`eco`

@@ -175,3 +175,86 @@ Read from the paths, the drop map and the via stacks.
   clusters, and the ``scan_out`` ports placed by the engines that drive
   them.
 - The west-edge pins of ``tck`` and ``ring_in_data`` farther apart on M6.
+
+Clean rebuild and its sign-off
+==============================
+
+``make -j 3 signoff SIGNOFF_CORES=14`` from a clean clone at commit
+``eb286cd`` built both levels (:doc:`top-route`, Clean rebuild) and ran the
+command and the own checks in 4 h 36 min. It ended ``make signoff: FAIL in
+signoff-dve scan-check``, with the engine at SIGNOFF PASS (28 checks).
+
+The top's run (build/signoff/dve of the rebuild, about 32 minutes at
+fourteen jobs) read SIGNOFF FAIL with 24 checks passed. Its failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - drc
+     - no marker in a judged rule (240 of 1,197 windows). Failed only on
+       the pending rows for M6.W.2 and V6.S.1-2-3, under which nothing
+       failed any more: the grid's via stacks now pass the deck
+   * - slack
+     - setup -88.6 ps at SS in func, scan_capture and mbist (5 of 31,098
+       endpoints, 162.2 ps in all), ``shd_ready`` to
+       ``g_drain_half[1].u_merge.g_skid.u_skid_gate.u_icg/ENA``; output
+       setup -53.7 ps, ``scan_out[16]`` from engine e0 (4 of 896, 151.7 ps
+       in all). Hold passes (+1.6 ps), so the pending hold row failed
+   * - record
+     - wire length 694,180 um against the recorded 676,600 (the layout
+       of ``runs/signoff.csv`` was the older one)
+   * - clocks (open)
+     - ``clk`` port registers spread 74.5 ps at SS against 56.1 (92 of
+       672, input-queue slot registers early); ``tck`` clock slew 180.6 ps
+       at TT against 60 (264 of 13,926 pins)
+   * - electrical (open)
+     - 56 pins over 320 ps at SS (worst ``_28480_/Y`` 423.3 ps), 2 at TT
+       and FF (``place8342/A`` 355.1 ps); none on a tie cell or on
+       ``test_mode``, against 148 pins and 832 ps before
+   * - ir (open)
+     - VSS 9.09% (63.6 mV at ``input485``, 45.3, 607.5 um) against 2.0%;
+       VDD within it (13.1 mV, 1.87%)
+
+Power 201.37 mW with the engines, LVS 7 of 7, crossings 13 of 13,
+gatesim 22 of 22.
+
+The drop map (ir/VSS.voltage.csv, 20 x 40 um bins) puts 63.6 mV over
+x = 0 to 60 um in the north strip's top row (y = 607.5 um), 33.9 to
+42.7 mV over x = 0 to 60 um at y = 440 to 480 um, 25 to 27 mV at
+y = 160 to 200 um and 20 mV in the south strip at the west edge. VDD
+stays under 13.1 mV everywhere, so those rows' VSS rails reach the grid
+through less than their VDD rails do.
+
+Own checks of the same run:
+
+- ``scan-check`` FAIL: scan distance 54,739 um against 1,755,292 um of
+  placed HPWL, 3.12% against 3% (top 2.46%, engine 3.44%); no pending row
+  had been written for it. On routed wire the same chains read 2.58%.
+- ``four-state`` PASS, ``check-targets`` PASS (placement),
+  ``scan-check-final`` PASS, ``clock-report`` PASS.
+- ``check-targets-final`` OPEN: engine utilization 52.6%; VSS share of
+  the top 9.09% (11.36% at 1.25 times peak) and the VSS split 11.72%
+  against 3%; VDD split 2.67% passes; SLVT 0.1% at the top (58 cells),
+  channels 11.856 um, layers M6 and M7, chain balance 2.24%, scan wire
+  2.58%.
+- ``flat-timing`` OPEN: setup -155.4 ps at the slow corner in func,
+  scan_capture and mbist, ``shd_ready`` to the five drain clock gates
+  (-155.4 to -58.9 ps), and ``scan_in[32]`` into a BIST done synchronizer
+  -73.0 ps; hold passes everywhere (+1.6 ps); scan_shift passes.
+
+``signoff/pending`` was then brought up to date (commits ``4af369b`` and
+``7a02c91``): the hold and DRC rows removed, the other rows given the new
+figures, and a row for the placement-stage scan check.
+
+Recorded run
+============
+
+``signoff run signoff/dve.toml -j 12 --record`` at commit ``4af369b`` on
+the same build files (the rebuild's folder; the bench with the macro read
+count check of commit ``c7f4732``), 1,987 s: SIGNOFF OPEN, 25 checks
+passed, open ir, slack, clocks and electrical with the figures above, DRC
+passed (3 of 3), bench, gatesim (22 of 22) and mutants passed with the new
+bench, and 17 figures written to ``runs/signoff.csv`` (wire length
+694,180 um, power 201.37 mW, setup -88.6 ps, hold +1.6 ps).
