@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level (engines as blue abstracts, the spine's cells between the columns; `scripts/layout_image.py` on `build/dve/6_final.def` of the clean rebuild at commit `eb286cd`, `runs/top-signoff.rst`; the tan columns in the edge strips are the placement blockages over the L2 bus columns, with no cell in them) and the routed engine of its recorded run, which the rebuild drew again pixel for pixel.
 
-**Status: not signed off.** `make signoff` has run end to end from a clean clone (commit `eb286cd`, an empty build folder, 4 h 36 min at `make -j 3 signoff SIGNOFF_CORES=14`, the top's detailed route 1 h 59 min at twelve threads; `runs/top-route.rst`, `runs/top-signoff.rst`). The engine is signed off: SIGNOFF PASS with 28 checks in that run, with the figures of its recorded run (flow at commit `b823579`; `runs/signoff.csv`, `runs/engine-route.rst`). The top has GDS and a whole sign-off run in all four modes at SS, TT and FF. The rebuild's own run judged it SIGNOFF FAIL only through three pending rows under which nothing failed any more (hold, and the grid's M6.W.2 and V6.S.1-2-3 DRC rules, which now pass) and the record of the older layout; with the rows brought up to date, `signoff run signoff/dve.toml --record` on the same files (commit `4af369b`) gave the verdict in `runs/top-signoff.rst`. Open, each in `signoff/pending` with its figure: setup -88.6 ps (`shd_ready` to the drain clock gates' enables), output setup -53.7 ps (`scan_out[16]`), `clk` port skew 74.5 ps against 56.1, `tck` clock slew 180.6 ps against 60, 56 pins over the signal slew limit at SS (worst 423.3 ps), and static IR drop on VSS 9.09% against 2.0% (VDD 1.87%). DRC, LVS, hold (+1.6 ps), crossings and the rest pass. The flow at this commit also carries fixes that are not yet routed: the north and south engines' scan ports beside them, `tck` leaves split, double hold passes, clock ports clear of their neighbours, and the ECO stage's extraction in a session of its own. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** `make signoff` has run end to end from a clean clone (commit `eb286cd`, an empty build folder, 4 h 36 min at `make -j 3 signoff SIGNOFF_CORES=14`, the top's detailed route 1 h 59 min at twelve threads; `runs/top-route.rst`, `runs/top-signoff.rst`). The engine is signed off: SIGNOFF PASS with 28 checks in that run, with the figures of its recorded run (flow at commit `b823579`; `runs/signoff.csv`, `runs/engine-route.rst`). The top has GDS and a whole sign-off run in all four modes at SS, TT and FF. The rebuild's own run judged it SIGNOFF FAIL only through three pending rows under which nothing failed any more (hold, and the grid's M6.W.2 and V6.S.1-2-3 DRC rules, which now pass) and the record of the older layout; with the rows brought up to date, `signoff run signoff/dve.toml --record` on the same files (commit `4af369b`) gave SIGNOFF OPEN with 25 checks passed (`runs/top-signoff.rst`, `runs/signoff.csv`). The make summary also failed the placement-stage scan check (3.12% of placed HPWL; 2.58% on routed wire), now listed. Open, each in `signoff/pending` with its figure: setup -88.6 ps (`shd_ready` to the drain clock gates' enables), output setup -53.7 ps (`scan_out[16]`), `clk` port skew 74.5 ps against 56.1, `tck` clock slew 180.6 ps against 60, 56 pins over the signal slew limit at SS (worst 423.3 ps), and static IR drop on VSS 9.09% against 2.0% (VDD 1.87%). DRC, LVS, hold (+1.6 ps), crossings and the rest pass. The flow at this commit also carries fixes that are not yet routed: the north and south engines' scan ports beside them, `tck` leaves split, double hold passes, clock ports clear of their neighbours, and the ECO stage's extraction in a session of its own. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
