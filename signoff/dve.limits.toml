@@ -17,6 +17,14 @@ top_supply_layer = "M9"
 figure = "bench_min_samples_per_cycle"
 min = 8.0                          # two quads per cycle outside tile drains, quads over four or more tiles
 
+# OUTLINE
+# Two columns of engines at their 46% outline (at most 88.13 um wide), a spine
+# of about 32 um and the core margins, over the 615.6 um height of four engines,
+# three channels and the two L2 strips.
+[[goal]]
+figure = "die_area_um2"
+max = 130000
+
 # CORE CLOCK
 [[timing.clock]]
 name = "clk"

@@ -15,6 +15,13 @@ top_layer = "M6"
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }   # estimated power of each 128x64 1R1W SRAM, its whole power
 
+# OUTLINE
+# At 46% utilization the routed engine (3,183 um2 of cells and eight macros of
+# 281 um2) needs a core of 11,804 um2, an outline of 87.70 x 140.40 um.
+[[goal]]
+figure = "die_area_um2"
+max = 12400
+
 # CORE CLOCK
 [[timing.clock]]
 name = "clk"
