@@ -201,11 +201,12 @@ $(1)/4_cts.odb: $(1)/cts.hash
 	  $(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || { tail -30 $(1)/cts.log; exit 1; }
 	@cat $(1)/cts_summary.txt
 
-$(1)/grt.hash: $(1)/4_cts.odb flow/route.tcl $(COMMON_TCL) $(3) $(4) FORCE
+$(1)/grt.hash: $(1)/4_cts.odb flow/route.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
 	$$(call content_hash,$(2))
 
 $(1)/5_1_grt.odb: $(1)/grt.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_STEP=global \
+	  CLOCK_PLAN=$(if $(7),$(abspath $(7))) \
 	  $(OPENROAD) flow/route.tcl > $(1)/grt.log 2>&1 || { tail -30 $(1)/grt.log; exit 1; }
 	@cat $(1)/grt_summary.txt
 

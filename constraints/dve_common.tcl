@@ -40,19 +40,22 @@ set_output_delay {*}$core -min 0 $l2_outputs
 
 # SCAN
 # Each engine's chain 0 starts in its ring node, so scan_in[4i] reaches a
-# ring_clk cell first and is timed against ring_clk.
+# ring_clk cell first and is timed against ring_clk. The top's first chain,
+# 32, starts in the TAP's tck cells and is timed against tck.
 set scan_budget [expr {$scan_shift ? 5000 : $clk_period / 2}]
 set ring_scan_inputs {}
 set core_scan_inputs {}
 for {set chain 0} {$chain < 45} {incr chain} {
   if {$chain < 32 && $chain % 4 == 0} {
     lappend ring_scan_inputs "scan_in\[$chain\]"
-  } else {
+  } elseif {$chain != 32} {
     lappend core_scan_inputs "scan_in\[$chain\]"
   }
 }
 set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_inputs]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_inputs]
+set_input_delay {*}$tap -max $scan_budget [get_ports {scan_in[32]}]
+set_input_delay {*}$tap -min 0 [get_ports {scan_in[32]}]
 set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]

@@ -298,6 +298,55 @@ proc repair_clock_leaves {clocks diameter reach} {
   puts "clock leaves: $moved drivers moved to their sinks, $split copies added"
 }
 
+# PORT INTO CLOCK-GATE ENABLES
+# shd_ready reaches five of the drain's clock-gate enables and ten of its
+# registers through shared gates. Hold repair put its delay on the port,
+# ahead of the split, where the enables could not afford it at the slow
+# corner: -88.6 ps at sign-off behind 174 ps of delay (clean rebuild, commit
+# eb286cd). The registers, clocked after the port's reference, take their
+# delay at their own D pins first, so repair finds nothing to mend on the
+# shared nets. A pin with too little setup slack for another stage is left
+# to repair.
+set guard_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set guard_count 0
+
+proc guard_enable_ports {ports margin} {
+  global guard_cells guard_count
+  set added 0
+  foreach port $ports {
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] ne "D"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      for {set stage 0} {$stage < 8} {incr stage} {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $margin} {
+          break
+        }
+        set need [expr {$margin - $hold}]
+        set cell [lindex $guard_cells [expr {$need > 40 ? 2 : ($need > 20 ? 1 : 0)}]]
+        if {$setup < 150} {
+          puts [format "guard %s: hold %.1f ps, setup %.1f ps, left to repair" $name $hold $setup]
+          break
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -buffer_name guard_$guard_count -net_name guard_net_$guard_count
+        incr guard_count
+        incr added
+      }
+      puts [format "guard %s: hold %.1f ps, setup %.1f ps" $name \
+        [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+  }
+  puts "port guards: $added delay cells"
+}
+
+proc plan_hold_guard {} {
+  guard_enable_ports {shd_ready} 35
+}
+
 proc clock_plan_after {} {
   global engine_clock_pins engine_clock_lead out_dir
   repair_clock_leaves {tck} 20 30
@@ -368,6 +417,7 @@ proc clock_plan_after {} {
   rename ::repair_timing ::repair_timing_stock
   proc ::repair_timing {args} {
     if {"-hold" in $args} {
+      plan_hold_guard
       lappend args -max_buffer_percent 40
       set kept [lsearch -all -inline -not -exact $args -allow_setup_violations]
       if {[llength $kept] < [llength $args]} {

@@ -64,18 +64,26 @@ if {$design eq "dve_engine"} {
 
   # ENGINE OUTLINE
   # Four macros and their gaps set the height. The width gives the target
-  # utilization over the core, macros included.
+  # utilization over the core, macros included, once routed. The tree, hold
+  # and repair buffers grew the cells 1.27 times from synthesis and scan to
+  # routing in the clean rebuild (commit eb286cd). At that factor the width
+  # snaps to 88.560 um and the die to 12,434 um2, over its 12,400 um2 goal,
+  # so the outline takes 1.24: 87.696 um, where the rebuild's routed cells
+  # read 46.5%.
+  set routed_growth 1.24
   set macro [[ord::get_db] findMaster $macro_name]
   set macro_width [ord::dbu_to_microns [$macro getWidth]]
   set macro_height [ord::dbu_to_microns [$macro getHeight]]
   set die_height 140.400
   set core_height [expr {$die_height - 2 * $core_margin}]
-  set core_width [expr {($cell_area + $scan_area + $block_area) / $target_utilization / $core_height}]
+  set routed_area [expr {$routed_growth * ($cell_area + $scan_area) + $block_area}]
+  set core_width [expr {$routed_area / $target_utilization / $core_height}]
   set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
   set core_width [expr {$die_width - 2 * $core_margin}]
   set utilization [expr {($cell_area + $scan_area + $block_area) / ($core_width * $core_height)}]
-  puts [format "engine outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-    $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
+  puts [format "engine outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% placed, %.1f%% routed expected" \
+    $die_width $die_height $core_width $core_height [expr {100 * $utilization}] \
+    [expr {100 * $routed_area / ($core_width * $core_height)}]]
 
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

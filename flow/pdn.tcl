@@ -64,8 +64,13 @@ if {$design eq "dve_engine"} {
   # ENGINE STRAPS
   # M6 pins of an engine and the M8 straps are parallel, so vertical M7 straps
   # over each engine join them.
+  # The rows above each engine begin with a VSS rail 36 nm clear of a 1.08 um
+  # halo, where the core grid's vias did not fit: in the north strip, the
+  # channels and the south strip that rail reached M5 only in the spine, and
+  # sign-off read 9.1% of VSS drop in its row (clean rebuild, commit eb286cd).
+  # A 0.9 um halo leaves those vias in place.
   define_pdn_grid -name engines -voltage_domains CORE -macro -cells dve_engine \
-    -halo {1.080 1.080 1.080 1.080}
+    -halo {0.900 0.900 0.900 0.900}
   add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 0.256 -pitch 5.400 -offset 1.000
   # Default V6 cuts stand 34 nm apart, against 45 in the deck.
   add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -7,6 +7,9 @@ if {$step eq "global"} {
   read_db $out_dir/4_cts.odb
   read_repair_views
   set_thread_count $threads
+  if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
+    source $::env(CLOCK_PLAN)
+  }
 
   # CONSTRAINTS
   set ::clock_tree_built 1
@@ -53,11 +56,18 @@ if {$step eq "global"} {
   # left alone, so hold is repaired a second time on the routes that result.
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
-  repair_design
+
+  # Routed wires read up to 30% more slew than their global routes: 56 pins
+  # of the top stood over the slow corner's 320 ps at sign-off, the worst at
+  # 423 ps (clean rebuild, commit eb286cd).
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 5 -skip_pin_swap
   set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
   foreach round {1 2} {
     estimate_parasitics -global_routing
+    if {[llength [info procs ::plan_hold_guard]] > 0} {
+      plan_hold_guard
+    }
     repair_timing -hold -hold_margin 15 -allow_setup_violations
     if {[llength $scan_inputs] > 0} {
       set_false_path -hold -to $scan_inputs

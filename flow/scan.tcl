@@ -445,6 +445,28 @@ foreach chain $chains bit $chain_ports {
 }
 set chains $turned
 
+# CHAIN HEADS
+# A synchronizer's first stage never heads a chain, where its scan input
+# would come straight from a port. The chain's first plain cell moves ahead
+# of the pair.
+set headed {}
+foreach chain $chains {
+  if {[dict exists $first_stage [lindex $chain 0 0]]} {
+    for {set index 2} {$index < [llength $chain]} {incr index} {
+      set name [lindex $chain $index 0]
+      if {![dict exists $first_stage $name] && ![dict exists $second_stage $name]} {
+        break
+      }
+    }
+    if {$index == [llength $chain]} {
+      error "chain of synchronizers alone: [lindex $chain 0 0]"
+    }
+    set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+  }
+  lappend headed $chain
+}
+set chains $headed
+
 # STITCHING
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_report [open $out_dir/scan_chains.txt w]
