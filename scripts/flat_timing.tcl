@@ -1,5 +1,27 @@
 source [file join [file dirname [file normalize [info script]]] sta_read.tcl]
 
+# PORT REFERENCE
+# The top's port budgets count from the mean clock arrival of its own
+# registers, which its sign-off reads with the engines as blocks. Read flat,
+# the engines' registers joined that mean and moved the reference later by
+# most of their own insertion, so the top's registers alone are measured.
+if {$::env(ENGINE_CELLS) ne "*"} {
+  rename ::sta::all_registers ::sta::all_registers_with_engines
+  proc ::sta::all_registers {args} {
+    set registers [uplevel 1 [list ::sta::all_registers_with_engines {*}$args]]
+    if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+      return $registers
+    }
+    set top {}
+    foreach register $registers {
+      if {![string match $::env(ENGINE_CELLS) [sta::get_full_name $register]]} {
+        lappend top $register
+      }
+    }
+    return $top
+  }
+}
+
 # CONSTRAINTS
 # The tree is routed, so the port budgets count from the propagated clocks.
 set ::clock_tree_built 1
