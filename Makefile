@@ -284,7 +284,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECKS ?= $(BUILD)/checks
 SCAN_ENGINE_DB ?= $(ENGINE)/3_scan.odb
 
-.PHONY: flat-timing clock-report check-targets-final scan-check-final own-check-failures
+.PHONY: flat-timing clock-report check-targets-final scan-check-final hold-report own-check-failures
 
 flat-timing: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	$(PYTHON) scripts/flat_timing.py timing --top $(ROUTED_TOP)/6_final.v --top-spef $(ROUTED_TOP)/6_final.spef \
@@ -301,6 +301,24 @@ clock-report: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 
 check-targets-final:
 	$(PYTHON) scripts/check_targets.py --build $(BUILD) --stage 6_final --signoff $(SIGNOFF_OUT)
+
+# HOLD CELLS
+# A report, not a check: the hold cells of each level by the class of the
+# ends that they serve. HOLD_STAGES adds the earlier databases of the same
+# folders (4_cts 5_1_grt 6_final shows where the cells came in).
+# HOLD_ENGINE_SINKS and HOLD_TOP_SINKS name sinks files of clock-report on
+# the routed levels (such as $(CHECKS)/clocks/dve_engine/func_fast_sinks.txt),
+# which add the latency of each clock-gate branch.
+HOLD_STAGES ?= 6_final
+HOLD_ENGINE_SINKS ?=
+HOLD_TOP_SINKS ?=
+
+hold-report:
+	@mkdir -p $(CHECKS)
+	openroad -python -no_init -exit scripts/hold_report.py --output $(CHECKS)/hold_report.txt \
+	  $(if $(HOLD_ENGINE_SINKS),--clock-sinks $(ROUTED_ENGINE)/6_final.odb=$(HOLD_ENGINE_SINKS)) \
+	  $(if $(HOLD_TOP_SINKS),--clock-sinks $(ROUTED_TOP)/6_final.odb=$(HOLD_TOP_SINKS)) \
+	  $(foreach level,$(ROUTED_ENGINE) $(ROUTED_TOP),$(foreach stage,$(HOLD_STAGES),$(level)/$(stage).odb))
 
 scan-check-final:
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --work $(CHECKS)/scan_sim/dve_engine
@@ -347,6 +365,14 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	  openroad -no_init -exit tests/cases/scan_enable_cut.tcl && \
 	  $(PYTHON) scripts/scan_shift_sim.py --engine $(CHECKS)/failures/scan_enable_cut/dve_engine.odb \
 	  --work $(CHECKS)/failures/scan_enable_cut/simulation,SCAN SHIFT FAIL)
+	$(call expect_failure,hold_report_clock_load,mkdir -p $(CHECKS)/failures/hold_report_clock_load && \
+	  INPUT_ODB=$(abspath $(ROUTED_ENGINE))/6_final.odb \
+	  OUTPUT_ODB=$(abspath $(CHECKS))/failures/hold_report_clock_load/6_final.odb \
+	  openroad -no_init -exit tests/cases/hold_report_clock_load.tcl && \
+	  openroad -python -no_init -exit scripts/hold_report.py --output $(CHECKS)/failures/hold_report_clock_load/report.txt \
+	  $(CHECKS)/failures/hold_report_clock_load/6_final.odb,/CLK (SDFHx1_ASAP7_75t_L) is of no known kind)
+	$(call expect_failure,hold_report_unread,openroad -python -no_init -exit scripts/hold_report.py \
+	  --output $(CHECKS)/failures/hold_report_unread/report.txt $(CHECKS)/failures/hold_report_unread/6_final.odb,HOLD REPORT ERROR: no database)
 	$(call expect_failure,four_state_l2_valid_gated,$(call four_state_case,four_state_l2_valid_gated),FOUR STATE ERROR)
 	$(call expect_failure,four_state_bist_control_unreset,$(call four_state_case,four_state_bist_control_unreset),FOUR STATE ERROR)
 	$(call expect_failure,four_state_tdo_enable_unreset,$(call four_state_case,four_state_tdo_enable_unreset),FOUR STATE ERROR)
