@@ -230,3 +230,14 @@ exist.
      - DRT-1231 in iteration 2
      - 4 hold buffers
      - :doc:`eco`
+   * - hold cells by endpoint class
+     - ``eb286cd`` databases
+     - dve_engine, dve
+     - report on 4_cts, 5_1_grt and 6_final
+     - 
+     - 
+     - 5,018 and 14,756 hold cells, 54% and 72% on scan inputs
+     - 
+     - 
+     - 21.8% and 28.8% of cells, 11.5% and 15.6% of cell area
+     - :doc:`hold`
