@@ -298,6 +298,118 @@ proc repair_clock_leaves {clocks diameter reach} {
   puts "clock leaves: $moved drivers moved to their sinks, $split copies added"
 }
 
+# PORT REGISTERS
+# Port budgets count from the mean arrival of the port registers, and each
+# must stand within 5% of the period of it. The input queues' slot registers
+# hung on short branches and arrived 74.5 ps ahead of the mean at the slow
+# corner (clean rebuild, commit eb286cd). Each leaf net with such registers
+# gives them a buffer of their own, round by round.
+proc port_register_pins {clock} {
+  set pins {}
+  foreach port [all_inputs] {
+    if {[llength [get_clocks -quiet [get_full_name $port]]] > 0} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "dve_engine"} {
+        continue
+      }
+      foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin direction] ne "input"
+          || [get_property [get_cells -of_objects $pin] ref_name] eq "dve_engine"} {
+        continue
+      }
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set result {}
+  set clock_name [get_full_name [get_clocks $clock]]
+  foreach clock_pin [dict values $pins] {
+    set clocks [get_property $clock_pin clocks]
+    if {[lsearch -exact [lmap c $clocks {get_full_name $c}] $clock_name] >= 0} {
+      lappend result $clock_pin
+    }
+  }
+  return $result
+}
+
+proc balance_port_registers {clock corner limit} {
+  set block [ord::get_db_block]
+  set pins [port_register_pins $clock]
+  foreach round {1 2 3} {
+    set total 0.0
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [corner_arrival $pin $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      lappend arrivals [list $pin $arrival]
+      set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    set early [dict create]
+    foreach entry $arrivals {
+      lassign $entry pin arrival
+      if {$arrival < $mean - $limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "port register clock pin [get_full_name $pin] has no net"
+        }
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    set times [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
+    puts [format "port registers of %s, round %d: %d from %.1f to %.1f ps, mean %.1f ps, %d early on %d leaf nets" \
+      $clock $round [llength $arrivals] [lindex $times 0] [lindex $times end] $mean \
+      [llength [concat {*}[dict values $early]]] [dict size $early]]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {name iterms} $early {
+      set net [$block findNet $name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "port registers: $name has no buffer driver, left"
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [box_x $box]
+        incr sum_y [box_y $box]
+      }
+      set copy_name ${name}_late_$round
+      set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+      set output [odb::dbNet_create $block $copy_name]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $net
+      [$copy findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # PORT INTO CLOCK-GATE ENABLES
 # shd_ready reaches five of the drain's clock-gate enables and ten of its
 # registers through shared gates. Hold repair put its delay on the port,
@@ -393,6 +505,7 @@ proc clock_plan_after {} {
   }
   detailed_placement
   estimate_parasitics -placement
+  balance_port_registers clk slow 40
   puts [format "clk: mean register arrival %.1f ps" [lindex [mean_register_arrival clk] 0]]
   write_db $out_dir/4_cts_tree.odb
 
