@@ -192,7 +192,7 @@ $(1)/5_3_eco.odb: $(1)/eco.hash
 endef
 
 define backend_stages
-$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
+$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl flow/hold.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
 	$$(call content_hash,$(2) $(CTS_SOURCE))
 
 $(1)/4_cts.odb: $(1)/cts.hash
@@ -201,7 +201,7 @@ $(1)/4_cts.odb: $(1)/cts.hash
 	  $(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || { tail -30 $(1)/cts.log; exit 1; }
 	@cat $(1)/cts_summary.txt
 
-$(1)/grt.hash: $(1)/4_cts.odb flow/route.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
+$(1)/grt.hash: $(1)/4_cts.odb flow/route.tcl flow/hold.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
 	$$(call content_hash,$(2))
 
 $(1)/5_1_grt.odb: $(1)/grt.hash

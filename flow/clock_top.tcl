@@ -522,20 +522,12 @@ proc clock_plan_after {} {
   # 78 ps of hold TNS left, so the top's hold passes may add up to 40%.
   #
   # HOLD PASSES
-  # Each hold pass runs first with setup kept and then as asked, which took
-  # the tree stage's hold from -39.4 to +5.8 ps. The delay cell that repair
-  # puts on the shd_ready port, ahead of the split to the drain clock gates'
-  # enables, stays either way: repair weighs its fast-corner delay against
-  # the slow-corner slack.
+  # The drain registers behind shd_ready take their delay before each pass.
   rename ::repair_timing ::repair_timing_stock
   proc ::repair_timing {args} {
     if {"-hold" in $args} {
       plan_hold_guard
       lappend args -max_buffer_percent 40
-      set kept [lsearch -all -inline -not -exact $args -allow_setup_violations]
-      if {[llength $kept] < [llength $args]} {
-        uplevel 1 [list ::repair_timing_stock {*}$kept]
-      }
     }
     uplevel 1 [list ::repair_timing_stock {*}$args]
   }

@@ -135,15 +135,8 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 # routing's own loss and the 4 to 6 ps that flat timing of the chip reads
 # worse than the block alone. The 4,000 scan inputs keep the smaller one,
 # since 25 ps on them took over 4,000 buffers and stopped at RSZ-0060.
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -hold -to $scan_inputs
-}
-repair_timing -hold -hold_margin 20 -allow_setup_violations
-if {[llength $scan_inputs] > 0} {
-  unset_path_exceptions -hold -to $scan_inputs
-}
+source [file join [file dirname [info script]] hold.tcl]
+repair_hold_by_class 10 20
 
 # DETAILED PLACEMENT
 detailed_placement

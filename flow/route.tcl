@@ -62,20 +62,16 @@ if {$step eq "global"} {
   # 423 ps (clean rebuild, commit eb286cd).
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 5 -skip_pin_swap
-  set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+  source [file join [file dirname [info script]] hold.tcl]
   foreach round {1 2} {
     estimate_parasitics -global_routing
     if {[llength [info procs ::plan_hold_guard]] > 0} {
       plan_hold_guard
     }
-    repair_timing -hold -hold_margin 15 -allow_setup_violations
-    if {[llength $scan_inputs] > 0} {
-      set_false_path -hold -to $scan_inputs
-    }
-    repair_timing -hold -hold_margin 25 -allow_setup_violations
-    if {[llength $scan_inputs] > 0} {
-      unset_path_exceptions -hold -to $scan_inputs
-    }
+    repair_hold_by_class 15 25
+
+    # Setup again, without taking out the hold cells just placed.
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
