@@ -302,6 +302,18 @@ clock-report: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 check-targets-final:
 	$(PYTHON) scripts/check_targets.py --build $(BUILD) --stage 6_final --signoff $(SIGNOFF_OUT)
 
+# DOCUMENT TABLES
+# The tables under doc/tables are written from the routed files and committed.
+# RUN_NAME names the run in each table, for example
+# make scan-table ROUTED_ENGINE=... ROUTED_TOP=... RUN_NAME="clean rebuild at commit eb286cd".
+RUN_NAME ?= run in $(BUILD) at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: scan-table
+
+scan-table:
+	openroad -python -no_init -exit scripts/scan_table.py --engine $(ROUTED_ENGINE)/6_final.odb \
+	  --top $(ROUTED_TOP)/6_final.odb --run '$(RUN_NAME)' --output doc/tables/scan_chains.rst
+
 scan-check-final:
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --work $(CHECKS)/scan_sim/dve_engine
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --top $(ROUTED_TOP)/6_final.odb \
@@ -347,6 +359,11 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	  openroad -no_init -exit tests/cases/scan_enable_cut.tcl && \
 	  $(PYTHON) scripts/scan_shift_sim.py --engine $(CHECKS)/failures/scan_enable_cut/dve_engine.odb \
 	  --work $(CHECKS)/failures/scan_enable_cut/simulation,SCAN SHIFT FAIL)
+	$(call expect_failure,scan_table_cut,mkdir -p $(CHECKS)/failures/scan_table_cut && \
+	  INPUT_ODB=$(abspath $(ROUTED_ENGINE))/6_final.odb OUTPUT_ODB=$(abspath $(CHECKS))/failures/scan_table_cut/dve_engine.odb \
+	  openroad -no_init -exit tests/cases/scan_input_cut.tcl && \
+	  openroad -python -no_init -exit scripts/scan_table.py --engine $(CHECKS)/failures/scan_table_cut/dve_engine.odb \
+	  --top $(ROUTED_TOP)/6_final.odb --run 'cut engine' --output $(CHECKS)/failures/scan_table_cut/scan_chains.rst,0 scan successors)
 	$(call expect_failure,four_state_l2_valid_gated,$(call four_state_case,four_state_l2_valid_gated),FOUR STATE ERROR)
 	$(call expect_failure,four_state_bist_control_unreset,$(call four_state_case,four_state_bist_control_unreset),FOUR STATE ERROR)
 	$(call expect_failure,four_state_tdo_enable_unreset,$(call four_state_case,four_state_tdo_enable_unreset),FOUR STATE ERROR)

@@ -9,11 +9,12 @@ top passes the engines' chains straight from its pins to the engine pins and
 back, so the tester sees 45 independent chains of almost equal length.
 
 Chains are inserted on the placed database by ``flow/scan.tcl``, separately
-at each level (``build/LEVEL/3_place.odb`` to ``build/LEVEL/3_scan.odb``),
-and the clock tree is built on the scanned database (``make signoff`` sets
-``CTS_SOURCE=3_scan``). The stage swaps each DFFHQN flip-flop for the SDFH
-cell of the same drive and threshold voltage, orders the cells by placement,
-stitches the chains, buffers ``scan_en`` and legalizes the placement again.
+at each level (``3_place.odb`` to ``3_scan.odb``), and the clock tree is
+built on the scanned database (``make signoff`` sets ``CTS_SOURCE=3_scan``).
+The stage swaps each DFFHQN flip-flop for the SDFH cell of the same drive and
+threshold voltage, orders the cells by placement, stitches the chains,
+buffers ``scan_en`` and legalizes the placement again. Later stages keep the
+order. The chain table below is read back from the routed databases.
 
 Ports
 =====
@@ -41,255 +42,160 @@ Ports
    * - ``scan_out``
      - out
      - 45
-     - chain outputs, driven from the last cell of each chain through one
-       buffer at the pin
+     - chain outputs, driven from the last cell of each chain
 
 The engine has the same pins with four chains (``scan_in[3:0]``,
-``scan_out[3:0]``). The top wires each engine's chains to four bits of its
-own ports, with no logic in between:
+``scan_out[3:0]``). The top wires engine i (0 to 3 for ``u_engine_w0`` to
+``u_engine_w3``, 4 to 7 for ``u_engine_e0`` to ``u_engine_e3``) to bits 4i
+to 4i+3 of its own ports, with only buffers and inverters between. Bits 32 to
+44 are the top's own chains. Every scan pin is on the west edge, and the
+chain table gives where each one stands.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - ``scan_in`` and ``scan_out`` bits
-     - instance
-     - engine pins
-   * - 3:0
-     - ``u_engine_w0``
-     - ``scan_in[3:0]``, ``scan_out[3:0]``
-   * - 7:4
-     - ``u_engine_w1``
-     - as above
-   * - 11:8
-     - ``u_engine_w2``
-     - as above
-   * - 15:12
-     - ``u_engine_w3``
-     - as above
-   * - 19:16
-     - ``u_engine_e0``
-     - as above
-   * - 23:20
-     - ``u_engine_e1``
-     - as above
-   * - 27:24
-     - ``u_engine_e2``
-     - as above
-   * - 31:28
-     - ``u_engine_e3``
-     - as above
-   * - 44:32
-     - top level
-     - none
-
-All scan pins are on the west edge. In scan shift the top's port budget is
-50% of the 10 ns shift period (5 ns) on ``scan_in`` and ``scan_out``, and the
-engine's own pins are given 5.5 ns. In the other modes the chains are idle
-and the budget is half the ``clk`` period.
-
-Modes
-=====
+Modes and pin values
+====================
 
 Each mode's constraints hold ``test_mode`` and ``scan_en`` by case analysis
-at the values below (``constraints/LEVEL_MODE.sdc``).
+at the values below (``constraints/LEVEL_MODE.sdc``). The other columns are
+what the tester must drive.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 10 62
+   :widths: 14 10 9 9 16 42
 
    * - mode
      - ``test_mode``
      - ``scan_en``
-     - clocks as constrained
-   * - func
-     - 0
-     - 0
-     - ``clk`` 1.122 ns (891 MHz), ``ring_clk`` 5 ns, ``tck`` 40 ns, asynchronous
+     - ``trst_n``
+     - ``rst_n``, ``ring_rst_n``
+     - clocks
    * - scan_shift
      - 1
      - 1
-     - ``clk``, ``ring_clk`` and ``tck`` 10 ns (100 MHz) in phase
+     - 0
+     - any value
+     - ``clk``, ``ring_clk`` and ``tck`` 10 ns (100 MHz), in phase
    * - scan_capture
      - 1
      - 0
-     - ``clk`` 1.122 ns for the capture pulses, ``ring_clk`` 5 ns, ``tck`` 40 ns
-   * - mbist
+     - 0
+     - 1, unless the pattern tests the reset
+     - ``clk`` pulses at 1.122 ns, ``ring_clk`` at 5 ns, ``tck`` at 40 ns
+   * - func, mbist
      - 0
      - 0
-     - as func, with BIST started from the TAP
+     - as the TAP needs
+     - as in the interface description, Resets
+     - ``clk`` 891 MHz, ``ring_clk`` 200 MHz, ``tck`` 25 MHz, asynchronous
 
 With ``test_mode`` at 1, ``rst_n`` bypasses its two-flop synchronizer, so the
 tester controls the core reset directly in both scan modes. ``scan_en`` is the
 test enable of every clock gate and the select of every scan cell.
 
-In scan shift the tester must drive ``tck`` with the same 10 ns waveform as
-``clk`` and ``ring_clk``, because chain 32 holds the sixteen ``tck`` cells
-of the BIST done synchronizers. ``trst_n`` is held low at the same time, so
-the TAP stays in Test-Logic-Reset while ``tck`` runs. ``rst_n`` and
-``ring_rst_n`` may take any value in shift, because every scan cell takes
-its scan input.
+``tck`` must shift with the same waveform as ``clk`` and ``ring_clk``,
+because chain 32 holds the sixteen ``tck`` cells of the BIST done
+synchronizers. ``trst_n`` is held low at the same time, so the TAP stays in
+Test-Logic-Reset while ``tck`` runs and no BIST start can be issued. ``rst_n``
+and ``ring_rst_n`` may take any value in shift, because every scan cell
+takes its scan input.
 
-The shift constraints give ``tck`` that waveform, so the crossings of chain
-32 through its lockup latches (``tck`` to ``ring_clk``, ``ring_clk`` to
-``tck`` and ``tck`` to ``clk``) are timed for setup and hold at the shift
-rate. In shift no functional ``D`` input between ``tck`` and ``clk`` is
-captured, because every scan cell loads ``SI`` and the TAP's status register
-is gated off in Test-Logic-Reset. Hold is therefore not checked on those
-``D`` pins in shift, as in the engine between ``ring_clk`` and ``clk``. In
-the other modes ``tck`` has its 40 ns TAP period and is asynchronous to
-``clk``, and each path between them is bounded by one ``clk`` period.
+Shift and capture
+=================
+
+A pattern is applied as follows.
+
+1. With every clock low, set ``test_mode`` to 1 and ``trst_n`` to 0, and
+   keep them there for the whole test.
+2. Set ``scan_en`` to 1 and shift 1,026 cycles at 100 MHz, pulsing
+   ``clk``, ``ring_clk`` and ``tck`` together. The longest chain has 1,026
+   cells, so a load takes 10.26 us, and the previous pattern's response is
+   unloaded in the same cycles.
+3. With every clock low, set ``scan_en`` to 0 and the functional inputs to
+   the pattern's values, ``rst_n`` and ``ring_rst_n`` high unless the pattern
+   tests them.
+4. Capture with ``clk`` pulses at 1.122 ns for paths in ``clk``, or one
+   ``ring_clk`` or ``tck`` pulse for their own domains. The capture
+   constraints treat the three clocks as asynchronous, as in functional use,
+   so only paths inside one domain are timed at speed. A pattern that
+   captures in two domains must mask the cells of their crossings.
+5. Return to step 2.
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, so no
+run has timed their change. Their trees span the whole die and both levels,
+and the tester must let them settle with the clocks stopped between steps 2
+and 4. We have not measured that settling time.
+
+A chain of L cells gives at ``scan_out`` the bit that entered L rising edges
+earlier. The SDFH cell has only an inverted output, so each cell inverts the
+bit that it passes on, and the bit is inverted when L is odd (the "inverted"
+column). Patterns must be loaded and compared with that inversion.
+
+Tester timing
+=============
+
+The shift constraints give every scan port half the 10 ns shift period
+outside the block: ``scan_in`` must be valid 5 ns before the shift edge, and
+``scan_out`` is valid within 5 ns of it. Inside the top the engines' own scan
+pins are given 5.5 ns. The budgets are counted from the clock edge at the
+top's port registers, whose mean ``clk`` latency is in the integration notes
+(Clocks). The ``scan_in`` bits of each engine's chain 0 (4i) reach a
+``ring_clk`` cell first and are timed against ``ring_clk``, which the tester
+pulses in phase with ``clk``.
+
+In the at-speed modes the chains are idle, and the scan ports are held to
+half the ``clk`` period (561 ps) to keep their paths short. The sign-off
+figures in the integration notes give the worst setup and hold slack in
+scan shift. In the clean rebuild at commit ``eb286cd``, ``scan_out[16]``
+missed that 561 ps output budget by 53.7 ps at SS in the at-speed modes,
+which is listed as open. It does not touch the shift timing.
 
 The TAP pins are not timed in shift. With ``trst_n`` low the controller
 state, the instruction and the MBIST control register are held in reset, so
-``tap_tms`` reaches no register that can load. The shift registers take
-``tap_tdi`` only in Shift-IR and Shift-DR, and ``tap_tdo`` and
-``tap_tdo_en`` are held at 0. Their 20 ns budgets, half the TAP period,
-would not fit a 10 ns cycle.
+``tap_tms`` reaches no register that can load, and ``tap_tdo`` and
+``tap_tdo_en`` stay 0.
 
 Chains
 ======
 
-The lengths below are those of the last scan stage run, recorded in the run
-record of the scan stage (``runs/scan.rst``, ``flow/scan.tcl`` at commit
-``801e29b`` on the placed databases of both levels). That run wrote
-``design dve_engine scan_cells 4013 chains 4 length 1003..1004
-lockup_latches 1`` and ``design dve scan_cells 13327 chains 13 length
-1025..1026 lockup_latches 3``. Lengths follow from the synthesized
-flip-flop counts alone, so they hold until the RTL changes. The cells column
-counts flip-flops, without the lockup latch.
+The table is generated from the routed databases of both levels by
+``scripts/scan_table.py`` (``make scan-table``, with ``ROUTED_ENGINE`` and
+``ROUTED_TOP`` naming the folders of the ``6_final.odb`` files and
+``RUN_NAME`` the run). The script traces every chain from its ``scan_in``
+port through buffers, inverters and lockup latches to its ``scan_out`` port,
+follows each top chain into the engine that it enters, and finds each scan
+cell's clock through the clock tree. It stops with an error when a chain
+forks, breaks, loops or ends elsewhere, or when a clock cannot be traced, and
+writes no table then (``make own-check-failures``, case
+``scan_table_cut``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 12 14 12 24
+.. include:: tables/scan_chains.rst
 
-   * - chains
-     - owner
-     - cells
-     - lockup latches
-     - inverted
-     - clocks
-   * - 4i
-     - engine i, chain 0
-     - 1003
-     - 1
-     - yes
-     - ``ring_clk``, then ``clk``
-   * - 4i+1, 4i+3
-     - engine i, chains 1 and 3
-     - 1003
-     - 0
-     - yes
-     - ``clk``
-   * - 4i+2
-     - engine i, chain 2
-     - 1004
-     - 0
-     - no
-     - ``clk``
-   * - 32
-     - top
-     - 1025
-     - 3
-     - yes
-     - ``tck``, ``ring_clk``, ``tck``, then ``clk``
-   * - 33 to 40, 42, 44
-     - top
-     - 1025
-     - 0
-     - yes
-     - ``clk``
-   * - 41, 43
-     - top
-     - 1026
-     - 0
-     - no
-     - ``clk``
-
-The engine has 4,013 scan cells and the top 13,327, so the chains are
-between 1003 and 1026 cells long, a spread of 2.2% of the longest. Sixteen
-top chains would have been 833 cells long, 17% short of the engine's, which
-is why the top has thirteen. The longest chain sets the load and unload of a
-pattern at 1,026 shift cycles, 10.26 us at 100 MHz.
-
-The SDFH cell has only an inverted output, so each cell inverts the bit that
-it passes on. A chain of L cells gives at ``scan_out`` the bit that entered
-L rising edges earlier, inverted when L is odd (the "inverted" column). A
-pattern must be loaded with that inversion.
+The chain count and lengths follow from the synthesized flip-flop counts, so
+they hold until the RTL changes. Sixteen top chains would have been 833
+cells long, 17% short of the engine's, which is why the top has thirteen.
 
 Order and clock domains
 =======================
 
 The cells of each clock domain are ordered as a short path through their
-placed positions, then the path is cut into chains of equal length. The
-summed Manhattan distance between consecutive cells is given below, against
-the half-perimeter wirelength of the signal nets, which stands in for the
-routed wirelength until the design is routed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 30 20
-
-   * - level
-     - scan distance
-     - signal wirelength (placed)
-     - share
-   * - engine (one of eight)
-     - 4,910 um
-     - 146,615 um
-     - 3.35%
-   * - top
-     - 13,706 um
-     - 633,154 um
-     - 2.16%
-   * - design (eight engines and the top)
-     - 52,988 um
-     - 1,806,073 um
-     - 2.93%
-
-The engine alone stays above 3% of its placed wirelength. Its scan cells
-are dense, and the minimum spanning tree of their positions is already
-3,976 um (2.71%), which is a lower bound for any order. The share is judged
-over the whole design, and again on the routed wirelength.
+placed positions, then the path is cut into chains of equal length. Every
+chain lies inside one partition. A chain of an engine runs from the top's
+``scan_in`` port through top buffers to the engine pin, through the engine's
+own cells and back to the top's ``scan_out`` port, and no chain has cells on
+both levels. There is therefore no partition crossing on a chain that needs
+a lockup latch, only clock-domain crossings.
 
 A chain changes clock domain only on chain 0 of each engine and on chain 32
 of the top. At every change a DLLx1 lockup latch is placed. It is clocked by
 the launching cell's clock and is open while that clock is low, so the next
 domain's cell captures the value from before the edge even when its clock
-arrives late. No lockup latch sits on the last hop to ``scan_out``.
+arrives late. The latch is transparent and adds no shift cycle, so it is not
+counted in the lengths. No lockup latch sits on the last hop to
+``scan_out``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
-
-   * - latch
-     - chain
-     - from
-     - to
-   * - ``scan_lockup_0_0`` (each engine)
-     - 0 of the engine
-     - ``ring_clk``
-     - ``clk``
-   * - ``scan_lockup_32_0``
-     - 32
-     - ``tck``
-     - ``ring_clk``
-   * - ``scan_lockup_32_1``
-     - 32
-     - ``ring_clk``
-     - ``tck``
-   * - ``scan_lockup_32_2``
-     - 32
-     - ``tck``
-     - ``clk``
-
-The latch is transparent and adds no shift cycle, so it is not counted in the
-chain lengths.
-
-The domains follow each other in an order whose crossings are bounded in every
-mode's constraints: ``ring_clk`` to ``clk`` in the engine, and at the top
-``tck`` to ``clk`` and ``ring_clk`` between two halves of the ``tck`` cells,
-because the top bounds no path between ``ring_clk`` and ``clk``.
+The domains follow each other in an order whose crossings are bounded in
+every mode's constraints: ``ring_clk`` to ``clk`` in the engine, and at the
+top ``tck`` to ``clk`` and ``ring_clk`` between two halves of the ``tck``
+cells, because the top bounds no path between ``ring_clk`` and ``clk``.
 
 A synchronizer's first stage is always followed on its chain by its own
 second stage, so it never ends a chain and feeds no other cell.
@@ -316,7 +222,9 @@ scan load never disturbs the TAP, and a TAP reset never depends on the chains.
   MBIST control and MBIST status shift and capture registers.
 
 These 596 cells are reached only through the TAP's own registers (IDCODE,
-BYPASS, MBIST control and status), never by scan patterns.
+BYPASS, MBIST control and status), never by scan patterns. The SRAM macros
+are not scanned either. They are tested by memory BIST through the TAP (the
+interface description, TAP and BIST).
 
 Checks
 ======
@@ -327,19 +235,22 @@ Checks
 * ``scripts/check_scan.py distance`` sums the distance between consecutive
   scan cells of each level and holds the design's total to 3% of its signal
   wirelength (routed where the database has wires).
-* ``scripts/scan_shift_sim.py`` writes the netlists of the scan databases,
+* ``scripts/scan_shift_sim.py`` writes the netlists of the databases,
   builds zero-delay cell models from the kit's Liberty, and shifts a random
   stream through every chain at once in Icarus with ``test_mode`` and
-  ``scan_en`` at 1 and all clocks in phase. Each ``scan_out`` must carry its
-  stream exactly L cycles late, inverted as above. The top runs with the
-  eight engines as their own scanned netlists.
+  ``scan_en`` at 1, ``trst_n`` at 0 and all clocks in phase. Each
+  ``scan_out`` must carry its stream exactly L cycles late, inverted as
+  above. The top runs with the eight engines as their own netlists.
 
-``make scan-check`` runs all three, and ``make signoff`` runs it again once
-both levels are built. On the placed scan databases all three checks pass. The shift simulation
-ran 2,008 cycles on the engine (4,023 bits checked over 4 chains) and 2,052
-cycles on the top with its eight engines (46,954 bits over 45 chains), with
-no error. The routed netlists have not been simulated yet.
+``make scan-check`` runs all three on the scan databases, and
+``make scan-check-final`` runs the shift simulation on the routed ones. In
+the clean rebuild at commit ``eb286cd`` the routed shift simulation passed
+with 4,023 bits checked over the engine's 4 chains and 46,954 bits over the
+top's 45 chains, with no error. The placement-stage distance check read
+3.12% of placed half-perimeter wirelength there, over its 3%, and is listed
+as open. On routed wire the same chains read 2.58% (table above).
 
-Sign-off compares the scanned netlist with the RTL in functional mode only,
-with ``scan_en`` and ``test_mode`` held at 0 (``[[inserted]]`` in each level's
-sign-off configuration).
+No capture pattern has been generated or simulated, so there is no fault
+coverage figure yet. Sign-off compares the scanned netlist with the RTL in
+functional mode only, with ``scan_en`` and ``test_mode`` held at 0
+(``[[inserted]]`` in each level's sign-off configuration).
