@@ -364,6 +364,11 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	  openroad -no_init -exit tests/cases/scan_input_cut.tcl && \
 	  openroad -python -no_init -exit scripts/scan_table.py --engine $(CHECKS)/failures/scan_table_cut/dve_engine.odb \
 	  --top $(ROUTED_TOP)/6_final.odb --run 'cut engine' --output $(CHECKS)/failures/scan_table_cut/scan_chains.rst,0 scan successors)
+	$(call expect_failure,read_back_pins,mkdir -p $(CHECKS)/failures/read_back_pins && \
+	  LEVEL=dve CORNER=slow VIEWS=$(abspath tests/cases/read_back) WORK=$(abspath $(CHECKS))/failures/read_back_pins \
+	  $(OPENROAD) scripts/read_back.tcl,READBACK FAIL pins differ)
+	$(call expect_failure,read_back_gds_top,$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(ROUTED_ENGINE)/6_final.gds \
+	  --design dve --tech $(KLAYOUT_TECH),READBACK FAIL top cells)
 	$(call expect_failure,four_state_l2_valid_gated,$(call four_state_case,four_state_l2_valid_gated),FOUR STATE ERROR)
 	$(call expect_failure,four_state_bist_control_unreset,$(call four_state_case,four_state_bist_control_unreset),FOUR STATE ERROR)
 	$(call expect_failure,four_state_tdo_enable_unreset,$(call four_state_case,four_state_tdo_enable_unreset),FOUR STATE ERROR)
@@ -478,6 +483,40 @@ $(eval $(call handoff_level,$(TOP),dve))
 
 handoff:
 	$(MAKE) $(SIGNOFF_VARS) handoff-dve_engine handoff-dve
+
+# HAND-OFF READ-BACK
+# Each level's LEF and Liberty are read in OpenROAD, one corner a session:
+# the engine's as the top's netlist links them, the top's through a wrapper
+# that places it. KLayout reads each GDS. The views are read where they
+# stand and never built from here, so missing views fail.
+READBACK_ENGINE ?= $(HANDOFF)/dve_engine
+READBACK_TOP ?= $(HANDOFF)/dve
+READBACK_ENGINE_GDS ?= $(READBACK_ENGINE)/dve_engine.gds
+READBACK_TOP_GDS ?= $(READBACK_TOP)/dve.gds
+READBACK_TOP_NETLIST ?= $(READBACK_TOP)/dve.v
+READBACK_WORK ?= $(CHECKS)/readback
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+define read_back
+	LEVEL=$(1) CORNER=$(3) VIEWS=$(abspath $(2)) NETLIST=$(abspath $(READBACK_TOP_NETLIST)) WORK=$(abspath $(READBACK_WORK)) \
+	  $(OPENROAD) scripts/read_back.tcl > $(READBACK_WORK)/$(1)_$(3).log 2>&1 || { grep -E "READBACK|rror" $(READBACK_WORK)/$(1)_$(3).log; exit 1; }
+	@grep "^READBACK" $(READBACK_WORK)/$(1)_$(3).log
+
+endef
+
+.PHONY: handoff-readback
+
+handoff-readback: $(BUILD)/lib/.unzipped
+	@mkdir -p $(READBACK_WORK)
+	$(foreach corner,$(VIEW_CORNERS),$(call read_back,dve_engine,$(READBACK_ENGINE),$(corner))$(call read_back,dve,$(READBACK_TOP),$(corner)))
+	$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(READBACK_ENGINE_GDS) --design dve_engine \
+	  --tech $(KLAYOUT_TECH) --layer-names $(KLAYOUT_TECH:.lyt=.lyp) --lef $(READBACK_ENGINE)/dve_engine.lef \
+	  --blocks fakeregfile_128x64 > $(READBACK_WORK)/dve_engine_gds.log 2>&1 || { cat $(READBACK_WORK)/dve_engine_gds.log; exit 1; }
+	@cat $(READBACK_WORK)/dve_engine_gds.log
+	$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(READBACK_TOP_GDS) --design dve \
+	  --tech $(KLAYOUT_TECH) --layer-names $(KLAYOUT_TECH:.lyt=.lyp) --lef $(READBACK_TOP)/dve.lef \
+	  --blocks dve_engine > $(READBACK_WORK)/dve_gds.log 2>&1 || { cat $(READBACK_WORK)/dve_gds.log; exit 1; }
+	@cat $(READBACK_WORK)/dve_gds.log
 
 # CONTINUOUS INTEGRATION
 check-floorplan: $(ENGINE)/3_place.def

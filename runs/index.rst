@@ -230,3 +230,14 @@ exist.
      - DRT-1231 in iteration 2
      - 4 hold buffers
      - :doc:`eco`
+   * - hand-off read-back
+     - ``eb286cd`` views
+     - dve_engine, dve
+     - LEF and Liberty read in OpenROAD at three corners, GDS in KLayout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff`

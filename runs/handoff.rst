@@ -1,0 +1,153 @@
+=========================
+Hand-off views read back
+=========================
+
+We read the hand-off views of the clean rebuild at commit ``eb286cd`` (the
+rebuild's folder, ``make signoff`` from a clean clone, :doc:`top-signoff`)
+with ``make handoff-readback`` at the commit that lands this record. The
+target reads each level's LEF and Liberty in OpenROAD, one corner a session
+(``scripts/read_back.tcl``), and each GDS in KLayout
+(``scripts/read_back_gds.py``). ``make handoff`` had not been run in that
+folder, so the views were read where the flow wrote them (``REBUILD`` stands
+for the rebuild's folder):
+
+::
+
+  make handoff-readback THREADS=2 READBACK_ENGINE=REBUILD/dve_engine READBACK_TOP=REBUILD/dve \
+    READBACK_ENGINE_GDS=REBUILD/dve_engine/6_final.gds READBACK_TOP_GDS=REBUILD/dve/6_final.gds \
+    READBACK_TOP_NETLIST=REBUILD/dve/6_final.v
+
+Every read passed. Liberty timing figures below rest on the SRAM's
+typical-only view, which the engine's views were written with at every
+corner, so they are estimates.
+
+What was read
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - view
+     - read by
+     - linked or checked against
+   * - ``dve_engine.lef``, ``dve_engine_{slow,typical,fast}.lib``
+     - OpenROAD
+     - the top's routed netlist ``dve/6_final.v``, which places eight engines
+   * - ``dve.lef``, ``dve_{slow,typical,fast}.lib``
+     - OpenROAD
+     - a wrapper netlist that places one ``dve``
+   * - ``dve_engine/6_final.gds``, ``dve/6_final.gds``
+     - KLayout
+     - each level's LEF outline, the blocks placed in it
+   * - hand-off SDC, one a mode and level
+     - not read
+     - not written in that folder (``make handoff`` was not run there)
+
+Each session also checks that the LEF and the Liberty name the same signal
+pins and that every placed block is bound to both.
+
+What it printed
+===============
+
+OpenROAD, slow corner (typical and fast print the same counts):
+
+::
+
+  READBACK LEF dve_engine.lef: macro dve_engine 77.760 x 140.400 um, class BLOCK, 1121 signal pins
+    (M6 279, M4 296, M5 546), supply pins VDD VSS, obstructions on LVTN LVTP RVTN RVTP M1 M2 M3 M4 M5 M6
+  READBACK LIB dve_engine_slow.lib: cell dve_engine, 1123 pins, 1590 timing arc sets (Reg Clk to Q 642,
+    hold 472, setup 472, min clock tree path 2, max clock tree path 2)
+  READBACK PINS dve_engine: the LEF and the Liberty name the same 1121 signal pins
+  READBACK LINK dve: 51263 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LEF dve.lef: macro dve 187.920 x 615.600 um, class BLOCK, 1868 signal pins (M4 413, M5 1092, M6 363),
+    supply pins VDD VSS, obstructions on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9
+  READBACK LIB dve_slow.lib: cell dve, 1870 pins, 2837 timing arc sets (min clock tree path 4,
+    max clock tree path 4, hold 965, setup 968, Reg Clk to Q 896)
+  READBACK PINS dve: the LEF and the Liberty name the same 1868 signal pins
+  READBACK LINK dve_wrapper: 1 instances, 1 of them dve, each bound to the LEF macro and to dve_slow.lib
+
+Neither Liberty has a combinational arc, so every port of both levels is
+registered as the models see it. The clock insertion written into each
+Liberty (rise/fall, ps, estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - view
+     - clock
+     - slow
+     - typical
+     - fast
+   * - ``dve_engine``
+     - ``clk``
+     - min 93.4/90.6, max 256.0/258.2
+     - min 70.5/71.0, max 190.9/194.5
+     - min 58.4/59.7, max 154.8/159.4
+   * - ``dve_engine``
+     - ``ring_clk``
+     - min 55.4/55.8, max 69.2/69.0
+     - min 41.2/41.4, max 52.2/52.9
+     - min 33.4/33.7, max 43.4/44.5
+   * - ``dve``
+     - ``clk``
+     - min 261.8/270.4, max 209.7/216.3
+     - min 206.8/215.5, max 181.5/192.0
+     - min 176.2/121.9, max 166.2/178.1
+   * - ``dve``
+     - ``ring_clk``
+     - min 114.0/118.6, max 199.4/210.4
+     - min 89.2/92.4, max 166.2/176.2
+     - min 75.5/78.2, max 148.4/157.6
+
+KLayout:
+
+::
+
+  READBACK GDS 6_final.gds: top cell dve_engine, 77.760 x 140.400 um at (0.000, 0.000), database unit 0.00025 um
+  READBACK GDS cells: 78 below the top cell, 406664 placed in it (78 kinds); empty: fakeregfile_128x64
+  READBACK GDS block fakeregfile_128x64: 8 placed, no shapes, ...
+  READBACK GDS layers: 36 with shapes
+  READBACK GDS outline matches the abstract, 77.760 x 140.400 um
+
+  READBACK GDS 6_final.gds: top cell dve, 187.920 x 621.168 um at (0.000, -2.784), database unit 0.00025 um
+  READBACK GDS cells: 120 below the top cell, 1140525 placed in it (106 kinds); empty: fakeregfile_128x64
+  READBACK GDS block dve_engine: 8 placed, 77.760 x 140.400 um, origins (1.296, 161.472) 0 deg; ...
+  READBACK GDS layers: 45 with shapes
+  READBACK GDS note: the top cell's shapes span 187.920 x 621.168 um, the abstract is 187.920 x 615.600 um
+
+The engine's GDS has shapes on 36 layers: the kit's front-end layers (well,
+fin, gate, active, select, LIG, LISD, SDT, LVT), V0 to V5, M1 to M6 with
+their pin and label layers, BOUNDARY, DIEAREA and 31/0. The top adds V6 to V8,
+M7 to M9 (M9 with 35 pin shapes and 2 labels) and SLVT, 45 layers in all.
+
+Findings
+========
+
+- Layer 31/0 is not in the kit's layer map. Its shapes (8 in the engine, 20
+  in the top) coincide with the DEF's placement blockages, the macro and
+  engine halos and the L2 bus columns of the north and south strips, which
+  the technology file's DEF reader writes to a layer of its own. Two of the
+  bus-column blockages reach 2.784 um past the top's north and south edges,
+  which is why the top cell spans 621.168 um against the abstract's
+  615.600 um. The layer must be left out of the chip's merge, and
+  ``scripts/def_to_gds.py`` should drop it. Neither is done yet.
+- The SRAM cell ``fakeregfile_128x64`` is empty in both GDS files, because
+  the kit has no layout for it. The chip must put the memory's layout in.
+- Both Liberty files list ``VDD`` and ``VSS`` as ordinary input pins with no
+  capacitance and no ``pg_pin`` group. A chip flow that checks pin
+  connections will see two signal inputs that nothing drives.
+- In the top's Liberty the ``clk`` arcs give a minimum clock tree path
+  (261.8 ps rise at slow) above the maximum (209.7 ps), and both lie below
+  the mean register latency that sign-off measured at the top (382.8 ps at
+  SS, :doc:`top-signoff`). We have not traced where ``write_timing_model``
+  takes these figures from. Until then chip timing should use the routed
+  netlist and SPEF of the top rather than its Liberty for ``clk``.
+
+Not checked
+===========
+
+The hand-off SDC of each mode, the copies that ``make handoff`` makes and
+the SPEF were not read, because ``make handoff`` was not run in the
+rebuild's folder. No chip-level DRC or LVS was run on the GDS.
