@@ -307,12 +307,19 @@ check-targets-final:
 # RUN_NAME names the run in each table, for example
 # make scan-table ROUTED_ENGINE=... ROUTED_TOP=... RUN_NAME="clean rebuild at commit eb286cd".
 RUN_NAME ?= run in $(BUILD) at commit $(shell git rev-parse --short HEAD)
+ENGINE_REPORT ?= $(SIGNOFF_OUT)/dve_engine/report.json
+TOP_REPORT ?= $(SIGNOFF_OUT)/dve/report.json
 
-.PHONY: scan-table
+.PHONY: scan-table integration-tables
 
 scan-table:
 	openroad -python -no_init -exit scripts/scan_table.py --engine $(ROUTED_ENGINE)/6_final.odb \
 	  --top $(ROUTED_TOP)/6_final.odb --run '$(RUN_NAME)' --output doc/tables/scan_chains.rst
+
+integration-tables:
+	openroad -python -no_init -exit scripts/integration_tables.py --engine $(ROUTED_ENGINE)/6_final.odb \
+	  --top $(ROUTED_TOP)/6_final.odb --engine-report $(ENGINE_REPORT) --top-report $(TOP_REPORT) \
+	  --flat-clocks $(CHECKS)/clocks/flat/clock_report.md --run '$(RUN_NAME)' --output doc/tables
 
 scan-check-final:
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --work $(CHECKS)/scan_sim/dve_engine
