@@ -284,7 +284,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECKS ?= $(BUILD)/checks
 SCAN_ENGINE_DB ?= $(ENGINE)/3_scan.odb
 
-.PHONY: flat-timing clock-report check-targets-final scan-check-final own-check-failures
+.PHONY: flat-timing clock-report check-targets-final scan-check-final own-check-failures scan-enable-delay
 
 flat-timing: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	$(PYTHON) scripts/flat_timing.py timing --top $(ROUTED_TOP)/6_final.v --top-spef $(ROUTED_TOP)/6_final.spef \
@@ -301,6 +301,23 @@ clock-report: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 
 check-targets-final:
 	$(PYTHON) scripts/check_targets.py --build $(BUILD) --stage 6_final --signoff $(SIGNOFF_OUT)
+
+# SCAN ENABLE SETTLING
+# The latest arrival of scan_en at any SE pin of the chip, read flat from the
+# routed netlists and parasitics at each corner. The constraints hold scan_en
+# by case analysis, so no other run times it.
+scan-enable-delay: $(MACRO_LIB) $(BUILD)/lib/.unzipped
+	@mkdir -p $(CHECKS)/scan_enable
+	@spefs=". $(abspath $(ROUTED_TOP))/6_final.spef"; \
+	for engine in w0 w1 w2 w3 e0 e1 e2 e3; do spefs="$$spefs u_engine_$$engine $(abspath $(ROUTED_ENGINE))/6_final.spef"; done; \
+	for corner in slow fast; do \
+	  DESIGN=dve OUT_DIR=$(abspath $(CHECKS))/scan_enable CORNER=$$corner BLOCK_LIBS= \
+	    NETLISTS="$(abspath $(ROUTED_ENGINE))/6_final.v $(abspath $(ROUTED_TOP))/6_final.v" SPEFS="$$spefs" \
+	    REPORT_PREFIX=$(abspath $(CHECKS))/scan_enable/$${corner}_ \
+	    sta -no_init -exit scripts/scan_enable_delay.tcl > $(CHECKS)/scan_enable/$$corner.log 2>&1; \
+	  grep -E "^(SETTLE|READ FAIL|Error)" $(CHECKS)/scan_enable/$$corner.log; \
+	  grep -q "^SETTLE DONE" $(CHECKS)/scan_enable/$$corner.log || exit 1; \
+	done
 
 # DOCUMENT TABLES
 # The tables under doc/tables are written from the routed files and committed.
