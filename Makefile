@@ -285,7 +285,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECKS ?= $(BUILD)/checks
 SCAN_ENGINE_DB ?= $(ENGINE)/3_scan.odb
 
-.PHONY: flat-timing clock-report check-targets-final scan-check-final hold-report own-check-failures
+.PHONY: flat-timing clock-report check-targets-final scan-check-final hold-report own-check-failures scan-enable-delay
 
 flat-timing: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	$(PYTHON) scripts/flat_timing.py timing --top $(ROUTED_TOP)/6_final.v --top-spef $(ROUTED_TOP)/6_final.spef \
@@ -320,6 +320,42 @@ hold-report:
 	  $(if $(HOLD_ENGINE_SINKS),--clock-sinks $(ROUTED_ENGINE)/6_final.odb=$(HOLD_ENGINE_SINKS)) \
 	  $(if $(HOLD_TOP_SINKS),--clock-sinks $(ROUTED_TOP)/6_final.odb=$(HOLD_TOP_SINKS)) \
 	  $(foreach level,$(ROUTED_ENGINE) $(ROUTED_TOP),$(foreach stage,$(HOLD_STAGES),$(level)/$(stage).odb))
+
+# SCAN ENABLE SETTLING
+# The latest arrival of scan_en at any SE pin of the chip, read flat from the
+# routed netlists and parasitics at each corner. The constraints hold scan_en
+# by case analysis, so no other run times it.
+scan-enable-delay: $(MACRO_LIB) $(BUILD)/lib/.unzipped
+	@mkdir -p $(CHECKS)/scan_enable
+	@spefs=". $(abspath $(ROUTED_TOP))/6_final.spef"; \
+	for engine in w0 w1 w2 w3 e0 e1 e2 e3; do spefs="$$spefs u_engine_$$engine $(abspath $(ROUTED_ENGINE))/6_final.spef"; done; \
+	for corner in slow fast; do \
+	  DESIGN=dve OUT_DIR=$(abspath $(CHECKS))/scan_enable CORNER=$$corner BLOCK_LIBS= \
+	    NETLISTS="$(abspath $(ROUTED_ENGINE))/6_final.v $(abspath $(ROUTED_TOP))/6_final.v" SPEFS="$$spefs" \
+	    REPORT_PREFIX=$(abspath $(CHECKS))/scan_enable/$${corner}_ \
+	    sta -no_init -exit scripts/scan_enable_delay.tcl > $(CHECKS)/scan_enable/$$corner.log 2>&1; \
+	  grep -E "^(SETTLE|READ FAIL|Error)" $(CHECKS)/scan_enable/$$corner.log; \
+	  grep -q "^SETTLE DONE" $(CHECKS)/scan_enable/$$corner.log || exit 1; \
+	done
+
+# DOCUMENT TABLES
+# The tables under doc/tables are written from the routed files and committed.
+# RUN_NAME names the run in each table, for example
+# make scan-table ROUTED_ENGINE=... ROUTED_TOP=... RUN_NAME="clean rebuild at commit eb286cd".
+RUN_NAME ?= run in $(BUILD) at commit $(shell git rev-parse --short HEAD)
+ENGINE_REPORT ?= $(SIGNOFF_OUT)/dve_engine/report.json
+TOP_REPORT ?= $(SIGNOFF_OUT)/dve/report.json
+
+.PHONY: scan-table integration-tables
+
+scan-table:
+	openroad -python -no_init -exit scripts/scan_table.py --engine $(ROUTED_ENGINE)/6_final.odb \
+	  --top $(ROUTED_TOP)/6_final.odb --run '$(RUN_NAME)' --output doc/tables/scan_chains.rst
+
+integration-tables:
+	openroad -python -no_init -exit scripts/integration_tables.py --engine $(ROUTED_ENGINE)/6_final.odb \
+	  --top $(ROUTED_TOP)/6_final.odb --engine-report $(ENGINE_REPORT) --top-report $(TOP_REPORT) \
+	  --flat-clocks $(CHECKS)/clocks/flat/clock_report.md --run '$(RUN_NAME)' --output doc/tables
 
 scan-check-final:
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ROUTED_ENGINE)/6_final.odb --work $(CHECKS)/scan_sim/dve_engine
@@ -374,6 +410,17 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	  $(CHECKS)/failures/hold_report_clock_load/6_final.odb,/CLK (SDFHx1_ASAP7_75t_L) is of no known kind)
 	$(call expect_failure,hold_report_unread,openroad -python -no_init -exit scripts/hold_report.py \
 	  --output $(CHECKS)/failures/hold_report_unread/report.txt $(CHECKS)/failures/hold_report_unread/6_final.odb,HOLD REPORT ERROR: no database)
+
+	$(call expect_failure,scan_table_cut,mkdir -p $(CHECKS)/failures/scan_table_cut && \
+	  INPUT_ODB=$(abspath $(ROUTED_ENGINE))/6_final.odb OUTPUT_ODB=$(abspath $(CHECKS))/failures/scan_table_cut/dve_engine.odb \
+	  openroad -no_init -exit tests/cases/scan_input_cut.tcl && \
+	  openroad -python -no_init -exit scripts/scan_table.py --engine $(CHECKS)/failures/scan_table_cut/dve_engine.odb \
+	  --top $(ROUTED_TOP)/6_final.odb --run 'cut engine' --output $(CHECKS)/failures/scan_table_cut/scan_chains.rst,0 scan successors)
+	$(call expect_failure,read_back_pins,mkdir -p $(CHECKS)/failures/read_back_pins && \
+	  LEVEL=dve CORNER=slow VIEWS=$(abspath tests/cases/read_back) WORK=$(abspath $(CHECKS))/failures/read_back_pins \
+	  $(OPENROAD) scripts/read_back.tcl,READBACK FAIL pins differ)
+	$(call expect_failure,read_back_gds_top,$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(ROUTED_ENGINE)/6_final.gds \
+	  --design dve --tech $(KLAYOUT_TECH),READBACK FAIL top cells)
 	$(call expect_failure,four_state_l2_valid_gated,$(call four_state_case,four_state_l2_valid_gated),FOUR STATE ERROR)
 	$(call expect_failure,four_state_bist_control_unreset,$(call four_state_case,four_state_bist_control_unreset),FOUR STATE ERROR)
 	$(call expect_failure,four_state_tdo_enable_unreset,$(call four_state_case,four_state_tdo_enable_unreset),FOUR STATE ERROR)
@@ -488,6 +535,40 @@ $(eval $(call handoff_level,$(TOP),dve))
 
 handoff:
 	$(MAKE) $(SIGNOFF_VARS) handoff-dve_engine handoff-dve
+
+# HAND-OFF READ-BACK
+# Each level's LEF and Liberty are read in OpenROAD, one corner a session:
+# the engine's as the top's netlist links them, the top's through a wrapper
+# that places it. KLayout reads each GDS. The views are read where they
+# stand and never built from here, so missing views fail.
+READBACK_ENGINE ?= $(HANDOFF)/dve_engine
+READBACK_TOP ?= $(HANDOFF)/dve
+READBACK_ENGINE_GDS ?= $(READBACK_ENGINE)/dve_engine.gds
+READBACK_TOP_GDS ?= $(READBACK_TOP)/dve.gds
+READBACK_TOP_NETLIST ?= $(READBACK_TOP)/dve.v
+READBACK_WORK ?= $(CHECKS)/readback
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+define read_back
+	LEVEL=$(1) CORNER=$(3) VIEWS=$(abspath $(2)) NETLIST=$(abspath $(READBACK_TOP_NETLIST)) WORK=$(abspath $(READBACK_WORK)) \
+	  $(OPENROAD) scripts/read_back.tcl > $(READBACK_WORK)/$(1)_$(3).log 2>&1 || { grep -E "READBACK|rror" $(READBACK_WORK)/$(1)_$(3).log; exit 1; }
+	@grep "^READBACK" $(READBACK_WORK)/$(1)_$(3).log
+
+endef
+
+.PHONY: handoff-readback
+
+handoff-readback: $(BUILD)/lib/.unzipped
+	@mkdir -p $(READBACK_WORK)
+	$(foreach corner,$(VIEW_CORNERS),$(call read_back,dve_engine,$(READBACK_ENGINE),$(corner))$(call read_back,dve,$(READBACK_TOP),$(corner)))
+	$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(READBACK_ENGINE_GDS) --design dve_engine \
+	  --tech $(KLAYOUT_TECH) --layer-names $(KLAYOUT_TECH:.lyt=.lyp) --lef $(READBACK_ENGINE)/dve_engine.lef \
+	  --blocks fakeregfile_128x64 > $(READBACK_WORK)/dve_engine_gds.log 2>&1 || { cat $(READBACK_WORK)/dve_engine_gds.log; exit 1; }
+	@cat $(READBACK_WORK)/dve_engine_gds.log
+	$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(READBACK_TOP_GDS) --design dve \
+	  --tech $(KLAYOUT_TECH) --layer-names $(KLAYOUT_TECH:.lyt=.lyp) --lef $(READBACK_TOP)/dve.lef \
+	  --blocks dve_engine > $(READBACK_WORK)/dve_gds.log 2>&1 || { cat $(READBACK_WORK)/dve_gds.log; exit 1; }
+	@cat $(READBACK_WORK)/dve_gds.log
 
 # CONTINUOUS INTEGRATION
 check-floorplan: $(ENGINE)/3_place.def

@@ -241,3 +241,14 @@ exist.
      - 
      - 21.8% and 28.8% of cells, 11.5% and 15.6% of cell area
      - :doc:`hold`
+   * - hand-off read-back
+     - ``eb286cd`` views
+     - dve_engine, dve
+     - LEF and Liberty read in OpenROAD at three corners, GDS in KLayout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff`
