@@ -42,6 +42,10 @@ technology.load(arguments.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = arguments.lef
 options.lefdef_config.read_lef_with_def = False
+
+# Placement blockages are no layout. Those over the L2 bus columns stood on
+# layer 31/0 up to 2.784 um beyond the top's north and south edges.
+options.lefdef_config.produce_placement_blockages = False
 layout = db.Layout()
 layout.read(arguments.def_file, options)
 top_index = layout.cell(arguments.design).cell_index()
