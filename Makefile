@@ -453,6 +453,24 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: $(MACRO_LIB)
 	rm -f $(BUILD)/signoff/$*/report.json
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
 
+# BUMPS
+# The top's IR check feeds each rail at its bumps. signoff/dve.sources.toml
+# is written from the routed top by scripts/bump_sources.py and committed,
+# and the top's sign-off stops if the committed file no longer matches.
+$(TOP)/bump_sources.toml: $(TOP)/6_final.odb scripts/bump_sources.py
+	openroad -python -no_init -exit scripts/bump_sources.py --odb $(TOP)/6_final.odb \
+	  --source "the routed top's M9 straps" --output $@
+
+.PHONY: bump-sources
+bump-sources: $(TOP)/bump_sources.toml
+	cp $(TOP)/bump_sources.toml signoff/dve.sources.toml
+
+.PHONY: bump-sources-check
+signoff-dve: bump-sources-check
+bump-sources-check: $(TOP)/bump_sources.toml
+	@cmp -s $(TOP)/bump_sources.toml signoff/dve.sources.toml || \
+	  { echo "signoff/dve.sources.toml does not match the routed top: make bump-sources"; exit 1; }
+
 signoff-checks:
 	@failed=""; open=""; \
 	for step in $(SIGNOFF_STEPS); do \
