@@ -663,6 +663,71 @@ where 1088 ps is the period less the setup uncertainty.
      - 5 ns
      - 50% of the 10 ns shift period
 
+Clock and hold plan
+===================
+
+Latency and skew
+----------------
+
+* Engine. ``clk`` enters at the engine's pin and the tree builder balances
+  every register against it, with the clock gates near the root and their
+  registers below them. Each SRAM's clock pin gets a buffer of its own from
+  the top of the tree, which puts the macros about 50 ps ahead of the gated
+  registers that write them. The engine's 16 ``clk`` branches (15 clock
+  gates and the ungated root) had means from 147.5 to 168.4 ps at FF in the
+  clean rebuild (commit ``eb286cd``, ``runs/hold.rst``).
+* Engine pin lead. At the top each engine's ``clk`` pin hangs on a buffer
+  chain of its own and leads the spine's mean register arrival by 120 ps at
+  FF, inside the window of 92 to 143 ps that the engine's views give (its
+  inputs want 50 to 104 ps of hold after the pin, its outputs change 161 ps
+  after it at the earliest). The L2 inputs from the ports want at least
+  105 ps.
+* Port registers. Port budgets count from the mean arrival of the top's own
+  registers, and each port register must stand within 5% of the period of
+  that mean (56.1 ps). The flow hangs every port register that arrives more
+  than 40 ps ahead of the mean on a buffer of its own.
+* ``tck`` and ``ring_clk`` run on the builder's tree. ``tck`` leaf nets that
+  span more than 20 um are split.
+
+Hold margins
+------------
+
+Sign-off already applies 8 ps of hold uncertainty and the 5% derate, so the
+flow's margins cover only what it cannot see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - ends
+     - after the tree
+     - global route
+     - reason
+   * - scan inputs
+     - 10 ps
+     - 15 ps
+     - the loss from global route to extraction: the engine read +13.0 ps
+       of hold at global route and +5.3 ps at sign-off in the clean rebuild
+   * - every other end
+     - 20 ps
+     - 25 ps
+     - the same loss, and the 4 to 6 ps that hold inside a block can read
+       worse in flat timing of the chip than alone
+   * - drain registers behind ``shd_ready``
+     - 35 ps
+     - 35 ps
+     - their delay goes at their own D pins, so that repair leaves the
+       shared gates into the drain clock gates' enables alone
+
+Each hold pass keeps setup first, and may then trade setup only to reach
+half its margin. The hold cells of each level are counted by the class of
+the ends that they serve in ``runs/hold.rst`` (``make hold-report``). In the
+clean rebuild most of them sat on scan inputs where a chain steps between
+clock-gate branches, although the mean skew of those hops was under 2 ps.
+The derate acts on the two clock paths below their common point: with about
+150 ps of engine latency at FF below the root, a hop across branches carries
+an estimated 15 ps of derate that a hop within one leaf does not.
+
 Power
 =====
 
