@@ -1,4 +1,4 @@
-include = "signoff/dve.limits.toml"
+include = ["signoff/dve.limits.toml", "signoff/dve.sources.toml"]
 design = "designs/dve.json"
 
 [files]
