@@ -41,7 +41,8 @@ set_output_delay {*}$core -min 0 $l2_outputs
 # SCAN
 # Each engine's chain 0 starts in its ring node, so scan_in[4i] reaches a
 # ring_clk cell first and is timed against ring_clk. The top's first chain,
-# 32, starts in the TAP's tck cells and is timed against tck.
+# 32, starts in the tck or the ring_clk cells, whichever the flow stitched
+# first, and is timed against the clock of its first cell.
 set scan_budget [expr {$scan_shift ? 5000 : $clk_period / 2}]
 set ring_scan_inputs {}
 set core_scan_inputs {}
@@ -54,8 +55,18 @@ for {set chain 0} {$chain < 45} {incr chain} {
 }
 set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_inputs]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_inputs]
-set_input_delay {*}$tap -max $scan_budget [get_ports {scan_in[32]}]
-set_input_delay {*}$tap -min 0 [get_ports {scan_in[32]}]
+set head_reference $tap
+set head [get_fanout -from [get_ports {scan_in[32]}] -endpoints_only -flat]
+if {[llength $head] == 1} {
+  set head_clock_pin [get_pins -of_objects [get_cells -of_objects $head] -filter "lib_pin_name == CLK"]
+  set head_clocks [get_property $head_clock_pin clocks]
+  if {[llength $head_clocks] != 1} {
+    error "scan_in\[32\] reaches [get_full_name $head], clocked by [llength $head_clocks] clocks"
+  }
+  set head_reference [dict get [list clk $core ring_clk $ring tck $tap] [get_full_name $head_clocks]]
+}
+set_input_delay {*}$head_reference -max $scan_budget [get_ports {scan_in[32]}]
+set_input_delay {*}$head_reference -min 0 [get_ports {scan_in[32]}]
 set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
