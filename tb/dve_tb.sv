@@ -244,13 +244,13 @@ module dve_tb;
         seen[engine][macro] = 0;
       end
     end
-    if (sram_reads::total != MACROS) begin
-      fail($sformatf("%0d macro models count reads, expected %0d", sram_reads::total, MACROS));
+    if (sram_access::total != MACROS) begin
+      fail($sformatf("%0d macro models count reads, expected %0d", sram_access::total, MACROS));
     end
-    for (int slot = 0; slot < sram_reads::total; slot++) begin
+    for (int slot = 0; slot < sram_access::total; slot++) begin
       string name;
       int    row;
-      name = sram_reads::names[slot];
+      name = sram_access::names[slot];
       row = digit_after(name, "engine_e");
       macro_engine[slot] = (row >= 0) ? 4 + row : digit_after(name, "engine_w");
       macro_bank[slot] = digit_after(name, "bank");
@@ -278,8 +278,8 @@ module dve_tb;
       reads_needed[engine][0] = 0;
       reads_needed[engine][1] = 0;
     end
-    for (int slot = 0; slot < sram_reads::total; slot++) begin
-      reads_start[slot] = sram_reads::counts[slot];
+    for (int slot = 0; slot < sram_access::total; slot++) begin
+      reads_start[slot] = sram_access::counts[slot];
     end
     reads_open = 1'b1;
   endfunction
@@ -319,11 +319,11 @@ module dve_tb;
       place_macros();
     end
     if (reads_open) begin
-      for (int slot = 0; slot < sram_reads::total; slot++) begin
+      for (int slot = 0; slot < sram_access::total; slot++) begin
         int unsigned reads;
         int          needed;
         if (macro_engine[slot] >= 0) begin
-          reads = sram_reads::counts[slot] - reads_start[slot];
+          reads = sram_access::counts[slot] - reads_start[slot];
           needed = reads_needed[macro_engine[slot]][macro_bank[slot]];
           if (reads != needed) begin
             fail($sformatf("engine %0d bank %0d word %0d read %0d times %s, the window fed %0d", macro_engine[slot],
@@ -334,6 +334,213 @@ module dve_tb;
       reads_checked++;
     end
     reads_restart();
+  endfunction
+
+  // WRITE EDGE
+  // An uncontended quad is written by E7, seven edges after the input
+  // register takes its beat (durgapur-dve specification, Pipeline). A quad is
+  // taken as uncontended when its engine has nothing ahead of it: no reset,
+  // clear sweep, BIST run or tile drain, and no quad or tile end for it taken
+  // in the WRITE_SPACING edges before, or in slot 0 of the same beat. No row
+  // of that engine is then in flight. Each covered sample watches the four
+  // macros of its bank at its row, and the first write there after the beat
+  // must come by E7. A discarded fragment writes nothing, so a later write
+  // is taken for the quad's own, late, unless a later quad or tile end for
+  // the engine was taken at least E6 edges before it.
+  localparam int WRITE_FIRST_EDGE = 6;     // E6
+  localparam int WRITE_LAST_EDGE = 7;      // E7
+  localparam int WRITE_SPACING = 8;        // an engine's edges for one quad, with margin
+  localparam int SWEEP_HOLD_CYCLES = SWEEP_CYCLES + 32;
+  localparam int BIST_HOLD_CYCLES = 6 * 128 + SWEEP_CYCLES + 128;
+  localparam int ENGINE_HELD = 32'h3FFF_FFFF;
+
+  typedef struct packed {
+    int         bank;
+    int         row;
+    int         taken;                     // edge of the beat
+    int         later;                     // first later slot for the engine, or -1
+    logic [3:0] words;                     // macros written so far
+    int         latest;
+  } write_watch;
+
+  write_watch watches [8][$];
+  int         engine_free [8];             // first edge at which a slot finds the engine idle
+  int         tile_ends_open [8];
+  int         slots_waiting [8];           // slots taken behind an open tile end
+  int         quads_covered;               // covered quads taken, uncontended or not
+  int         quads_watched;
+  int         quads_written;
+  int         samples_at [16];             // samples by write edge after the beat
+  int         samples_dropped;
+  int         quad_samples_open [int];     // watched samples left for each beat edge and engine
+
+  // holds engines for at least the given edges and forgets their watches
+  function automatic void engine_hold(logic [7:0] mask, int edges);
+    for (int engine = 0; engine < 8; engine++) begin
+      if (mask[engine]) begin
+        if (engine_free[engine] < cycle + edges) begin
+          engine_free[engine] = cycle + edges;
+        end
+        samples_dropped += watches[engine].size();
+        watches[engine].delete();
+      end
+    end
+  endfunction
+
+  // rst_n low empties every engine, and its release starts the clear sweep
+  function automatic void writes_reset(logic released);
+    for (int engine = 0; engine < 8; engine++) begin
+      tile_ends_open[engine] = 0;
+      slots_waiting[engine] = 0;
+      engine_free[engine] = released ? cycle + SWEEP_HOLD_CYCLES : ENGINE_HELD;
+    end
+    engine_hold(8'hFF, 0);
+  endfunction
+
+  function automatic void slot_taken(logic [175:0] quad);
+    int   engine;
+    logic uncontended;
+    engine = int'(quad[173:171]);
+    uncontended = (tile_ends_open[engine] == 0) && (cycle >= engine_free[engine]);
+    foreach (watches[engine][index]) begin
+      if (watches[engine][index].later < 0) begin
+        watches[engine][index].later = cycle;
+      end
+    end
+    if (tile_ends_open[engine] > 0) begin
+      slots_waiting[engine]++;
+    end else begin
+      engine_free[engine] = ((cycle > engine_free[engine]) ? cycle : engine_free[engine]) + WRITE_SPACING;
+    end
+    if (!quad[174] && (quad[7:0] | quad[39:32] | quad[71:64] | quad[103:96]) != 8'd0) begin
+      quads_covered++;
+    end
+    if (quad[174]) begin
+      tile_ends_open[engine]++;
+    end else if (uncontended) begin
+      int covered;
+      covered = 0;
+      for (int sample = 0; sample < 4; sample++) begin
+        if (quad[32*sample +: 8] != 8'd0) begin
+          write_watch watch;
+          watch.bank = sample % 2;
+          watch.row = 16 * int'(quad[151:149]) + 8 * (sample / 2) + int'(quad[154:152]);
+          watch.taken = cycle;
+          watch.later = -1;
+          watch.words = 4'b0000;
+          watch.latest = 0;
+          watches[engine].push_back(watch);
+          covered++;
+        end
+      end
+      if (covered > 0) begin
+        quads_watched++;
+        quad_samples_open[8 * cycle + engine] = covered;
+      end
+    end
+  endfunction
+
+  // the engine is free again once its last open tile has drained
+  function automatic void tile_drained(int engine);
+    if (tile_ends_open[engine] > 0) begin
+      tile_ends_open[engine]--;
+      if (tile_ends_open[engine] == 0) begin
+        engine_free[engine] = ((cycle > engine_free[engine]) ? cycle : engine_free[engine])
+                              + WRITE_SPACING * slots_waiting[engine];
+        slots_waiting[engine] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void sample_closed(int engine, int taken, logic written);
+    int key;
+    key = 8 * taken + engine;
+    if (quad_samples_open.exists(key)) begin
+      quad_samples_open[key]--;
+      if (quad_samples_open[key] == 0) begin
+        quad_samples_open.delete(key);
+        if (written) begin
+          quads_written++;
+        end
+      end
+    end
+  endfunction
+
+  // a write of one macro at the latest clk edge
+  function automatic void write_seen(int engine, int bank, int word, int row);
+    int index;
+    index = 0;
+    while (index < watches[engine].size()) begin
+      write_watch watch;
+      int         edges;
+      watch = watches[engine][index];
+      edges = cycle - watch.taken;
+      if (watch.bank != bank || watch.row != row || watch.words[word] || edges <= 0) begin
+        index++;
+      end else if (edges <= WRITE_LAST_EDGE) begin
+        watch.words[word] = 1'b1;
+        if (edges > watch.latest) begin
+          watch.latest = edges;
+        end
+        if (watch.words == 4'b1111) begin
+          samples_at[watch.latest]++;
+          sample_closed(engine, watch.taken, 1'b1);
+          watches[engine].delete(index);
+        end else begin
+          watches[engine][index] = watch;
+        end
+        return;
+      end else if (watch.later >= 0 && cycle - watch.later >= WRITE_FIRST_EDGE) begin
+        // the fragment was discarded, and the write is a later slot's
+        samples_dropped++;
+        sample_closed(engine, watch.taken, 1'b0);
+        watches[engine].delete(index);
+      end else begin
+        fail($sformatf("engine %0d bank %0d word %0d row %0d written %0d edges after its uncontended quad's beat, bound %0d",
+                       engine, bank, word, row, edges, WRITE_LAST_EDGE));
+        sample_closed(engine, watch.taken, 1'b0);
+        watches[engine].delete(index);
+        return;
+      end
+    end
+  endfunction
+
+  // Writes queued by the macros are taken at the falling edge, after every
+  // write of the rising edge before it.
+  always @(negedge clk) begin
+    if (!macros_placed) begin
+      place_macros();
+    end
+    if (!core_in_reset) begin
+      foreach (sram_access::write_slots[index]) begin
+        int slot;
+        slot = sram_access::write_slots[index];
+        if (slot >= 0 && slot < MACROS && macro_engine[slot] >= 0) begin
+          write_seen(macro_engine[slot], macro_bank[slot], macro_word[slot], sram_access::write_addresses[index]);
+        end
+      end
+    end
+    sram_access::write_slots.delete();
+    sram_access::write_addresses.delete();
+  end
+
+  function automatic void writes_report();
+    int open;
+    open = 0;
+    for (int engine = 0; engine < 8; engine++) begin
+      open += watches[engine].size();
+    end
+    note($sformatf("%0d uncontended quads watched, %0d with every covered sample written; samples written at t+6 %0d, t+7 %0d, discarded or unresolved %0d",
+                   quads_watched, quads_written, samples_at[6], samples_at[7], samples_dropped + open));
+    for (int edges = 0; edges < 16; edges++) begin
+      if (edges < WRITE_FIRST_EDGE && samples_at[edges] != 0) begin
+        note($sformatf("%0d samples written at t+%0d", samples_at[edges], edges));
+      end
+    end
+    if (quads_covered > 0 && quads_written == 0) begin
+      fail($sformatf("%0d covered quads taken, none uncontended with its samples written, so the write edge went unchecked",
+                     quads_covered));
+    end
   endfunction
 
   // RESET WATCH
@@ -362,9 +569,11 @@ module dve_tb;
     beat_lost = (low_edges > 0);
     if (rst_n === 1'b0) begin
       reads_open = 1'b0;
+      writes_reset(1'b0);
     end
     if (was_in_reset && !core_in_reset) begin
       reads_restart();
+      writes_reset(1'b1);
     end
     was_in_reset = core_in_reset;
   endfunction
@@ -412,6 +621,11 @@ module dve_tb;
       end
       if (!beat_lost) begin
         reads_fed(rast_data);
+        for (int slot = 0; slot < 2; slot++) begin
+          if (rast_data[176*slot + 175]) begin
+            slot_taken(rast_data[176*slot +: 176]);
+          end
+        end
       end
       if (beat_lost) begin
         lost_count++;
@@ -513,6 +727,10 @@ module dve_tb;
     if (watch_first_valid && shd_valid === 1'b1) begin
       first_valid_cycle = cycle;
       watch_first_valid = 1'b0;
+    end
+    if (judge && !core_in_reset && shd_valid === 1'b1 && shd_ready === 1'b1 && shd_last === 1'b1
+        && !$isunknown(shd_engine)) begin
+      tile_drained(int'(shd_engine));
     end
     if (judge && shd_valid === 1'b1 && shd_ready === 1'b1) begin
       drained++;
@@ -1447,6 +1665,7 @@ module dve_tb;
     // the start may survive the reset and run after it
     wait (core_in_reset == 1'b0);
     reads_open = 1'b0;
+    engine_hold(8'h01, SWEEP_HOLD_CYCLES + BIST_HOLD_CYCLES);
     set_config(0, 16'h0002);
     start_case("probe_w0");
     feed_phase(6000);
@@ -1455,6 +1674,7 @@ module dve_tb;
 
     tap_shift_dr(8, {512'd0, 8'h01}, unused);
     reads_bist(8'h01);
+    engine_hold(8'h01, BIST_HOLD_CYCLES);
     #4000.0;
     tap_shift_ir(4'b0101);
     tap_shift_dr(72, '0, status);
@@ -1492,6 +1712,7 @@ module dve_tb;
     tap_shift_ir(4'b0100);
     tap_shift_dr(8, {512'd0, mask}, unused);
     reads_bist(mask);
+    engine_hold(mask, BIST_HOLD_CYCLES);
 
     // a run takes longer than the two shifts, so no started engine is done yet
     tap_shift_ir(4'b0101);
@@ -1619,6 +1840,7 @@ module dve_tb;
     int           waited;
     tap_shift_dr(8, {512'd0, 8'(1 << engine)}, unused);
     reads_bist(8'(1 << engine));
+    engine_hold(8'(1 << engine), BIST_HOLD_CYCLES);
     // Update-DR came at most one TCK period before the return
     update_time = $realtime - 40.0;
     start_cycle = cycle - int'(($realtime - update_time) / period_ns) - 1;
@@ -1755,6 +1977,20 @@ module dve_tb;
     reads_open = 1'b0;
     reads_checked = 0;
     macros_placed = 1'b0;
+    for (int engine = 0; engine < 8; engine++) begin
+      watches[engine].delete();
+      engine_free[engine] = 0;
+      tile_ends_open[engine] = 0;
+      slots_waiting[engine] = 0;
+    end
+    for (int edges = 0; edges < 16; edges++) begin
+      samples_at[edges] = 0;
+    end
+    quads_covered = 0;
+    quads_watched = 0;
+    quads_written = 0;
+    samples_dropped = 0;
+    sram_access::watching = 1'b1;
     feed_index = 0;
     feed_request = 0;
     feed_served = 0;
@@ -1822,6 +2058,7 @@ module dve_tb;
     repeat (20) @(negedge clk);
     reads_check("by the end of the test");
     note($sformatf("macro reads equal the needed reads in each of %0d windows", reads_checked));
+    writes_report();
     if (unexpected != 0) begin
       fail($sformatf("%0d unexpected samples", unexpected));
     end

@@ -1,15 +1,20 @@
 // Simulation model of the 128x64 1R1W register-file macro with its real ports.
 
-// READ COUNTS
+// READS AND WRITES
 // Every instance counts its read edges here under its plain hierarchical
 // name, so the bench can compare them with the reads that it fed without a
-// path into the design, which a flattened netlist would not keep.
-package sram_reads;
+// path into the design, which a flattened netlist would not keep. While the
+// bench watches, each write edge also queues its instance and address until
+// the bench takes them.
+package sram_access;
   localparam int MACROS = 64;
 
   string       names [0:MACROS-1];
   int unsigned counts [0:MACROS-1];
   int          total = 0;
+  logic        watching = 1'b0;
+  int          write_slots [$];
+  int          write_addresses [$];
 
   function automatic int enroll(string name);
     if (total >= MACROS) begin
@@ -26,6 +31,13 @@ package sram_reads;
       counts[slot]++;
     end
   endfunction
+
+  function automatic void wrote(int slot, int address);
+    if (slot >= 0 && watching) begin
+      write_slots.push_back(slot);
+      write_addresses.push_back(address);
+    end
+  endfunction
 endpackage
 
 module fakeregfile_128x64 (
@@ -40,11 +52,12 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
-  import sram_reads::enroll;
-  import sram_reads::count;
+  import sram_access::enroll;
+  import sram_access::count;
+  import sram_access::wrote;
 
   logic [63:0] memory [0:127];
-  int          read_slot;
+  int          slot;
 
   // FAULT INJECTION
   // +sram_fault=PATH:ADDRESS:BIT:VALUE makes one bit of the instance whose
@@ -123,7 +136,7 @@ module fakeregfile_128x64 (
   initial begin
     fault_enable = 1'b0;
     my_path = plain($sformatf("%m"));
-    read_slot = enroll(my_path);
+    slot = enroll(my_path);
     if ($value$plusargs("sram_fault=%s", fault_arg)) begin
       separator = -1;
       for (int index = 0; index < fault_arg.len(); index++) begin
@@ -178,7 +191,7 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk) begin
     if (ren_in) begin
-      count(read_slot);
+      count(slot);
       if (wen_in && wclk && waddr_in == raddr_in) begin
         rdata_out <= {$urandom(), $urandom()};
       end else begin
@@ -190,6 +203,7 @@ module fakeregfile_128x64 (
   // WRITE PORT
   always @(posedge wclk) begin
     if (wen_in) begin
+      wrote(slot, int'(waddr_in));
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       if (couple_enable && waddr_in == couple_aggressor[6:0] && wmask_in[couple_bit] && wdata_in[couple_bit]) begin
         memory[couple_victim[6:0]][couple_bit] <= 1'b1;
