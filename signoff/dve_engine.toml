@@ -142,3 +142,11 @@ reason = "counter snapshot held from the acknowledge until the next request, rea
 workload = "test=workload"
 from_ns = "feed_start_ns"             # fragment feeding only, drains and set-up left out
 to_ns = "feed_end_ns"
+
+# FAULTS
+# One more register ahead of each lane's read issue keeps every row and
+# counter right but writes an uncontended quad at t+8, which only the bench's
+# write edge check sees.
+[[fault]]
+patch = "tests/cases/write_edge_late.patch"
+fails = "bench"
