@@ -56,10 +56,10 @@ valid behind its clock gate (DR-1) or ``tap_tdo_en`` without its reset
        recorded in runs/ synthesized the engine to 15,898 cells at two lanes
        and 12,337 at one, so two lanes lie about 28% under the plan's 22,000.
      - bench runs test=workload, test=round_robin, test=paired_beats,
-       test=row_runs (8.000 samples a cycle each). The E7 write edge is
-       covered only through the drained rows and the latency bound of
-       test=distance, and a direct check of it is open. Signoff run
-       signoff/dve.toml, goals
+       test=row_runs (8.000 samples a cycle each). Every bench run checks
+       that each covered sample of an uncontended quad reaches its macros
+       by E7, through the SRAM model's write port (runs/write-edge.rst).
+       Signoff run signoff/dve.toml, goals
    * - DR-3
      - A registered ``rast_ready`` that reserves room for both slots of every
        beat in flight needs 5 free entries on round-robin beats and 6 on

@@ -87,6 +87,17 @@ exist.
      - 
      - 
      - :doc:`mutants`
+   * - write edge
+     - ``e7b47eb``, ``e51cd60``
+     - both
+     - RTL, synthesized and routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`write-edge`
    * - scan
      - ``801e29b``
      - both

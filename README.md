@@ -17,7 +17,7 @@ Engine figures are from its recorded run, which the clean rebuild matched; the t
 | core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -88.6 ps at sign-off (func, scan_capture and mbist at SS; 5 endpoints, TNS -162.2 ps, all `shd_ready` to the drain clock gates' enables), `scan_out[16]` -53.7 ps; flat timing of the chip -155.4 ps on the same gates | engine met; top missed, listed |
 | hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top +1.6 ps at FF; flat timing of the chip passes (+1.6 ps) | met |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
-| uncontended quad written by E7 | 7 cycles after the input register | first write t+6, second t+7; only indirectly checked by the bench | partly covered |
+| uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists of both levels (commit `eb286cd`); a write one edge late fails 9 of the 11 runs (`runs/write-edge.rst`) | met (bench) |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,032 placed cells after scan, tree and repair | synthesized count under the estimate by 28% |
 | top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 51,255 routed cells, 84.9% of the spine's rows; size check passed | met |
 | SLVT share | at most 32% of cells | engine 0.0%, top 0.1% (58 cells), chip 0.0% (`make check-targets-final`) | met |
@@ -38,7 +38,6 @@ Engine figures are from its recorded run, which the clean rebuild matched; the t
 - Still to do in the flow: the drain and input clock gates' enables (the `shd_ready` delay cell stays with setup kept and with the port nets kept from repair), the port registers' balance, the VSS rails of the strip and channel rows, and `scan_in[32]` into the first cell of the top's first chain, a `tck` synchronizer, which the `clk` to `tck` bound leaves about 130 ps of wire.
 - The ECO stage (`flow/eco.tcl`): its detailed route saw the whole block in violation because extraction in the same session drops the router's patches; it now reads a SPEF written by a session of its own (`flow/extract.tcl`), and on the engine with four hold buffers the route then went from 286,757 violations at 30% of the first iteration to 234 after it and 73 after the second. The third iteration stops with DRT-1231 (no access point) on a scan enable pin 20 um from any new cell; destroying that net's wires stopped it at the same pin, and destroying every net within 3 um moved the stop to another scan enable pin (`runs/eco.rst`). The stage stays off for the top (`TOP_ECO`).
 - The spine stands at 84.9%; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. Ordering the chains branch by branch cut the engine's scan hold buffers from 2,548 to 532 but added 72% of scan wire, over the 3% bar, and was not taken (`runs/scan.rst`); fewer buffers must come from a tree that keeps the gated branches nearer the mean.
-- The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers came after the core was sized.
 - The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone (flat timing of this chip passes hold).
 - The top's runs do not repeat exactly: the rebuild's global route read -74.0 ps where the third run read -63.2 with the same placement and tree summaries.
