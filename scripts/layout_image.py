@@ -43,11 +43,23 @@ def fill(x0, y0, x1, y1, color):
         pixels[row][3 * left:3 * right] = bytes(color) * (right - left)
 
 
+# L2 BUS COLUMNS
+# The bus runs straight down each column of engines between its pins on the
+# north and south edges; the band spans the x range of those pins.
+pins = re.findall(r"- (\S+) \+ NET[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", text)
+bus_x = {}
+for name, x, y in pins:
+    match = re.match(r"(l2[a-z]?)_(?:in|out)_", name)
+    if match:
+        bus_x.setdefault(match.group(1), []).append(float(x) / units)
+for group in bus_x.values():
+    fill(min(group), die[1], max(group) + 0.1, die[3], (200, 220, 245))
+
 for box in blockages:
     x0, y0, x1, y1 = (float(value) / units for value in box)
     fill(x0, y0, x1, y1, (250, 220, 170))
 for instance, master, x, y, orientation in components:
-    if master not in sizes:
+    if master not in sizes or master.startswith(("FILLER", "DECAP")):
         continue
     cell_width, cell_height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
