@@ -179,14 +179,16 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # stood at 811,330 violations at 30% of its first iteration, against 5,403
 # in the first route, and was stopped.
 TOP_ECO ?=
+ENGINE_ECO ?=
+ECO_HOLD_MARGIN ?= 10
 define eco_stage
 $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) FORCE
-	$$(call content_hash,$(2) $(ROUTE_THREADS))
+	$$(call content_hash,$(2) $(ROUTE_THREADS) $(ECO_HOLD_MARGIN))
 
 $(1)/5_3_eco.odb: $(1)/eco.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_2_route.odb SPEF_FILE=$(abspath $(1))/eco_before.spef \
 	  $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || { tail -30 $(1)/eco_extract.log; exit 1; }
-	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS) \
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cat $(1)/eco_summary.txt
 endef
@@ -238,7 +240,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call backend_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef))
+$(eval $(call backend_stages,$(ENGINE),dve_engine,$(ENGINE_SDC),$(MACRO_LIB),,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,,$(ENGINE_ECO)))
 $(eval $(call backend_stages,$(TOP),dve,$(TOP_SDC),$(ENGINE)/dve_engine_slow.lib $(ENGINE)/dve_engine_fast.lib,$(ENGINE)/6_final.gds,$(ENGINE)/dve_engine.lef,flow/clock_top.tcl,$(TOP_ECO)))
 
 engine-cts: $(ENGINE)/4_cts.odb

@@ -41,8 +41,13 @@ write_summary eco_before
 # TRIGGER
 # Sign-off read the engine's hold 4 ps worse than this extraction did, and
 # the same setup, so the repair runs where setup is under 5 ps, hold under
-# 8 ps, or a slew, capacitance or fanout limit is broken. Otherwise the
-# routed database goes on unchanged.
+# the hold margin less 2 ps (8 ps at the default 10), or a slew, capacitance
+# or fanout limit is broken. Otherwise the routed database goes on
+# unchanged.
+set hold_margin 10
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set time_unit [sta::unit_scale time]
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] / $time_unit}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] / $time_unit}]
@@ -50,7 +55,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 set drv_file [open $out_dir/eco_before_drv.rpt]
 set drv_before [regexp -all {\(VIOLATED\)} [read $drv_file]]
 close $drv_file
-if {$setup_before >= 5.0 && $hold_before >= 8.0 && $drv_before == 0} {
+if {$setup_before >= 5.0 && $hold_before >= $hold_margin - 2.0 && $drv_before == 0} {
   puts [format "eco: setup %.1f ps, hold %.1f ps and no limit broken need no repair" $setup_before $hold_before]
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_hold.rpt
@@ -88,18 +93,17 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Limits first, then setup with a margin of 5 ps, hold with 10 ps: the 4 ps by which sign-off
-# read the engine's hold worse, and the wires of the added cells.
+# Limits first, then setup with a margin of 5 ps, and hold with 10 ps by
+# default: the 4 ps by which sign-off read the engine's hold worse, and the
+# wires of the added cells.
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move. These
-# keep a site clear on each side, so that the pins of their routed
-# neighbours keep their access points.
+# Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
 set placed {}
 foreach inst [$block getInsts] {
@@ -111,9 +115,6 @@ foreach inst [$block getInsts] {
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed $name
   }
-}
-if {[llength $placed] > 0} {
-  set_placement_padding -instances [get_cells $placed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -127,8 +128,8 @@ foreach name $placed {
 }
 
 # TOUCHED NETS
-# A net is routed again when its pins changed, when one of its cells moved
-# or changed master, or when it is new.
+# A net is touched when its pins changed, when one of its cells moved or
+# changed master, or when it is new. Global routing redoes their guides.
 set touched {}
 set new_cells 0
 set changed_cells 0
@@ -157,65 +158,34 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+puts [format "eco: %d new cells, %d moved or resized, %d nets touched" \
+  $new_cells $changed_cells [dict size $touched]]
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+
+# DETAILED ROUTE
+# Every signal wire is destroyed and the block is routed again from its
+# guides. Over wires read back from a routed database, the router's third
+# iteration stops with DRT-1231 (a pin without an access point) on a scan
+# enable pin that no repair touched, even with nothing changed
+# (runs/eco.rst). The thread count is pinned so that runs repeat exactly.
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts [format "eco: %d new cells, %d moved or resized, %d nets touched, %d wires destroyed" \
-  $new_cells $changed_cells [dict size $touched] $destroyed]
-global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
-
-# DETAILED ROUTE
-# The thread count is pinned so that runs repeat exactly. On a routed block
-# the router can stop with DRT-1231, a pin without an access point, on a net
-# that the repair left alone. The wires of every net on the cells within
-# 3 um of that pin are destroyed too, and the route starts again.
+puts "eco: $destroyed wires destroyed"
 set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $out_dir/eco_drc.rpt \
-      -output_maze $out_dir/eco_maze.log \
-      -drc_report_iter_step 10 \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-    error "eco: detailed route failed: $message"
-  }
-  set inst [$block findInst $inst_name]
-  set box [$inst getBBox]
-  set reach [ord::microns_to_dbu 3.0]
-  set nets {}
-  foreach neighbour [$block getInsts] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched $name $net
-  }
-  puts "eco: DRT-1231 at $inst_name/$pin_name, [dict size $nets] nets within 3 um routed again"
-}
+detailed_route \
+  -output_drc $out_dir/eco_drc.rpt \
+  -output_maze $out_dir/eco_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
 check_antennas -report_file $out_dir/eco_antennas.rpt
 
 # REPORTS
@@ -227,9 +197,15 @@ if {[file exists $out_dir/eco_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $report_file]]
   close $report_file
 }
-set summary [open $out_dir/eco_summary.txt w]
-puts $summary [format "design %s stage eco new_cells %d touched_nets %d drc_violations %d repaired yes" \
-  $design $new_cells [dict size $touched] $violations]
-close $summary
+set summary [format "design %s stage eco new_cells %d touched_nets %d destroyed_wires %d drc_violations %d repaired yes" \
+  $design $new_cells [dict size $touched] $destroyed $violations]
+puts $summary
+set summary_file [open $out_dir/eco_summary.txt w]
+puts $summary_file $summary
+close $summary_file
+if {$violations > 0} {
+  write_db $out_dir/5_3_eco_failed.odb
+  error "eco: detailed route ends with $violations violations, see $out_dir/eco_drc.rpt"
+}
 
 write_db $out_dir/5_3_eco.odb
