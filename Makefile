@@ -172,12 +172,13 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # has one.
 # ECO
 # A level that names it repairs on its routed wires before the finishing
-# stage (flow/eco.tcl), which then starts from 5_3_eco.odb. TOP_ECO=eco
-# names it for the top. It is off by default: on the top's routed database
-# (commit 2a7f6ac) the stage's repair took setup from -115.8 to -29.1 ps and
-# hold from -9.9 to +10.1 ps with 44 new cells, but its detailed route then
-# stood at 811,330 violations at 30% of its first iteration, against 5,403
-# in the first route, and was stopped.
+# stage (flow/eco.tcl), which then starts from 5_3_eco.odb. TOP_ECO=eco and
+# ENGINE_ECO=eco name it for the top and the engine, and ECO_HOLD_MARGIN
+# sets its hold margin in ps. The stage routes the whole level again, which
+# took 25 minutes on the engine at six threads. It is off by default. On the
+# top's routed database (commit 2a7f6ac) its repair took setup from -115.8
+# to -29.1 ps and hold from -9.9 to +10.1 ps with 44 new cells, but the
+# stage has not routed the top to the end.
 TOP_ECO ?=
 ENGINE_ECO ?=
 ECO_HOLD_MARGIN ?= 10

@@ -2,60 +2,141 @@
 ECO on the routed database
 ===========================
 
-The ECO stage (``flow/eco.tcl``) repairs timing on the routed database and
-routes again only what the repair touched. On the top's routed database of
-commit ``2a7f6ac`` its detailed route stood at 811,330 violations at 30% of
-the first iteration, against 5,403 in the first route, and was stopped.
+The ECO stage (``flow/eco.tcl``) repairs timing on a level's routed
+database and hands the result to the finishing stage as ``5_3_eco.odb``.
+It reads the parasitics of the routed wires from a SPEF that
+``flow/extract.tcl`` writes in a session of its own, repairs limits, setup
+and hold on them, and legalizes the new cells with every unchanged cell
+locked. Global routing then redoes the guides of the touched nets. Every
+signal wire is destroyed, and the detailed router routes the whole level
+again from its guides. ``ENGINE_ECO=eco`` and ``TOP_ECO=eco`` turn the stage
+on, and ``ECO_HOLD_MARGIN`` sets its hold margin (10 ps by default).
 
-Cause
-=====
-
-We took the routed engine of the rebuild at commit ``eb286cd`` (no
-violation) and ran the router on copies of it, four threads, first
-iteration only unless noted:
+We ran it on copies of the routed engine of the clean rebuild (folder
+``dve_engine``, commit ``eb286cd``, 23,032 cells, no routing violation),
+with the Makefile's two commands run by hand in a build folder of its own
+(extraction at four threads, the ECO session at six). That engine has no
+miss to repair, so the hold margin was raised: 12 ps made the repair add 9
+hold buffers, and 20 ps made it add 1,797 (``repair_timing`` reported 111
+in RSZ-0032, but the database holds 1,797 new ``BUFx2`` cells). Both routes
+ended clean:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - before the detailed route
-     - violations at 30% of iteration 0
-   * - t2
-     - nothing
-     - 35 (71 at its end)
-   * - t3
-     - ``global_route -start_incremental`` and ``-end_incremental``
-     - 35
-   * - t5
-     - ``extract_parasitics``
-     - 286,639
-   * - t4
-     - the ECO stage as committed, 4 hold buffers added
-     - 286,757
+   * - figure
+     - routed engine
+     - ECO, 12 ps hold margin
+     - ECO, 20 ps hold margin
+   * - setup WNS at SS (ps)
+     - +44.5
+     - +44.3
+     - +56.0
+   * - hold WNS at FF (ps)
+     - +9.5
+     - +11.9
+     - +17.1
+   * - cells
+     - 23,032
+     - 23,041
+     - 24,829
+   * - utilization
+     - 52.6%
+     - 52.6%
+     - 53.9%
+   * - routing violations by iteration
+     - 5,546 at iteration 0, 0 at the end
+     - 5,446, 700, 309, 16, 0
+     - 5,496, 637, 387, 6, 2, 2, 0
+   * - antenna violations, limits broken
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - run time
+     - 21 min (detailed route, 8 threads)
+     - 27 min, 24.7 of them routing
+     - 29 min, 25.3 of them routing
 
-Extraction drops the router's patches from the database that it reads
-(``flow/finish.tcl`` already wrote its database ahead of extraction for that
-reason), and the detailed route that followed in the same session saw every
-block of the design in violation. The stage now reads the parasitics from a
-SPEF written by a session of its own (``flow/extract.tcl``), and leaves the
-timing of the new wires to the finishing stage's extraction.
+Timing is the flow's own extraction and reports: the stage's
+``eco_before`` summary before, and the finishing stage run on
+``5_3_eco.odb`` after. Every unchanged cell stayed where it was (``0 moved
+or resized`` in both logs). The worst setup path is the same in all three
+columns (``g_lane[0].u_lane.row_fragment[20]`` to ``row[148]``), and it
+came out of the second full route 11.5 ps faster. Sign-off has not been run
+on either result.
 
-With that, the same four hold buffers (t6, two threads) gave 234
-violations after the first iteration and 73 after the second, and the
-third stopped with ``DRT-1231`` (a pin without an access point) on the scan
-enable pin of ``u_mbist.fail_address[26]``, a flop 20 um from the nearest
-new buffer, on a net the repair had not touched. Destroying that net's
-wires and routing again (t7) stopped at the same pin in the same iteration;
-so did a run whose new cells kept a site clear on each side (t8, 173 and
-then 73 violations). The stage, as committed at ``3882215``, destroys the
-wires of every net on the cells within 3 um of such a pin and routes
-again, up to four times. On the engine (t9, two threads) the first retry
-destroyed 277 nets, read 576 and 166 violations in its first two
-iterations, and stopped in the third with ``DRT-1231`` on another scan
-enable pin (``g_lane[0].u_lane.result_valid``, 343 nets destroyed for the
-next try). Every pin named so far is a scan enable pin on the scan enable
-tree. Each try costs a route from the first iteration (about 25 minutes
-on the engine at two threads).
+Extraction
+==========
 
-Not resolved: the stage stays off for the top (``TOP_ECO``), and the
-top's last misses wait for flow changes ahead of the route.
+Extraction drops the router's patches from the database that it reads. On
+the unchanged engine, a detailed route after ``extract_parasitics`` in the
+same session stood at 286,639 violations at 30% of its first iteration,
+against 35 without it (four threads, recorded at commit ``1fa1ce0``), so
+the stage extracts in a session of its own.
+
+Cause of DRT-1231
+=================
+
+Up to commit ``f28adb9`` the stage routed only the touched nets, over the
+wires that it read back from the database. Its third detailed-route
+iteration stopped with::
+
+  [ERROR DRT-1231] Pin u_mbist.fail_address\[26\]$_SDFFE_PP0P_/SE does not have access point
+
+A detailed route on the unchanged routed engine, in a new session with
+nothing repaired, stopped in the same way at the same pin (six threads,
+14 min). Its first two iterations each left 71 ``Metal Spacing``
+violations on M1 and M2, every one of them between a clock net with a
+non-default rule and a rail or neighbour, and the second iteration
+repaired none of them.
+
+Pin access is not what is missing. Run on the routed database,
+``pin_access`` gave every standard cell pin a preferred access point, this
+one included. The pin is the SE input of ``SDFHx1``, which has an M2 strap
+1 um long. In the routed engine's DEF, the wire of ``scan_enable_tree``
+runs along that strap and is split exactly at x = 72.960 um. Likewise, the
+second pin named (``g_lane[0].u_lane.result_valid``, net ``net2961``) has
+its wire split at x = 25.080 um. Both are edges of the routing windows of the router's third
+iteration (7 gcells of 0.57 um, shifted by 5 gcells, so at 3.99 k - 2.85
+um). The first two iterations place their windows elsewhere, which is why
+the stop always comes in the third. We take it that such a wire, read back
+from the database, ends on the window's edge in the middle of the pin, in
+a window that holds none of the pin's access points. Of the engine's 4,013 SE pins, 1,085
+have their strap crossed by a vertical edge of these windows, and 5 have
+the routed wire split there (the two above, ``net2956``, ``net2960`` and
+``net2990``). With the wires of those five nets destroyed and nothing
+else changed, the route passed its third iteration: 159, 72, 79 and 3
+violations after iterations 0 to 3, where ``-droute_end_iter`` stopped it
+(six threads, 18 min). The 3 left were again clock nets with a
+non-default rule against a rail.
+
+What was tried before the present stage, all on the same routed engine:
+
+- Destroying the wires of every net on the cells within 3 um of the pin and
+  routing again (two threads): the next route stopped at
+  ``g_lane[0].u_lane.result_valid``, 343 nets destroyed for the try after
+  it. Each try costs a route from the first iteration. Destroying only
+  that pin's net was recorded as stopping at the same pin, but that run's
+  log shows the stop in its first route, and its second route stopped by
+  hand in the second iteration, so that try decided nothing.
+- Destroying the wires of the touched nets and of the 42 clock nets with a
+  non-default rule, with a hold margin of 20 ps (1,797 new cells, 3,636 nets
+  routed again, six threads): no violation was left on M1, but the route
+  stood at 2,019 and 130 violations after iterations 0 and 1, and the third
+  iteration stopped at ``u_mbist.fail_address[26]`` again.
+
+Routing the whole level again from its guides avoids the read-back wires,
+and a route of only some nets saves little with this router: its first
+iteration on the unchanged engine took 5.7 min at six threads with nothing
+to route, against 7.5 min for the whole level from guides.
+
+Open
+====
+
+- The stage has not run on the top. It routes the whole level again, and
+  the top's first route took 1 h 59 min at twelve threads in the rebuild,
+  so it was not tried at six.
+- The stage was run through its two commands by hand, not through
+  ``make``, because the rebuild's upstream hashes predate later flow
+  changes, and ``make`` would have built the engine again from its
+  floorplan.

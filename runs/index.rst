@@ -230,3 +230,14 @@ exist.
      - DRT-1231 in iteration 2
      - 4 hold buffers
      - :doc:`eco`
+   * - eco, whole level routed again
+     - ``30c9588`` on the ``eb286cd`` database
+     - dve_engine
+     - ECO stage and finishing stage
+     - +44.3
+     - 0
+     - +11.9
+     - 
+     - 0 after iteration 4
+     - 23,041 cells, 9 hold buffers
+     - :doc:`eco`

@@ -36,7 +36,7 @@ Engine figures are from its recorded run, which the clean rebuild matched; the t
 - The top's sign-off misses (`runs/top-signoff.rst`, each in `signoff/pending`): setup on the drain clock gates' enables from `shd_ready`, behind a 174 ps delay cell that hold repair puts on the port ahead of the split while the gates' clock arrives about 190 ps before the registers'; `scan_out[16]` output setup; `clk` port-register skew (the input-queue slot registers early); `tck` clock slew; 56 pins over the signal slew limit on routed wires; VSS drop in rows of the north strip and the west channels (VDD passes at 1.87%, so the VSS rails of those rows reach the grid through too little). Flat timing of the chip (`make flat-timing`) reads the drain gates at -155.4 ps and `scan_in[32]` into a BIST done synchronizer at -73.0 ps.
 - In the flow and not yet routed, each tried through the top's clock tree stage on the rebuild's placement (`runs/top-clock.rst`): the scan ports of the north and south engines' chains in the upper and lower west channels (worst `scan_out` after the tree -94.0 to +27.1 ps); `tck` leaf nets split where the tree hung them on far buffers (worst `tck` clock pin 181.2 to 37.7 ps); each top hold pass run first with setup kept (hold after the tree -39.4 to +5.8 ps); `clk`, `ring_clk` and `tck` placed with 0.6 um clear on either side (the detailed route's 2 remaining violations, and 3 more at iteration 20, stood between their double-spaced wires and pins at minimum distance). These change the top's floorplan, so the next top run starts there; the engine's results do not change.
 - Still to do in the flow: the drain and input clock gates' enables (the `shd_ready` delay cell stays with setup kept and with the port nets kept from repair), the port registers' balance, the VSS rails of the strip and channel rows, and `scan_in[32]` into the first cell of the top's first chain, a `tck` synchronizer, which the `clk` to `tck` bound leaves about 130 ps of wire.
-- The ECO stage (`flow/eco.tcl`): its detailed route saw the whole block in violation because extraction in the same session drops the router's patches; it now reads a SPEF written by a session of its own (`flow/extract.tcl`), and on the engine with four hold buffers the route then went from 286,757 violations at 30% of the first iteration to 234 after it and 73 after the second. The third iteration stops with DRT-1231 (no access point) on a scan enable pin 20 um from any new cell; destroying that net's wires stopped it at the same pin, and destroying every net within 3 um moved the stop to another scan enable pin (`runs/eco.rst`). The stage stays off for the top (`TOP_ECO`).
+- The ECO stage (`flow/eco.tcl`) now routes the whole level again from its guides, since wires read back from a routed database stop the router's third iteration with DRT-1231 on scan enable pins whose M2 strap a window edge splits, also with nothing changed. On a copy of the rebuild's engine it added 9 hold buffers (hold +9.5 to +11.9 ps, setup +44.5 to +44.3 ps) and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top, and stays off for both levels (`TOP_ECO`, `ENGINE_ECO`).
 - The spine stands at 84.9%; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. Ordering the chains branch by branch cut the engine's scan hold buffers from 2,548 to 532 but added 72% of scan wire, over the 3% bar, and was not taken (`runs/scan.rst`); fewer buffers must come from a tree that keeps the gated branches nearer the mean.
 - The write edge at E7 is checked only through the drained rows and the drain latency, because the bench may not look inside the design.
 - Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers came after the core was sized.
