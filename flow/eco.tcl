@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # ECO ON THE ROUTED DATABASE
-# Repairs the setup and hold misses that the detailed route leaves, on the
-# parasitics extracted from its wires, then legalizes only the new and
-# resized cells and routes again only the nets whose pins changed or moved.
-# It writes 5_3_eco.odb, from which the finishing stage goes on.
 
 read_db $out_dir/5_2_route.odb
 read_repair_views

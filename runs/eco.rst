@@ -15,11 +15,13 @@ on, and ``ECO_HOLD_MARGIN`` sets its hold margin (10 ps by default).
 We ran it on copies of the routed engine of the clean rebuild (folder
 ``dve_engine``, commit ``eb286cd``, 23,032 cells, no routing violation),
 with the Makefile's two commands run by hand in a build folder of its own
-(extraction at four threads, the ECO session at six). That engine has no
-miss to repair, so the hold margin was raised: 12 ps made the repair add 9
-hold buffers, and 20 ps made it add 1,797 (``repair_timing`` reported 111
-in RSZ-0032, but the database holds 1,797 new ``BUFx2`` cells). Both routes
-ended clean:
+(extraction at four threads, the ECO session at six). The stage was that of
+commit ``30c9588``, which differs from the present one only in comments and
+in a check, never reached, that stopped it on remaining violations. That
+engine has no miss to repair, so the hold margin was raised: 12 ps made the
+repair add 9 hold buffers, and 20 ps made it add 1,797 (``repair_timing``
+reported 111 in RSZ-0032, but the database holds 1,797 new ``BUFx2``
+cells). Both routes ended clean:
 
 .. list-table::
    :header-rows: 1
