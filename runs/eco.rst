@@ -112,7 +112,7 @@ violations after iterations 0 to 3, where ``-droute_end_iter`` stopped it
 (six threads, 18 min). The 3 left were again clock nets with a
 non-default rule against a rail.
 
-What was tried before the present stage, all on the same routed engine:
+Other tries, all on the same routed engine:
 
 - Destroying the wires of every net on the cells within 3 um of the pin and
   routing again (two threads): the next route stopped at
@@ -126,18 +126,27 @@ What was tried before the present stage, all on the same routed engine:
   routed again, six threads): no violation was left on M1, but the route
   stood at 2,019 and 130 violations after iterations 0 and 1, and the third
   iteration stopped at ``u_mbist.fail_address[26]`` again.
+- With the same 9 hold buffers as above, destroying the wires of the
+  touched nets, of the 42 clock nets with a non-default rule and of the 137
+  nets on SE pins (197 nets) ended clean: 2,020, 172, 52, 5, 1 and 0
+  violations, 20.4 min of routing and 24 min for the stage at six threads,
+  with hold +10.8 ps and setup +44.3 ps after the finishing stage. This
+  was run from a scratch copy of the stage and is not committed.
 
-Routing the whole level again from its guides avoids the read-back wires,
-and a route of only some nets saves little with this router: its first
-iteration on the unchanged engine took 5.7 min at six threads with nothing
-to route, against 7.5 min for the whole level from guides.
+The stage routes the whole level again from its guides, which keeps clear
+of every read-back wire. A route of only some nets saves little with this
+router, because its first iteration visits the whole block whatever it has
+to route: 5.7 min at six threads on the unchanged engine, against 7.5 min
+for the whole level from guides. The 197-net route above spent 17% less
+time routing than the whole level, but it rests on the SE pins being the
+only pins that trip the router, which has been seen on the engine only.
 
 Open
 ====
 
 - The stage has not run on the top. It routes the whole level again, and
   the top's first route took 1 h 59 min at twelve threads in the rebuild,
-  so it was not tried at six.
+  so it was not tried at six. The 197-net route may be worth its 17% there.
 - The stage was run through its two commands by hand, not through
   ``make``, because the rebuild's upstream hashes predate later flow
   changes, and ``make`` would have built the engine again from its
