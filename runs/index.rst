@@ -263,3 +263,14 @@ exist.
      - 
      - 
      - :doc:`handoff`
+   * - eco, whole level routed again
+     - ``30c9588`` on the ``eb286cd`` database
+     - dve_engine
+     - ECO stage and finishing stage
+     - +44.3
+     - 0
+     - +11.9
+     - 
+     - 0 after iteration 4
+     - 23,041 cells, 9 hold buffers
+     - :doc:`eco`
