@@ -340,6 +340,12 @@ def main():
         sizes, blocks = libraries()
         _, site_height = read_site_size(os.path.join(lef_dir, CELL_LEFS[1]))
         value = utilization(load("dve_engine"), sizes, blocks, site_height)
+        # The target is the routed engine's. The tree, hold and repair
+        # buffers come after placement, and the outline is sized for them.
+        if not (arguments.require_routed or arguments.stage.startswith(("5_", "6_"))):
+            print(f"NOT JUDGED utilization dve_engine: {value:.1f}% on {arguments.stage}, "
+                  f"the {UTILIZATION_TARGET:.0f}% target is judged on the routed engine")
+            return []
         verdict = abs(value - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
         return [(verdict, f"{'PASS' if verdict else 'FAIL'} utilization dve_engine: {value:.1f}% "
                           f"limit {UTILIZATION_TARGET:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points")]
