@@ -179,5 +179,79 @@ Open points
   the next pass (a larger margin on ``l2_in_*``, or a delay cell on each).
 * The flat timing of the whole chip was not run on this engine.
 
+The 46% outline
+===============
+
+The routed engine of the run above read 52.6% against the 46% target, since
+the outline had been sized for the placed cells. The floorplan now sizes
+the core for the routed cells, taking the synthesized cells and the scan
+allowance 1.24 times over (1.27 in the clean rebuild, which would give an
+outline of 88.560 um and 12,434 um2, over the 12,400 um2 goal). The engine
+is 87.696 x 140.400 um (12,312.5 um2), and the extra width went to the strip
+between bank 1 and the spine edge. The run is this session's build at
+commit ``80fb2a3`` (the engine's flow has not changed since); detailed
+routing at eight threads, every other stage at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - utilization
+     - cells
+   * - placement
+     - +164.9
+     -
+     - 39.9%
+     - 17,767
+   * - scan
+     - +144.6
+     -
+     -
+     - 4,013 scan cells, 4 chains of 1,003 to 1,004
+   * - clock tree and repair
+     - +12.2
+     - +5.7
+     - 45.8%
+     - 21,943
+   * - global route and repair
+     - +19.2
+     - +12.1
+     - 46.9%
+     - 23,637, overflow 0
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations
+   * - final
+     - +46.1
+     - +7.7
+     - 46.9%
+     - 23,637
+
+The first try of this outline (commit ``3eeb3f7``) read +11.9 ps after the
+global-route setup repair and +1.4 ps once 1,680 hold cells had been added
+with leave to break setup. Each hold pass now keeps setup first and may
+trade it only down to half its margin, and a setup pass without buffer
+removal follows each hold round (``flow/hold.tcl``, commit ``80fb2a3``).
+The same hold cells went in, and setup ended the stage at +19.2 ps.
+
+Sign-off (``signoff run signoff/dve_engine.toml --record``): SIGNOFF PASS
+with 29 checks, the planted late-write fault included. Setup +46.1 ps at
+SS, hold +2.9 ps at FF in every mode, power 24.00 mW (17.11 mW of it the
+eight SRAMs' estimated 2.0 mW each, so an estimate), static IR drop 0.309%
+against the engine's 0.4%, 182,029 um of signal wire, utilization 46.9%.
+
+Open points of this run:
+
+* Hold at FF is +2.9 ps, down from +5.3 ps, and below the 4 to 6 ps by
+  which flat timing of a chip can read hold inside a block worse.
+* Hold cells rose from 5,018 to 5,365; the ones on paths from input ports
+  doubled (781 to 1,566), while those on scan inputs fell (2,696 to 2,399)
+  (``make hold-report`` on this run's databases).
+
 .. image:: engine-route.png
    :width: 200
+
