@@ -249,7 +249,7 @@ Open points of this run:
 * Hold at FF is +2.9 ps, down from +5.3 ps, and below the 4 to 6 ps by
   which flat timing of a chip can read hold inside a block worse.
 * Hold cells rose from 5,018 to 5,365; the ones on paths from input ports
-  doubled (781 to 1,566), while those on scan inputs fell (2,696 to 2,399)
+  doubled (781 to 1,566), while those on scan inputs fell (2,719 to 2,399)
   (``make hold-report`` on this run's databases).
 
 .. image:: engine-route.png
