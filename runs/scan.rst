@@ -120,3 +120,58 @@ much scan wire again, while the 3% bar on scan wirelength is already tight
 both keeps the chains short and stays on one branch. The change was not
 taken. Fewer hold buffers must come from a tree that puts the gated
 branches closer to the mean.
+
+Small penalties at the 46% outline
+----------------------------------
+
+We tried smaller penalties on the engine at its 46% outline (placement of
+this session's run at commit ``80fb2a3``), each through the clock tree and
+global route with the committed flow. The scan distance is the engine's
+placed figure, the hold cells are counted by ``make hold-report`` on the
+global-route database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch change penalty
+     - scan distance um
+     - of placed HPWL
+     - hold cells
+     - on scan inputs
+     - cells after global route
+   * - none (the run)
+     - 4,964
+     - 3.37%
+     - 5,365
+     - 2,399
+     - 23,637
+   * - 1 um
+     - 5,516
+     - 3.73%
+     - 4,367
+     - 1,542
+     - 22,639
+   * - 1.5 um
+     - 6,121
+     - 4.14%
+     - 4,505
+     - 1,153
+     - 22,778
+   * - 3 um
+     - 6,963
+     - 4.68%
+     - 3,547
+     - 743
+     - 21,818
+   * - 8 um
+     - 7,687
+     - 5.15%
+     - 4,023
+     - 669
+     - 22,296
+
+A 1 um penalty saves a fifth of the engine's hold cells for 11% more scan
+wire. On the routed chip the scan wire stood at 2.58% of the signal wire in
+the clean rebuild, so 11% more would still be under the 3% bar, while the
+placement-stage figure (3.10% in this run) would move further over it. It
+is not in the flow yet.
