@@ -4,43 +4,44 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 <img src="runs/top-route.png" width="150" alt="routed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The pictures are the routed top level (engines as blue abstracts, the spine's cells between the columns; `scripts/layout_image.py` on `build/dve/6_final.def` of the clean rebuild at commit `eb286cd`, `runs/top-signoff.rst`; the tan columns in the edge strips are the placement blockages over the L2 bus columns, with no cell in them) and the routed engine of its recorded run, which the rebuild drew again pixel for pixel.
+The pictures are the routed top level of the clean rebuild at commit `eb286cd` (engines as blue abstracts, the spine's cells between the columns, the L2 bus columns as pale bands; `runs/top-signoff.rst`) and the routed engine at its 46% outline (this session's run at commit `80fb2a3`, `runs/engine-route.rst`): the eight SRAMs in blue in two banks, the lanes' cells in the channel between them, and the L2 bus band in the strip towards the spine.
 
-**Status: not signed off.** `make signoff` has run end to end from a clean clone (commit `eb286cd`, an empty build folder, 4 h 36 min at `make -j 3 signoff SIGNOFF_CORES=14`, the top's detailed route 1 h 59 min at twelve threads; `runs/top-route.rst`, `runs/top-signoff.rst`). The engine is signed off: SIGNOFF PASS with 28 checks in that run, with the figures of its recorded run (flow at commit `b823579`; `runs/signoff.csv`, `runs/engine-route.rst`). The top has GDS and a whole sign-off run in all four modes at SS, TT and FF. The rebuild's own run judged it SIGNOFF FAIL only through three pending rows under which nothing failed any more (hold, and the grid's M6.W.2 and V6.S.1-2-3 DRC rules, which now pass) and the record of the older layout; with the rows brought up to date, `signoff run signoff/dve.toml --record` on the same files (commit `4af369b`) gave SIGNOFF OPEN with 25 checks passed (`runs/top-signoff.rst`, `runs/signoff.csv`). The make summary also failed the placement-stage scan check (3.12% of placed HPWL; 2.58% on routed wire), now listed. Open, each in `signoff/pending` with its figure: setup -88.6 ps (`shd_ready` to the drain clock gates' enables), output setup -53.7 ps (`scan_out[16]`), `clk` port skew 74.5 ps against 56.1, `tck` clock slew 180.6 ps against 60, 56 pins over the signal slew limit at SS (worst 423.3 ps), and static IR drop on VSS 9.09% against 2.0% (VDD 1.87%). DRC, LVS, hold (+1.6 ps), crossings and the rest pass. The flow at this commit also carries fixes that are not yet routed: the north and south engines' scan ports beside them, `tck` leaves split, double hold passes, clock ports clear of their neighbours, and the ECO stage's extraction in a session of its own. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 29 checks (`signoff run signoff/dve_engine.toml --record` on the engine of the run at commit `80fb2a3`; 87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top is being built again on the wider engines with this session's fixes (207.792 x 615.600 um, 127,917 um2 against 130,000); its last recorded sign-off is the clean rebuild's at commit `eb286cd`, SIGNOFF OPEN with 25 checks passed and the misses listed in `signoff/pending` (`runs/top-signoff.rst`). The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Engine figures are from its recorded run, which the clean rebuild matched; the top's from the rebuild at commit `eb286cd` (its sign-off run and own checks, `runs/top-signoff.rst`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
+Engine figures are from this session's run (commit `80fb2a3`, `runs/engine-route.rst`); the top's from the clean rebuild at commit `eb286cd` (`runs/top-signoff.rst`) until its new run lands. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +44.5 ps at sign-off (func, SS); top -88.6 ps at sign-off (func, scan_capture and mbist at SS; 5 endpoints, TNS -162.2 ps, all `shd_ready` to the drain clock gates' enables), `scan_out[16]` -53.7 ps; flat timing of the chip -155.4 ps on the same gates | engine met; top missed, listed |
-| hold | no violation | engine +5.3 ps at sign-off (FF, every mode); top +1.6 ps at FF; flat timing of the chip passes (+1.6 ps) | met |
+| core clock, setup | 1.122 ns | engine +46.1 ps at sign-off (every mode, SS); top -88.6 ps at sign-off (rebuild: `shd_ready` to the drain clock gates' enables), `scan_out[16]` -53.7 ps | engine met; top missed, listed |
+| hold | no violation | engine +2.9 ps at sign-off (FF, every mode); top +1.6 ps at FF (rebuild) | met |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
-| uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists of both levels (commit `eb286cd`); a write one edge late fails 9 of the 11 runs (`runs/write-edge.rst`) | met (bench) |
-| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,032 placed cells after scan, tree and repair | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 51,255 routed cells, 84.9% of the spine's rows; size check passed | met |
-| SLVT share | at most 32% of cells | engine 0.0%, top 0.1% (58 cells), chip 0.0% (`make check-targets-final`) | met |
-| engine utilization | 46% | 52.6% routed (45.0% placed, before the 4,013 scan flops and 5,018 hold buffers) | over by 6.6 points, listed |
-| channels between engines | at most 12 um | 11.856 um (`make check-targets-final`) | met |
-| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7 (`make check-targets-final`); grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.290% at sign-off; top VDD 1.87% (13.1 mV), VSS 9.09% (63.6 mV) at sign-off, in rows of the north strip and the west channels whose VSS rails reach the grid through too little; at 1.25 times peak with the engine's share the split is 2.67% (VDD) and 11.72% (VSS) against 3% (`make check-targets-final`) | engine and top VDD met; top VSS missed, listed |
-| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.58% of the routed signal wire (`make check-targets-final`; the placement-stage check reads 3.12% of placed HPWL and is listed); shift simulation through the routed netlists: engine 4 chains, 4,023 bits, top 45 chains, 46,954 bits, no error | met on routed wire |
+| uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists of both levels (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
+| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells after scan, tree and repair | synthesized count under the estimate by 28% |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 51,255 routed cells in the rebuild | met |
+| outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 87.696 x 140.400 um, 12,312.5 um2 (sign-off goal passed); top 207.792 x 615.600 um, 127,917 um2 (floorplan of the run in progress) | engine met |
+| SLVT share | at most 32% of cells | engine 0.0%, top 0.1% (58 cells), chip 0.0% (`make check-targets-final`, rebuild) | met |
+| engine utilization | 46% | 46.9% routed (sign-off figure of the run at commit `80fb2a3`) | met |
+| channels between engines | at most 12 um | 11.856 um (`make check-targets`) | met |
+| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7 (`make check-targets-final`, rebuild); grids on M8 and M9 | met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at sign-off (fed at its M6 pins); top fed at the bumps from this session on: 2.21% VDD and 9.44% VSS on the rebuild's layout, 1.48% and 1.90% on that layout with the flow's new 0.9 um engine halo (`runs/ir-trial.rst`) | engine met; top open |
+| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); placement-stage scan distance 3.10% of placed HPWL (this run, listed); 2.58% of the routed signal wire in the rebuild; shift simulation through the rebuild's routed netlists with no error | met on routed wire (rebuild) |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
-| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20 with the macro read count check (bench at commit `c7f4732`), engine 29 of 30 and 20 of 20 (`runs/mutants.rst`) | met |
+| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`; the engine's again at sign-off of this run) | met |
 | coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% at sign-off; in CI at both levels | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (28 checks); top: failures in slack, clocks, electrical and ir listed in `signoff/pending`, DRC and LVS pass (`runs/top-signoff.rst`) | not signed off |
+| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (29 checks); top SIGNOFF OPEN in the rebuild | not signed off |
 
 ## Open items
 
-- The top's sign-off misses (`runs/top-signoff.rst`, each in `signoff/pending`): setup on the drain clock gates' enables from `shd_ready`, behind a 174 ps delay cell that hold repair puts on the port ahead of the split while the gates' clock arrives about 190 ps before the registers'; `scan_out[16]` output setup; `clk` port-register skew (the input-queue slot registers early); `tck` clock slew; 56 pins over the signal slew limit on routed wires; VSS drop in rows of the north strip and the west channels (VDD passes at 1.87%, so the VSS rails of those rows reach the grid through too little). Flat timing of the chip (`make flat-timing`) reads the drain gates at -155.4 ps and `scan_in[32]` into a BIST done synchronizer at -73.0 ps.
-- In the flow and not yet routed, each tried through the top's clock tree stage on the rebuild's placement (`runs/top-clock.rst`): the scan ports of the north and south engines' chains in the upper and lower west channels (worst `scan_out` after the tree -94.0 to +27.1 ps); `tck` leaf nets split where the tree hung them on far buffers (worst `tck` clock pin 181.2 to 37.7 ps); each top hold pass run first with setup kept (hold after the tree -39.4 to +5.8 ps); `clk`, `ring_clk` and `tck` placed with 0.6 um clear on either side (the detailed route's 2 remaining violations, and 3 more at iteration 20, stood between their double-spaced wires and pins at minimum distance). These change the top's floorplan, so the next top run starts there; the engine's results do not change.
-- Still to do in the flow: the drain and input clock gates' enables (the `shd_ready` delay cell stays with setup kept and with the port nets kept from repair), the port registers' balance, the VSS rails of the strip and channel rows, and `scan_in[32]` into the first cell of the top's first chain, a `tck` synchronizer, which the `clk` to `tck` bound leaves about 130 ps of wire.
-- The ECO stage (`flow/eco.tcl`) now routes the whole level again from its guides, since wires read back from a routed database stop the router's third iteration with DRT-1231 on scan enable pins whose M2 strap a window edge splits, also with nothing changed. On a copy of the rebuild's engine it added 9 hold buffers (hold +9.5 to +11.9 ps, setup +44.5 to +44.3 ps) and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top, and stays off for both levels (`TOP_ECO`, `ENGINE_ECO`).
-- The spine stands at 84.9%; most of its cells are hold buffers on scan inputs, where the chains step between clock-gate branches. Ordering the chains branch by branch cut the engine's scan hold buffers from 2,548 to 532 but added 72% of scan wire, over the 3% bar, and was not taken (`runs/scan.rst`); fewer buffers must come from a tree that keeps the gated branches nearer the mean.
-- Engine utilization is 52.6% against the planned 46%: the scan flops and 5,018 hold buffers came after the core was sized.
-- The engine's worst hold is +5.3 ps at FF, on `l2_in_data[18]` into the L2 register, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone (flat timing of this chip passes hold).
-- The top's runs do not repeat exactly: the rebuild's global route read -74.0 ps where the third run read -63.2 with the same placement and tree summaries.
+- The top's new run (wider engines, VSS vias at the engines' halo, bump feeding, `shd_ready` guards, port-register balance, `tck` leaves, scan ports beside their engines, slew margin on global routes) is routing; its figures replace the rebuild's when it lands.
+- At global route that run read -10.8 ps of setup on `rast_valid` into the input clock gate's enables (its clone is clocked about 200 ps ahead of the port's reference), the structure that `shd_ready` had: gates high in the tree with their enables from a port. The `shd_ready` paths passed once their registers took their hold delay at their own D pins (`flow/clock_top.tcl`). The input gates need the same thought: a later clock for the gate, beside its registers.
+- Hold cells: the engine took 5,365 (22.7% of its cells), 2,399 of them on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`, `make hold-report`). A 1 um penalty on branch changes in the chain order saved a fifth of them for 11% more scan wire (`runs/scan.rst`); it is not in the flow.
+- The engine's hold at FF is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
+- The ECO stage (`flow/eco.tcl`) routes the whole level again from its guides, since wires read back from a routed database stop the router's third iteration with DRT-1231 on scan enable pins, also with nothing changed. On a copy of the rebuild's engine it added 9 hold buffers and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top, and is off for both levels (`TOP_ECO`, `ENGINE_ECO`).
+- The top grid: with the 0.9 um halo the rebuild's layout read VSS 1.90% fed at the bumps, 0.1 point inside the limit before the bus keep-outs; halving the M8 pitch read 1.43% (`runs/ir-trial.rst`) and goes into the next run.
+- Stages repeat exactly at a pinned thread count: the engine's tree and global-route stages run twice on the same database gave the same summaries and byte-identical reports (`runs/repeat.rst`).
+- Hand-off: the views of the clean rebuild were read back (`runs/handoff.rst`); the Liberty files carry VDD and VSS as plain pins, and the fakeram SRAM has no layout in the kit, so its cell in the GDS is empty.
 
 ## RTL freeze
 
@@ -74,7 +75,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 33 s on a clean clone with an empty HOME at commit `82083c0`.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 9 min 25 s on a clean clone with an empty HOME at commit `0078b16`, beside a detailed route at twelve threads.
 
 Other targets:
 
