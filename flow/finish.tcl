@@ -22,6 +22,28 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# NAMES
+# Verilog keeps instances and nets in one name space. The top's clock plan
+# named 30 new buffers after their output nets, and sign-off could read
+# neither the netlist nor those nets' parasitics (commit eff05e8), so such
+# an instance takes a prefix.
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $net_names $name]} {
+    if {[$block findInst clkbuf_$name] ne "NULL" || [dict exists $net_names clkbuf_$name]} {
+      error "instance $name shares a net's name, and clkbuf_$name is taken"
+    }
+    $inst rename clkbuf_$name
+    incr renamed
+  }
+}
+puts "instances renamed off their nets' names: $renamed"
+
 # FINAL VIEWS
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
