@@ -334,3 +334,68 @@ Not checked
   of several classes counts under several classes.
 * The branch latencies were read on the routed netlists only, so the scan
   hop table applies to 6_final and not to the earlier stages.
+
+After: the 46% outline run
+==========================
+
+``make hold-report`` on this session's databases: the engine at commit
+``80fb2a3`` and the top at commit ``eff05e8`` (finished again at
+``14908e5``, which renamed 30 buffers and changed no cell). Hold passes now
+keep setup first (``flow/hold.tcl``), and the top's drain registers behind
+``shd_ready`` take their delay at their own D pins; the margins are those of
+the table in the specification, Clock and hold plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - engine before
+     - engine after
+     - top before
+     - top after
+   * - block ports: from input ports
+     - 781
+     - 1,566
+     - 566
+     - 472
+   * - block ports: engine input pins
+     -
+     -
+     - 1,278
+     - 1,939
+   * - scan inputs: branch crossing
+     - 2,465
+     - 2,160
+     - 9,762
+     - 9,230
+   * - scan inputs: other
+     - 254
+     - 239
+     - 824
+     - 877
+   * - register D pins
+     - 1,197
+     - 1,224
+     - 1,537
+     - 1,090
+   * - several classes
+     - 321
+     - 173
+     - 789
+     - 956
+   * - total
+     - 5,018
+     - 5,365
+     - 14,756
+     - 14,564
+   * - share of cells
+     - 21.8%
+     - 22.7%
+     - 28.8%
+     - 28.4%
+
+The totals barely moved: the scan hops across clock-gate branches still
+take most of them, and the engine's wider outline doubled the cells on its
+input ports, whose registers now stand further from the pins. Chain orders
+that keep to one branch cut them, at a price in scan wire
+(``runs/scan.rst``).

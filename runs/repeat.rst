@@ -35,3 +35,15 @@ threads, while the first run's detailed route used eight more.
 The setup, hold and design-rule reports of both stages (``cts_setup.rpt``,
 ``cts_hold.rpt``, ``grt_setup.rpt``, ``grt_hold.rpt``, ``grt_drv.rpt``)
 are byte for byte the same.
+
+Top
+===
+
+The top's global-route stage ran a second time from the same ``4_cts.odb``
+of this session's run (commit ``eff05e8``), at four threads, alongside the
+first run's detailed route at twelve. Both read setup -10.8 ps (TNS
+-17.5 ps), hold +10.5 ps, 51,197 cells, 85.6% and no overflow, and their
+``grt_setup.rpt``, ``grt_hold.rpt`` and ``grt_drv.rpt`` are byte for byte
+the same. The earlier difference between the rebuild (-74.0 ps) and the
+third run (-63.2 ps) therefore came from inputs that differed below the
+summaries' resolution, not from the global-route stage itself.
