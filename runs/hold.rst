@@ -395,7 +395,7 @@ the table in the specification, Clock and hold plan.
      - 28.4%
 
 The totals barely moved: the scan hops across clock-gate branches still
-take most of them, and the engine's wider outline doubled the cells on its
-input ports, whose registers now stand further from the pins. Chain orders
+take most of them, and the cells on the engine's input ports doubled at the
+wider outline, for a cause not traced yet. Chain orders
 that keep to one branch cut them, at a price in scan wire
 (``runs/scan.rst``).
