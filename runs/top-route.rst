@@ -211,3 +211,71 @@ edge. The report at iteration 20 shows three more on M4 between ``clk``,
 and a pin at the minimum distance; the floorplan now keeps 0.6 um clear
 beside each clock port (commit ``297c83f``, not yet routed). Engine GDS at
 21:23, top GDS at 00:20.
+
+The 46% outline run
+===================
+
+The top was built again on the wider engines (this session's build; flow
+and constraints at commit ``eff05e8``, the finishing stage again at
+``14908e5``). The outline is 207.792 x 615.600 um (127,917 um2 against the
+130,000 um2 goal), with the spine at 30.240 um and the channels at 11.856
+um. Detailed routing used twelve threads, every other stage four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS
+     - hold WNS
+     - utilization
+     - cells
+   * - placement
+     - +67.8 / 0
+     -
+     - 83.1%
+     - 33,712
+   * - scan
+     - +55.3
+     -
+     -
+     - 13,327 scan cells, 13 chains of 1,025 to 1,026, 4 lockup latches
+   * - clock tree and repair
+     - -24.8 / -37.1
+     - +3.0
+     - 85.4%
+     - 48,965
+   * - global route and repair
+     - -10.8 / -17.5
+     - +10.5
+     - 85.6%
+     - 51,197, overflow 0
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations after 7 iterations, 1 h 36 min
+   * - final
+     - -17.3 / -19.2
+     - -1.8
+     - 85.6%
+     - 51,197
+
+What the new steps did in this run (``build/dve/cts.log``):
+
+* ``tck`` leaves: 11 drivers moved to their sinks and 18 copies added.
+* Port registers: 68 early registers on 8 leaf nets moved in the first
+  round, 15 on 2 in the second and 3 on 2 were left after the third; the
+  estimate then put the 673 port registers between 358.7 and 459.8 ps at
+  SS around a mean of 400.8 ps.
+* ``shd_ready`` guards: 6 delay cells at the drain registers' D pins in the
+  tree stage, none needed at global route. The drain clock gates' enables no
+  longer appear among the worst paths.
+* The worst path at every stage after the tree is ``rast_valid`` into the
+  input clock gate's clone (``clone_1_u_input_gate.u_icg/ENA``), whose clock
+  arrives about 200 ps ahead of the port's reference.
+
+The first finishing stage wrote 30 clock buffers under their output nets'
+names (``tck`` leaf copies and the port registers' late leaves), and
+sign-off could read neither the netlist nor those nets' parasitics. The
+finishing stage now renames such an instance (commit ``14908e5``), and the
+top was finished again from the same routed database.
