@@ -4,44 +4,45 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 <img src="runs/top-route.png" width="150" alt="routed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The pictures are the routed top level of the clean rebuild at commit `eb286cd` (engines as blue abstracts, the spine's cells between the columns, the L2 bus columns as pale bands; `runs/top-signoff.rst`) and the routed engine at its 46% outline (this session's run at commit `80fb2a3`, `runs/engine-route.rst`): the eight SRAMs in blue in two banks, the lanes' cells in the channel between them, and the L2 bus band in the strip towards the spine.
+The pictures are the routed top level and the routed engine of this session's run (top flow at commit `eff05e8`, engine flow at `80fb2a3`; `runs/top-route.rst`, `runs/engine-route.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 29 checks (`signoff run signoff/dve_engine.toml --record` on the engine of the run at commit `80fb2a3`; 87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top is being built again on the wider engines with this session's fixes (207.792 x 615.600 um, 127,917 um2 against 130,000); its last recorded sign-off is the clean rebuild's at commit `eb286cd`, SIGNOFF OPEN with 25 checks passed and the misses listed in `signoff/pending` (`runs/top-signoff.rst`). The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 30 checks (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top was built again on the wider engines (207.792 x 615.600 um, 127,917 um2 against 130,000): DRC, LVS, routing, parasitics, gatesim, crossings and the grid pass, the drain clock gates behind `shd_ready` now meet setup, `scan_out` meets its budget, and the supplies, now fed at the bumps, stay within 2.0%. It misses by small margins: setup -3.4 ps on one endpoint (`rast_valid` into the input clock gate's clone), hold -1.8 ps on two TAP registers, `clk` port skew 73.7 ps against 56.1, clock slew on the input queues' slot registers, and 34 pins over the signal slew limit at SS; each stands in `signoff/pending` with its figure and cause (`runs/top-signoff.rst`). No Release 1.0 was made: its bars need SIGNOFF PASS at both levels. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Engine figures are from this session's run (commit `80fb2a3`, `runs/engine-route.rst`); the top's from the clean rebuild at commit `eb286cd` (`runs/top-signoff.rst`) until its new run lands. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps.
+Figures are from this session's run and its sign-off runs (`runs/top-signoff.rst`, `runs/engine-route.rst`, `runs/signoff.csv`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +46.1 ps at sign-off (every mode, SS); top -88.6 ps at sign-off (rebuild: `shd_ready` to the drain clock gates' enables), `scan_out[16]` -53.7 ps | engine met; top missed, listed |
-| hold | no violation | engine +2.9 ps at sign-off (FF, every mode); top +1.6 ps at FF (rebuild) | met |
+| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top -3.4 ps on one endpoint, `rast_valid` to `clone_1_u_input_gate.u_icg/ENA` (func, scan_capture and mbist) | engine met; top missed by 3.4 ps, listed |
+| hold | no violation | engine +2.9 ps; top -1.8 ps on two endpoints of `u_tap.status_shift` (every mode, FF) | engine met; top missed, listed |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
-| uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists of both levels (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
-| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells after scan, tree and repair | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 51,255 routed cells in the rebuild | met |
-| outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 87.696 x 140.400 um, 12,312.5 um2 (sign-off goal passed); top 207.792 x 615.600 um, 127,917 um2 (floorplan of the run in progress) | engine met |
-| SLVT share | at most 32% of cells | engine 0.0%, top 0.1% (58 cells), chip 0.0% (`make check-targets-final`, rebuild) | met |
-| engine utilization | 46% | 46.9% routed (sign-off figure of the run at commit `80fb2a3`) | met |
-| channels between engines | at most 12 um | 11.856 um (`make check-targets`) | met |
-| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7 (`make check-targets-final`, rebuild); grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at sign-off (fed at its M6 pins); top fed at the bumps from this session on: 2.21% VDD and 9.44% VSS on the rebuild's layout, 1.48% and 1.90% on that layout with the flow's new 0.9 um engine halo (`runs/ir-trial.rst`) | engine met; top open |
-| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); placement-stage scan distance 3.10% of placed HPWL (this run, listed); 2.58% of the routed signal wire in the rebuild; shift simulation through the rebuild's routed netlists with no error | met on routed wire (rebuild) |
+| uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
+| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells | synthesized count under the estimate by 28% |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 51,197 routed cells, 85.6% of the spine's rows | met |
+| outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 12,312.5 um2, top 127,916.8 um2 (sign-off goals passed at both levels) | met |
+| engine utilization | 46% | 46.9% routed | met |
+| SLVT share | at most 32% of cells | 0.0% at both levels (`make check-targets`) | met |
+| channels between engines | at most 12 um | 11.856 um | met |
+| routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7; grids on M8 and M9 | met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at its M6 pins; top fed at its 48 bumps a rail: see `runs/top-signoff.rst` | see the record |
+| scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.54% of the routed signal wire; 3.10% of placed HPWL at the placement stage (listed); shift simulation through the routed netlists of both levels, 45 chains, no error (`make scan-check-final`) | met on routed wire |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
-| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`; the engine's again at sign-off of this run) | met |
-| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% at sign-off; in CI at both levels | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (29 checks); top SIGNOFF OPEN in the rebuild | not signed off |
+| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`, again at both sign-offs) | met |
+| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% | met |
+| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (30 checks); top not signed off, its misses listed | not signed off |
 
 ## Open items
 
-- The top's new run (wider engines, VSS vias at the engines' halo, bump feeding, `shd_ready` guards, port-register balance, `tck` leaves, scan ports beside their engines, slew margin on global routes) is routing; its figures replace the rebuild's when it lands.
-- At global route that run read -10.8 ps of setup on `rast_valid` into the input clock gate's enables (its clone is clocked about 200 ps ahead of the port's reference), the structure that `shd_ready` had: gates high in the tree with their enables from a port. The `shd_ready` paths passed once their registers took their hold delay at their own D pins (`flow/clock_top.tcl`). The input gates need the same thought: a later clock for the gate, beside its registers.
-- Hold cells: the engine took 5,365 (22.7% of its cells), 2,399 of them on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`, `make hold-report`). A 1 um penalty on branch changes in the chain order saved a fifth of them for 11% more scan wire (`runs/scan.rst`); it is not in the flow.
-- The engine's hold at FF is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
-- The ECO stage (`flow/eco.tcl`) routes the whole level again from its guides, since wires read back from a routed database stop the router's third iteration with DRT-1231 on scan enable pins, also with nothing changed. On a copy of the rebuild's engine it added 9 hold buffers and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top, and is off for both levels (`TOP_ECO`, `ENGINE_ECO`).
-- The top grid: with the 0.9 um halo the rebuild's layout read VSS 1.90% fed at the bumps, 0.1 point inside the limit before the bus keep-outs; halving the M8 pitch read 1.43% (`runs/ir-trial.rst`) and goes into the next run.
-- Stages repeat exactly at a pinned thread count: the engine's tree and global-route stages run twice on the same database gave the same summaries and byte-identical reports (`runs/repeat.rst`).
-- Hand-off: the views of the clean rebuild were read back (`runs/handoff.rst`); the Liberty files carry VDD and VSS as plain pins, and the fakeram SRAM has no layout in the kit, so its cell in the GDS is empty.
+- Top setup: `rast_valid` into the input clock gate's clone, -3.4 ps. The gate sits high in the tree and is clocked about 200 ps ahead of the port's reference, the structure that `shd_ready` had. The drain gates passed once their registers took their hold delay at their own D pins (`flow/clock_top.tcl`); the input gate needs a later clock beside its registers.
+- Top hold: -1.8 ps on two TAP status-shift registers on `tck`; not traced.
+- Port registers: the flow's balancing moved 86 early slot registers onto late leaf buffers, but once routed they still arrived 73.7 ps ahead of the mean, and those leaf nets broke the clock slew limit at TT (227.4 ps). The balancing needs leaf nets of bounded size, like the `tck` leaves, which now pass.
+- 34 pins over the signal slew limit at SS (worst 447.1 ps on an output port buffer's input) after a 20% margin at global route.
+- Hold cells: the engine took 5,365 (22.7% of its cells) and the top 14,564 (28.4%); most sit on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`). A 1 um penalty on branch changes in the chain order saved a fifth of the engine's for 11% more scan wire (`runs/scan.rst`); it is not in the flow.
+- The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
+- The ECO stage routes the whole level again from its guides; on a copy of the rebuild's engine it added 9 hold buffers and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top and is off for both levels.
+- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`).
+- Ready for the next run, not in the flow that made these figures: M8 straps at 5.4 um (IR trial, `runs/ir-trial.rst`) and clock buffers named apart from their nets.
 
 ## RTL freeze
 
