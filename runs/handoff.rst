@@ -151,3 +151,26 @@ Not checked
 The hand-off SDC of each mode, the copies that ``make handoff`` makes and
 the SPEF were not read, because ``make handoff`` was not run in the
 rebuild's folder. No chip-level DRC or LVS was run on the GDS.
+
+The 46% outline run
+===================
+
+``make handoff`` and ``make handoff-readback`` on this session's build (top
+flow at commit ``eff05e8``, finished again at ``14908e5``; engine flow at
+``80fb2a3``), GDS written without placement blockages (commit
+``769cc4a``):
+
+.. code-block:: text
+
+   READBACK LEF dve_engine.lef: macro dve_engine 87.696 x 140.400 um, class BLOCK, 1121 signal pins (M6 279, M4 296, M5 546), supply pins VDD VSS
+   READBACK LINK dve: 51205 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+   READBACK LIB clock clk: tree path rise/fall (ps) min 95.9/92.8, max 255.1/255.2      (engine, slow)
+   READBACK LEF dve.lef: macro dve 207.792 x 615.600 um, class BLOCK, 1868 signal pins (M4 419, M5 1092, M6 357), supply pins VDD VSS
+   READBACK LIB dve_slow.lib: cell dve, 1870 pins, 2837 timing arc sets
+   READBACK GDS dve_engine.gds: top cell dve_engine, 87.696 x 140.400 um, 36 layers with shapes, outline matches the abstract
+   READBACK GDS dve.gds: top cell dve, 207.792 x 615.600 um, 118 cells below the top cell
+
+The top's GDS now has the LEF's outline. The Liberty files still carry VDD
+and VSS as ordinary input pins, and the SRAM's cell is empty in both GDS
+files, since the kit has no layout for it. The timing arcs rest on the
+SRAM's typical-only view, so they are estimates.
