@@ -3,19 +3,19 @@ dve,bench_cycles,9190
 dve,bench_feed_end_ns,3345.6
 dve,bench_feed_start_ns,1048.8
 dve,bench_samples_per_cycle,8
-dve,cell_area_um2,9260.06
-dve,core_area_um2,113953
-dve,die_area_um2,115684
-dve,excepted_endpoints,5674
+dve,cell_area_um2,9278.35
+dve,core_area_um2,126143
+dve,die_area_um2,127917
+dve,excepted_endpoints,5668
 dve,exceptions,20
-dve,hold_slack_ns,0.001581
+dve,hold_slack_ns,-0.001788
 dve,max_delays_ns,31.122
 dve,period_ns,1.122
-dve,power_mw,201.372
-dve,setup_slack_ns,-0.088623
+dve,power_mw,205.822
+dve,setup_slack_ns,-0.003402
 dve,synth_cells,29195
-dve,timed_endpoints,128096
-dve,wire_length_um,694179
+dve,timed_endpoints,128100
+dve,wire_length_um,695218
 dve_engine,bench_cycles,9190
 dve_engine,bench_feed_end_ns,3345.6
 dve_engine,bench_feed_start_ns,1048.8

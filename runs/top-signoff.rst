@@ -258,3 +258,76 @@ passed, open ir, slack, clocks and electrical with the figures above, DRC
 passed (3 of 3), bench, gatesim (22 of 22) and mutants passed with the new
 bench, and 17 figures written to ``runs/signoff.csv`` (wire length
 694,180 um, power 201.37 mW, setup -88.6 ps, hold +1.6 ps).
+
+The 46% outline run
+===================
+
+``signoff run signoff/dve.toml --record`` on this session's top (flow and
+constraints at commit ``eff05e8``, finished again at ``14908e5``) after the
+engine's own run (SIGNOFF PASS, 30 checks): SIGNOFF OPEN, 26 checks pass,
+open in slack, clocks and electrical, every miss in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - clean rebuild (``eb286cd``)
+     - this run
+   * - outline
+     - 187.920 x 615.600 um
+     - 207.792 x 615.600 um, 127,916.8 um2
+   * - setup at SS
+     - -88.6 ps, 5 endpoints (``shd_ready`` to the drain gates)
+     - -3.4 ps, 1 endpoint (``rast_valid`` to the input gate's clone)
+   * - output setup
+     - -53.7 ps (``scan_out[16]``)
+     - passes
+   * - hold at FF
+     - +1.6 ps
+     - -1.8 ps, 2 endpoints (``u_tap.status_shift``)
+   * - ``clk`` port skew at SS
+     - 74.5 ps, 92 registers
+     - 73.7 ps, 64 registers
+   * - clock slew at TT
+     - 180.6 ps on ``tck`` registers
+     - 227.4 ps on 119 input-queue slot registers; ``tck`` passes
+   * - signal slew at SS
+     - 56 pins, worst 423.3 ps
+     - 34 pins, worst 447.1 ps
+   * - static IR drop
+     - VDD 1.87%, VSS 9.09%, fed over the M9 pins
+     - VDD 1.86%, VSS 1.93%, fed at 48 bumps a rail
+   * - power
+     - 201.37 mW
+     - 205.82 mW (192.02 mW of it the engines')
+   * - signal wire
+     - 694,180 um
+     - 695,218 um
+
+DRC, LVS, routing, parasitics, gatesim (22 of 22), crossings, equivalence,
+mutants and the grid pass. The own checks on the routed levels:
+``check-targets-final`` passes (engine 46.9%, IR split 2.686% VDD and
+2.798% VSS at 1.25 times peak, scan wire 2.54% of routed wire),
+``scan-check-final`` and ``clock-report`` pass, ``four-state`` passes and
+``flat-timing`` fails (setup -24.5 ps on the east L2 inputs into engine e0,
+which the top alone reads through the engine's view within its slack;
+hold -1.8 ps on the same TAP registers).
+
+The first sign-off of this run, before the finishing stage renamed 30 clock
+buffers off their nets' names, errored in gatesim, equivalence, rtl,
+structure, crossings, power and ir, because the netlist could not be read
+(``final.v`` line 120397), and its parasitics check missed those 30 nets. A
+second one ran beside the engine's and read the engine's power as absent,
+since that run had not yet written its report; its figures are not used.
+
+Open, in the order of their cause:
+
+* ``rast_valid`` into the input clock gate: the gate is clocked high in the
+  tree, about 200 ps ahead of the port's reference.
+* The port-register balancing added late leaf buffers at the centroid of
+  early registers spread over the queues; the routed nets were slow (227.4
+  ps of clock slew) and the registers still early. Leaf nets need a bounded
+  diameter, as the ``tck`` leaves now have.
+* The TAP's status shift register misses hold by 1.8 ps on ``tck``.
+* Signal slew on output port buffers' inputs and a few long nets.
