@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level and the routed engine of this session's run (top flow at commit `eff05e8`, engine flow at `80fb2a3`; `runs/top-route.rst`, `runs/engine-route.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 30 checks (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top was built again on the wider engines (207.792 x 615.600 um, 127,917 um2 against 130,000): DRC, LVS, routing, parasitics, gatesim, crossings and the grid pass, the drain clock gates behind `shd_ready` now meet setup, `scan_out` meets its budget, and the supplies, now fed at the bumps, stay within 2.0%. It misses by small margins: setup -3.4 ps on one endpoint (`rast_valid` into the input clock gate's clone), hold -1.8 ps on two TAP registers, `clk` port skew 73.7 ps against 56.1, clock slew on the input queues' slot registers, and 34 pins over the signal slew limit at SS; each stands in `signoff/pending` with its figure and cause (`runs/top-signoff.rst`). No Release 1.0 was made: its bars need SIGNOFF PASS at both levels. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 30 checks (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top was built again on the wider engines (207.792 x 615.600 um, 127,917 um2 against 130,000): DRC, LVS, routing, parasitics, gatesim, crossings and the grid pass, the drain clock gates behind `shd_ready` now meet setup, `scan_out` meets its budget, and the supplies, now fed at the bumps, stay within 2.0% (VDD 1.86%, VSS 1.93%). The own checks on the routed levels pass except flat timing of the chip (setup -24.5 ps on the east L2 inputs into engine e0, hold -1.8 ps on the same TAP registers). It is SIGNOFF OPEN with 26 checks passed and misses by small margins: setup -3.4 ps on one endpoint (`rast_valid` into the input clock gate's clone), hold -1.8 ps on two TAP registers, `clk` port skew 73.7 ps against 56.1, clock slew on the input queues' slot registers, and 34 pins over the signal slew limit at SS; each stands in `signoff/pending` with its figure and cause (`runs/top-signoff.rst`). No Release 1.0 was made: its bars need SIGNOFF PASS at both levels. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures are from this session's run and its sign-off runs (`runs/top-signoff.rst
 | SLVT share | at most 32% of cells | 0.0% at both levels (`make check-targets`) | met |
 | channels between engines | at most 12 um | 11.856 um | met |
 | routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7; grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at its M6 pins; top fed at its 48 bumps a rail: see `runs/top-signoff.rst` | see the record |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at its M6 pins; top fed at its 48 bumps a rail VDD 1.86% (13.0 mV), VSS 1.93% (13.5 mV) at sign-off; split at 1.25 times peak 2.686% VDD and 2.798% VSS (`make check-targets-final`) | met |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.54% of the routed signal wire; 3.10% of placed HPWL at the placement stage (listed); shift simulation through the routed netlists of both levels, 45 chains, no error (`make scan-check-final`) | met on routed wire |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`, again at both sign-offs) | met |
@@ -80,7 +80,7 @@ It runs the sign-off bench, mutants and coverage at both levels, the engine flow
 
 Other targets:
 
-- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. From a clean clone at commit `eb286cd` it took 4 h 36 min with `make -j 3 signoff SIGNOFF_CORES=14` (`runs/top-route.rst`).
+- `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. From a clean clone at commit `eb286cd` it took 4 h 36 min with `make -j 3 signoff SIGNOFF_CORES=14` (`runs/top-route.rst`). This session's figures come from a build that reused the rebuild's synthesis: the top's global route took 81 min and its detailed route 1 h 36 min at twelve threads, and the sign-off runs and own checks were run one target at a time (`runs/top-signoff.rst`).
 - `make handoff`: collects GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and each mode's SDC into `build/handoff/LEVEL/`.
 - `make handoff-readback`: reads each level's LEF and Liberty back in OpenROAD at every corner (the engine's linked by the top's netlist) and each GDS in KLayout, and prints cells, pins, arcs and layers; the clean rebuild's views are recorded in `runs/handoff.rst`.
 - `make scan-table` and `make integration-tables`: write the chain table of `doc/scan.rst` and the outline, pin, supply, clock and sign-off tables of `doc/integration.rst` into `doc/tables/` from the routed databases named by `ROUTED_ENGINE` and `ROUTED_TOP` (and the sign-off reports and clock report), naming the run given in `RUN_NAME`.
