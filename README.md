@@ -42,7 +42,7 @@ Figures are from this session's run and its sign-off runs (`runs/top-signoff.rst
 - The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
 - The ECO stage routes the whole level again from its guides; on a copy of the rebuild's engine it added 9 hold buffers and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top and is off for both levels.
 - Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`).
-- Ready for the next run, not in the flow that made these figures: M8 straps at 5.4 um (IR trial, `runs/ir-trial.rst`) and clock buffers named apart from their nets.
+- For the next run: M8 straps at 5.4 um, which took the rebuild's redrawn grid from 1.90% to 1.43% of VSS drop (`runs/ir-trial.rst`), and clock buffers named apart from their nets in the clock plan itself rather than at the finishing stage.
 
 ## RTL freeze
 
@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 9 min 25 s on a clean clone with an empty HOME at commit `0078b16`, beside a detailed route at twelve threads.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 2 s on a clean clone with an empty HOME at commit `1ef733a`.
 
 Other targets:
 
