@@ -179,18 +179,22 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # top's routed database (commit 2a7f6ac) its repair took setup from -115.8
 # to -29.1 ps and hold from -9.9 to +10.1 ps with 44 new cells, but the
 # stage has not routed the top to the end.
-TOP_ECO ?=
+TOP_ECO ?= eco
 ENGINE_ECO ?=
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN_dve_engine ?= 10
+ECO_HOLD_MARGIN_dve ?= 5
+ECO_CLOCK_LEAVES_dve_engine ?= 0
+ECO_CLOCK_LEAVES_dve ?= 0
 define eco_stage
-$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) FORCE
-	$$(call content_hash,$(2) $(ROUTE_THREADS) $(ECO_HOLD_MARGIN))
+$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
+	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) $(ECO_CLOCK_LEAVES_$(2)))
 
 $(1)/5_3_eco.odb: $(1)/eco.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_2_route.odb SPEF_FILE=$(abspath $(1))/eco_before.spef \
 	  $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || { tail -30 $(1)/eco_extract.log; exit 1; }
-	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES_$(2)) \
+	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cat $(1)/eco_summary.txt
 endef
 
@@ -221,7 +225,7 @@ $(1)/5_2_route.odb: $(1)/route.hash
 	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/route.tcl > $(1)/route.log 2>&1 || { tail -30 $(1)/route.log; exit 1; }
 	@cat $(1)/route_summary.txt
 
-$(if $(8),$$(eval $$(call eco_stage,$(1),$(2),$(3),$(4))))
+$(if $(8),$$(eval $$(call eco_stage,$(1),$(2),$(3),$(4),$(7))))
 
 $(1)/finish.hash: $(1)/$(if $(8),5_3_eco,5_2_route).odb flow/finish.tcl $(COMMON_TCL) $(3) $(4) FORCE
 	$$(call content_hash,$(2))
