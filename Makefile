@@ -173,29 +173,50 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # ECO
 # A level that names it repairs on its routed wires before the finishing
 # stage (flow/eco.tcl), which then starts from 5_3_eco.odb. TOP_ECO=eco and
-# ENGINE_ECO=eco name it for the top and the engine, and ECO_HOLD_MARGIN
-# sets its hold margin in ps. The stage routes the whole level again, which
-# took 25 minutes on the engine at six threads. It is off by default. On the
-# top's routed database (commit 2a7f6ac) its repair took setup from -115.8
-# to -29.1 ps and hold from -9.9 to +10.1 ps with 44 new cells, but the
-# stage has not routed the top to the end.
+# ENGINE_ECO=eco name it for the top and the engine (the top's is on), and
+# ECO_HOLD_MARGIN_<level> sets its hold margin in ps. The stage routes the
+# whole level again at the level's pinned thread count: 25 minutes on the
+# engine at six threads (runs/eco.rst), 81 minutes on the top at twelve.
+# ECO_CLOCK_LEAVES_<level>=1 adds a second round on the first round's
+# routed and extracted result (flow/eco_round.tcl, 5_4_eco.odb), which
+# mends the clock leaves and balances the port registers before it repairs.
+# The first round's own moving of clock leaves (ECO_CLOCK_LEAVES in
+# flow/eco.tcl) stays off: it timed the moves on placement estimates.
 TOP_ECO ?= eco
 ENGINE_ECO ?=
 ECO_HOLD_MARGIN_dve_engine ?= 10
 ECO_HOLD_MARGIN_dve ?= 5
 ECO_CLOCK_LEAVES_dve_engine ?= 0
-ECO_CLOCK_LEAVES_dve ?= 0
+ECO_CLOCK_LEAVES_dve ?= 1
 define eco_stage
 $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
-	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) $(ECO_CLOCK_LEAVES_$(2)))
+	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) 0)
 
 $(1)/5_3_eco.odb: $(1)/eco.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_2_route.odb SPEF_FILE=$(abspath $(1))/eco_before.spef \
 	  $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || { tail -30 $(1)/eco_extract.log; exit 1; }
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES_$(2)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=0 \
 	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cat $(1)/eco_summary.txt
+endef
+
+finish_input = $(if $(1),$(if $(filter 1,$(2)),5_4_eco,5_3_eco),5_2_route)
+FINISH_INPUT_dve_engine = $(call finish_input,$(ENGINE_ECO),$(ECO_CLOCK_LEAVES_dve_engine))
+FINISH_INPUT_dve = $(call finish_input,$(TOP_ECO),$(ECO_CLOCK_LEAVES_dve))
+
+define eco_round_stage
+$(1)/eco2.hash: $(1)/5_3_eco.odb flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
+	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)))
+
+$(1)/5_4_eco.odb: $(1)/eco2.hash
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_3_eco.odb SPEF_FILE=$(abspath $(1))/eco2_before.spef \
+	  $(OPENROAD) flow/extract.tcl > $(1)/eco2_extract.log 2>&1 || { tail -30 $(1)/eco2_extract.log; exit 1; }
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=1 \
+	  ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_STAGE=eco2 SPEF_FILE=$(abspath $(1))/eco2_before.spef \
+	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco_round.tcl > $(1)/eco2.log 2>&1 || { tail -30 $(1)/eco2.log; exit 1; }
+	@cat $(1)/eco2_summary.txt
 endef
 
 define backend_stages
@@ -226,12 +247,13 @@ $(1)/5_2_route.odb: $(1)/route.hash
 	@cat $(1)/route_summary.txt
 
 $(if $(8),$$(eval $$(call eco_stage,$(1),$(2),$(3),$(4),$(7))))
+$(if $(and $(8),$(filter 1,$(ECO_CLOCK_LEAVES_$(2)))),$$(eval $$(call eco_round_stage,$(1),$(2),$(3),$(4),$(7))))
 
-$(1)/finish.hash: $(1)/$(if $(8),5_3_eco,5_2_route).odb flow/finish.tcl $(COMMON_TCL) $(3) $(4) FORCE
+$(1)/finish.hash: $(1)/$(FINISH_INPUT_$(2)).odb flow/finish.tcl $(COMMON_TCL) $(3) $(4) FORCE
 	$$(call content_hash,$(2))
 
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/finish.hash
-	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) FINISH_INPUT=$(if $(8),5_3_eco,5_2_route) \
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) FINISH_INPUT=$(FINISH_INPUT_$(2)) \
 	  $(OPENROAD) flow/finish.tcl > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
 	@cat $(1)/final_summary.txt
 

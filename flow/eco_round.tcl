@@ -1,0 +1,541 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# ECO ROUND ON A ROUTED DATABASE
+# A second round after the first ECO (flow/eco.tcl), on its routed and
+# extracted result: ECO_INPUT names the database, SPEF_FILE its extraction,
+# ECO_OUTPUT the database written and ECO_STAGE the name of its reports.
+# It does what the first round does, and for a level with a clock plan
+# (ECO_CLOCK_LEAVES=1, the top) mends its clock leaves first. The first
+# round stays a script of its own until the whole top is built again, so
+# that the routed result that this round starts from stays valid.
+set stage $::env(ECO_STAGE)
+read_db $out_dir/$::env(ECO_INPUT).odb
+read_repair_views
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# As in the repair at global route: scan_en is freed, so that the shift
+# paths are repaired too. test_mode is freed for the design repair only:
+# held at 0 by case analysis, its net was left unbuffered and reached 733 ps
+# of slew against the 320 ps limit at the top's global route.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+# The port registers of the clock plan are those of the functional mode,
+# so they are found while scan_en and test_mode are still held.
+set eco_port_pins {}
+if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""
+    && [info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES) eq "1"} {
+  source $::env(CLOCK_PLAN)
+  set eco_port_pins [port_register_pins clk]
+}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# PARASITICS
+# The routed wires come from the extraction of the routed database
+# (flow/extract.tcl, eco_before.spef), read once for each corner, since a
+# single read leaves the fast corner's hold a few ps off. Extraction in this
+# session would drop the router's patches, and the detailed route below
+# then read the whole block as violating (286,757 violations at 30% of its
+# first iteration on the engine, against 35 without it).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_FILE)
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_before_hold.rpt
+write_summary ${stage}_before
+
+# TRIGGER
+# Sign-off read the engine's hold 4 ps worse than this extraction did, and
+# the same setup, so the repair runs where setup is under 5 ps, hold under
+# the hold margin less 2 ps (8 ps at the default 10), or a slew, capacitance
+# or fanout limit is broken. Otherwise the routed database goes on
+# unchanged.
+set hold_margin 10
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set time_unit [sta::unit_scale time]
+set setup_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] / $time_unit}]
+set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] / $time_unit}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_before_drv.rpt
+set drv_file [open $out_dir/${stage}_before_drv.rpt]
+set drv_before [regexp -all {\(VIOLATED\)} [read $drv_file]]
+close $drv_file
+if {$setup_before >= 5.0 && $hold_before >= $hold_margin - 2.0 && $drv_before == 0} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps and no limit broken need no repair" $setup_before $hold_before]
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_hold.rpt
+  write_summary $stage " new_cells 0 touched_nets 0 repaired no"
+  write_db $out_dir/$::env(ECO_OUTPUT).odb
+  exit
+}
+
+# SNAPSHOT
+# Master and location of every cell, and the pins of every net, before the
+# repair.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set before_master {}
+array set before_location {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set before_master($name) [[$inst getMaster] getName]
+  set before_location($name) [$inst getLocation]
+}
+array set before_net {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set before_net([$net getName]) [net_signature $net]
+}
+
+# CLOCK LEAVES
+# On the top's routed database (flow at commit eff05e8), eight leaf buffers
+# of the input clock gate stood at the spine, 60 to 110 um from the slot
+# registers that they clock at the west edge: those registers had 144 to
+# 227 ps of clock slew at the typical corner against 60 ps. Each leaf net
+# whose buffer stands further than leaf_reach from its sinks' centre, and
+# whose sinks lie within leaf_span, gets a repeater at that centre, which
+# takes over its sinks. Moving the buffer instead lengthens the net above
+# it, which delays the buffer's siblings too. Leaves that reach a hardened
+# block are left to the clock plan.
+#
+# The routed wires' parasitics do not follow the change: the repeater's
+# input is timed without the wire that leads to it (about 100 um on the
+# input clock's leaves), and its output without wire, so that this session
+# reads the repeated registers' clocks early by that wire's delay. The
+# finishing stage extracts the new wires.
+set leaf_reach 25.0
+set leaf_span 40.0
+
+proc net_sinks {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return [list $driver $sinks]
+}
+
+proc repeat_far_leaves {} {
+  global leaf_reach leaf_span
+  set block [ord::get_db_block]
+  set leaf_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict set leaf_nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $leaf_nets {
+    lassign [net_sinks $net] driver sinks
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    set blocks 0
+    foreach sink $sinks {
+      if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+        incr blocks
+      }
+    }
+    if {$blocks > 0} {
+      continue
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$driver getBBox]
+    set distance [ord::dbu_to_microns [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+    if {$distance <= $leaf_reach} {
+      continue
+    }
+    set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    if {$span > $leaf_span} {
+      puts [format "clock leaf %s: buffer %.1f um from its %d sinks, which span %.1f um: left" $name $distance [llength $sinks] $span]
+      continue
+    }
+    set repeater [odb::dbInst_create $block [$driver getMaster] clkrep_$count]
+    set output [odb::dbNet_create $block clkrep_${count}_net]
+    $output setSigType CLOCK
+    foreach sink $sinks {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock leaf %s: repeater clkrep_%d for its %d sinks, %.1f um from its buffer %s" \
+      $name $count [llength $sinks] $distance [$driver getName]]
+    incr count
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      lappend ::repeated_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  puts "clock leaves: $count repeaters"
+}
+
+# The repeated registers' clocks are read early by the wire to the
+# repeater, so their hold is repaired with that much more uncertainty
+# (the SDC's 8 ps and 25 ps), and setup keeps the SDC's 34 ps.
+set repeated_pins {}
+set repeated_hold_uncertainty 33
+set repeated_setup_uncertainty 34
+
+# PORT REGISTERS
+# Then each leaf net whose port registers arrive more than port_band ahead
+# of the mean of all port registers at the slow corner gets a chain of
+# buffers in front of its leaf buffer, placed with it, so that their centre
+# comes to the mean. The chain's nets are timed without wire.
+set port_band 25.0
+set delay_master BUFx4f_ASAP7_75t_L
+
+proc insert_delay {driver count tag} {
+  global delay_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [$driver getLocation] x y
+  set buffers {}
+  set previous $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clkdelay_${tag}_$index]
+    set output [odb::dbNet_create $block clkdelay_${tag}_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set previous $output
+  }
+  $input disconnect
+  $input connect $previous
+  return $buffers
+}
+
+proc remove_delay {driver buffers} {
+  set input [$driver findITerm A]
+  set net [[[lindex $buffers 0] findITerm A] getNet]
+  $input disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $input connect $net
+}
+
+proc port_arrivals {pins label} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    set arrival [corner_arrival $pin slow]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  set values [lsort -real [dict values $arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "port registers of clk, %s: %d from %.1f to %.1f ps, mean %.1f ps" \
+    $label [llength $values] [lindex $values 0] [lindex $values end] $mean]
+  return [list $arrivals $mean]
+}
+
+proc balance_port_leaves {pins} {
+  global port_band out_dir stage
+  set block [ord::get_db_block]
+  lassign [port_arrivals $pins "routed"] arrivals mean
+  # A first guess of 17 ps a stage, then the stage delay that each chain
+  # shows, for up to three rounds.
+  set chains [dict create]
+  foreach round {1 2 3} {
+    set nets [dict create]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[dict exists $arrivals $name]} {
+        dict lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName] [dict get $arrivals $name]
+      }
+    }
+    set changed 0
+    dict for {name values} $nets {
+      set driver ""
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set centre [expr {($low + $high) / 2}]
+      set stages 0
+      set stage_delay 17.0
+      set first $centre
+      if {[dict exists $chains $name]} {
+        lassign [dict get $chains $name] stages buffers first
+        if {$stages > 0 && $centre - $first > 4.0} {
+          set stage_delay [expr {($centre - $first) / $stages}]
+        }
+      }
+      if {$stages == 0 && $low >= $mean - $port_band} {
+        continue
+      }
+      set wanted [expr {max(0, round(($mean - $first) / $stage_delay))}]
+      # No chain may take the net's latest register past the band.
+      while {$wanted > 0 && $high + ($wanted - $stages) * $stage_delay > $mean + $port_band} {
+        incr wanted -1
+      }
+      if {$wanted == $stages} {
+        continue
+      }
+      if {$stages > 0} {
+        remove_delay $driver $buffers
+      }
+      set buffers {}
+      if {$wanted > 0} {
+        set buffers [insert_delay $driver $wanted "${round}_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+      }
+      puts [format "round %d: leaf %s, port registers %.1f to %.1f ps against a mean of %.1f ps: %d delay stages (were %d, %.1f ps a stage)" \
+        $round $name $low $high $mean $wanted $stages $stage_delay]
+      dict set chains $name [list $wanted $buffers $first]
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    lassign [port_arrivals $pins "round $round"] arrivals mean
+  }
+  set added 0
+  dict for {name chain} $chains {
+    incr added [lindex $chain 0]
+  }
+  puts "port registers: $added delay buffers on [dict size $chains] leaf nets"
+  set file [open $out_dir/${stage}_port_registers.txt w]
+  dict for {name arrival} $arrivals {
+    puts $file [format "%s %.1f" $name $arrival]
+  }
+  close $file
+}
+
+# CLOCK GATE ENABLES
+# The top's worst setup path after the first round (-16.4 ps in the flow's
+# timing, commit ffc51f6) ends on the enable of the input clock gate's
+# clone, at 133 ps of slew over the last 35 fF of wire, where the gate's
+# setup time is 77 ps; the repair left it. An enable that misses setup by
+# less than the setup margin and stands further than enable_reach from its
+# driver gets a repeater halfway, which drives the enable alone.
+set enable_reach 40.0
+set enable_master BUFx12f_ASAP7_75t_SL
+
+proc repeat_far_enables {margin} {
+  global enable_reach enable_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $enable_master]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+    if {$slack eq "" || $slack >= $margin} {
+      continue
+    }
+    lassign [net_sinks $net] driver sinks
+    if {$driver eq ""} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$inst getBBox]
+    set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+    set x1 [expr {([$to xMin] + [$to xMax]) / 2}]
+    set y1 [expr {([$to yMin] + [$to yMax]) / 2}]
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance <= $enable_reach} {
+      continue
+    }
+    set repeater [odb::dbInst_create $block $master enarep_$count]
+    set output [odb::dbNet_create $block enarep_${count}_net]
+    $enable disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $enable connect $output
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock gate %s: enable %.1f ps, %.1f um from %s: repeater enarep_%d halfway" \
+      [$inst getName] $slack $distance [$driver getName] $count]
+    incr count
+  }
+  puts "clock gate enables: $count repeaters"
+}
+
+global_route -start_incremental
+if {[llength $eco_port_pins] > 0} {
+  repeat_far_leaves
+  balance_port_leaves $eco_port_pins
+  repeat_far_enables 5.0
+  if {[llength $repeated_pins] > 0} {
+    set pins [get_pins $repeated_pins]
+    set_clock_uncertainty -hold $repeated_hold_uncertainty $pins
+    set_clock_uncertainty -setup $repeated_setup_uncertainty $pins
+    puts "[llength $repeated_pins] repeated clock pins repaired with $repeated_hold_uncertainty ps of hold uncertainty"
+  }
+}
+
+# REPAIR
+# Limits first, then setup with a margin of 5 ps, and hold with the level's
+# margin (ECO_HOLD_MARGIN): 10 ps on the engine, the 4 ps by which sign-off
+# read its hold worse than this extraction and the wires of the added
+# cells; 5 ps on the top, where sign-off and the flow read the same hold
+# (-1.8 ps, flow at commit eff05e8). Hold repair keeps setup: it may not
+# break a path that meets it. The top's hold repair may use the kit's delay
+# cells, as in its clock plan; its design repair may not, since it took
+# HB1xp67 as a repeater on long wires (ECO at commit ffc51f6).
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new, resized and moved cells
+# move.
+set locked {}
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]
+      && $before_location($name) eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $name
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach name $placed {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s (%s) at %.3f %.3f" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# TOUCHED NETS
+# A net is touched when its pins changed, when one of its cells moved or
+# changed master, or when it is new. Global routing redoes their guides.
+set touched {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_master($name)]} {
+    incr new_cells
+  } elseif {$before_master($name) ne [[$inst getMaster] getName] || $before_location($name) ne [$inst getLocation]} {
+    incr changed_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before_net($name)] || $before_net($name) ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+puts [format "eco: %d new cells, %d moved or resized, %d nets touched" \
+  $new_cells $changed_cells [dict size $touched]]
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+
+# DETAILED ROUTE
+# Every signal wire is destroyed and the block is routed again from its
+# guides. The first route leaves wires that run along the M2 pin of a scan
+# flop's SE input and end on an edge of its third iteration's routing
+# windows. Read back, they stop the third iteration of any later route with
+# DRT-1231 (a pin without an access point) on that pin, also with nothing
+# changed (runs/eco.rst). The thread count is pinned so that runs repeat
+# exactly.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed wires destroyed"
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $out_dir/${stage}_drc.rpt \
+  -output_maze $out_dir/${stage}_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $out_dir/${stage}_antennas.rpt
+
+# REPORTS
+# Timing on the new wires is reported by the finishing stage, which
+# extracts them.
+set violations 0
+if {[file exists $out_dir/${stage}_drc.rpt]} {
+  set report_file [open $out_dir/${stage}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report_file]]
+  close $report_file
+}
+set summary [format "design %s stage %s new_cells %d touched_nets %d destroyed_wires %d drc_violations %d repaired yes" \
+  $design $stage $new_cells [dict size $touched] $destroyed $violations]
+puts $summary
+set summary_file [open $out_dir/${stage}_summary.txt w]
+puts $summary_file $summary
+close $summary_file
+
+write_db $out_dir/$::env(ECO_OUTPUT).odb
