@@ -173,21 +173,20 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # ECO
 # A level that names it repairs on its routed wires before the finishing
 # stage (flow/eco.tcl), which then starts from 5_3_eco.odb. TOP_ECO=eco and
-# ENGINE_ECO=eco name it for the top and the engine (the top's is on), and
+# ENGINE_ECO=eco name it for the top and the engine (both off: on the top
+# both rounds below left it worse than routed, runs/top-eco.rst), and
 # ECO_HOLD_MARGIN_<level> sets its hold margin in ps. The stage routes the
 # whole level again at the level's pinned thread count: 25 minutes on the
 # engine at six threads (runs/eco.rst), 81 minutes on the top at twelve.
-# ECO_CLOCK_LEAVES_<level>=1 adds a second round on the first round's
-# routed and extracted result (flow/eco_round.tcl, 5_4_eco.odb), which
-# mends the clock leaves and balances the port registers before it repairs.
-# The first round's own moving of clock leaves (ECO_CLOCK_LEAVES in
-# flow/eco.tcl) stays off: it timed the moves on placement estimates.
-TOP_ECO ?= eco
+# ECO_CLOCK_LEAVES_<level>=1 adds a second round of the same script on the
+# first round's routed and extracted result (5_4_eco.odb), which mends the
+# clock leaves and balances the port registers before it repairs.
+TOP_ECO ?=
 ENGINE_ECO ?=
 ECO_HOLD_MARGIN_dve_engine ?= 10
 ECO_HOLD_MARGIN_dve ?= 5
 ECO_CLOCK_LEAVES_dve_engine ?= 0
-ECO_CLOCK_LEAVES_dve ?= 1
+ECO_CLOCK_LEAVES_dve ?= 0
 define eco_stage
 $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
 	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) 0)
@@ -197,6 +196,7 @@ $(1)/5_3_eco.odb: $(1)/eco.hash
 	  $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || { tail -30 $(1)/eco_extract.log; exit 1; }
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=0 \
+	  ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco ECO_STAGE=eco SPEF_FILE=$(abspath $(1))/eco_before.spef \
 	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cat $(1)/eco_summary.txt
 endef
@@ -206,7 +206,7 @@ FINISH_INPUT_dve_engine = $(call finish_input,$(ENGINE_ECO),$(ECO_CLOCK_LEAVES_d
 FINISH_INPUT_dve = $(call finish_input,$(TOP_ECO),$(ECO_CLOCK_LEAVES_dve))
 
 define eco_round_stage
-$(1)/eco2.hash: $(1)/5_3_eco.odb flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
+$(1)/eco2.hash: $(1)/5_3_eco.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
 	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)))
 
 $(1)/5_4_eco.odb: $(1)/eco2.hash
@@ -215,7 +215,7 @@ $(1)/5_4_eco.odb: $(1)/eco2.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=1 \
 	  ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_STAGE=eco2 SPEF_FILE=$(abspath $(1))/eco2_before.spef \
-	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco_round.tcl > $(1)/eco2.log 2>&1 || { tail -30 $(1)/eco2.log; exit 1; }
+	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco.tcl > $(1)/eco2.log 2>&1 || { tail -30 $(1)/eco2.log; exit 1; }
 	@cat $(1)/eco2_summary.txt
 endef
 

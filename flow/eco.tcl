@@ -1,8 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# ECO ON THE ROUTED DATABASE
-
-read_db $out_dir/5_2_route.odb
+# ECO ON A ROUTED DATABASE
+# ECO_INPUT names the routed database, SPEF_FILE its extraction (flow/
+# extract.tcl, in a session of its own), ECO_OUTPUT the database written
+# and ECO_STAGE the name of its reports. The first round reads 5_2_route;
+# a second round reads the first round's routed result. A level with a
+# clock plan (the top) mends its clock leaves first when ECO_CLOCK_LEAVES
+# is 1, which the Makefile sets for the second round only.
+set stage $::env(ECO_STAGE)
+read_db $out_dir/$::env(ECO_INPUT).odb
 read_repair_views
 set_thread_count $threads
 set block [ord::get_db_block]
@@ -36,11 +42,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # then read the whole block as violating (286,757 violations at 30% of its
 # first iteration on the engine, against 35 without it).
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/eco_before.spef
+  read_spef -corner $corner $::env(SPEF_FILE)
 }
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_before_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_before_hold.rpt
-write_summary eco_before
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_before_hold.rpt
+write_summary ${stage}_before
 
 # TRIGGER
 # Sign-off read the engine's hold 4 ps worse than this extraction did, and
@@ -55,16 +61,16 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 set time_unit [sta::unit_scale time]
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] / $time_unit}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] / $time_unit}]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_before_drv.rpt
-set drv_file [open $out_dir/eco_before_drv.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_before_drv.rpt
+set drv_file [open $out_dir/${stage}_before_drv.rpt]
 set drv_before [regexp -all {\(VIOLATED\)} [read $drv_file]]
 close $drv_file
 if {$setup_before >= 5.0 && $hold_before >= $hold_margin - 2.0 && $drv_before == 0} {
   puts [format "eco: setup %.1f ps, hold %.1f ps and no limit broken need no repair" $setup_before $hold_before]
-  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_setup.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/eco_hold.rpt
-  write_summary eco " new_cells 0 touched_nets 0 repaired no"
-  write_db $out_dir/5_3_eco.odb
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_hold.rpt
+  write_summary $stage " new_cells 0 touched_nets 0 repaired no"
+  write_db $out_dir/$::env(ECO_OUTPUT).odb
   exit
 }
 
@@ -97,30 +103,25 @@ foreach net [$block getNets] {
 }
 
 # CLOCK LEAVES
-# A level with a clock plan (the top: flow/clock_top.tcl) mends its leaf
-# nets here, ahead of the repair. On the top's routed database (flow at
-# commit eff05e8), eight leaf buffers of the input clock gate stood at the
-# spine, 60 to 90 um from the slot registers that they clock at the west
-# edge: those registers had 144 to 227 ps of clock slew at the typical
-# corner against 60, and the long wires made them late by up to 76 ps, so
-# that moving the buffers alone makes them early against the port
-# reference. Each leaf buffer that stands further than eco_leaf_reach from
-# its sinks' centre goes to that centre; then each leaf net whose port
-# registers arrive more than eco_port_band ahead of the mean of all port
-# registers gets a chain of buffers in front of its leaf buffer.
+# On the top's routed database (flow at commit eff05e8), eight leaf buffers
+# of the input clock gate stood at the spine, 60 to 110 um from the slot
+# registers that they clock at the west edge: those registers had 144 to
+# 227 ps of clock slew at the typical corner against 60 ps. Each leaf net
+# whose buffer stands further than leaf_reach from its sinks' centre, and
+# whose sinks lie within leaf_span, gets a repeater at that centre, which
+# takes over its sinks. Moving the buffer instead lengthens the net above
+# it, which delays the buffer's siblings too. Leaves that reach a hardened
+# block are left to the clock plan.
 #
-# The routed wires' parasitics do not follow a moved cell, so the change of
-# each arrival is taken from placement estimates before and after the edit
-# and added to the arrival on the routed wires. The routed parasitics are
-# read again afterwards: the moved leaves then keep their old, longer wires
-# for the repair below, which reads their registers' clocks late, and the
+# The routed wires' parasitics do not follow the change: the repeater's
+# input is timed without the wire that leads to it (about 100 um on the
+# input clock's leaves), and its output without wire, so that this session
+# reads the repeated registers' clocks early by that wire's delay. The
 # finishing stage extracts the new wires.
-set eco_leaf_reach 25.0
-set eco_leaf_span 40.0
-set eco_port_band 25.0
-set eco_delay_master BUFx4f_ASAP7_75t_L
+set leaf_reach 25.0
+set leaf_span 40.0
 
-proc eco_net_sinks {net} {
+proc net_sinks {net} {
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -136,90 +137,88 @@ proc eco_net_sinks {net} {
   return [list $driver $sinks]
 }
 
-proc eco_register_clock_nets {} {
-  set nets [dict create]
+proc repeat_far_leaves {} {
+  global leaf_reach leaf_span
+  set block [ord::get_db_block]
+  set leaf_nets [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
-    dict set nets [$net getName] $net
+    dict set leaf_nets [$net getName] $net
   }
-  return [dict values $nets]
-}
-
-proc eco_move_far_leaves {} {
-  global eco_leaf_reach eco_leaf_span
-  set moved 0
-  foreach net [eco_register_clock_nets] {
-    lassign [eco_net_sinks $net] driver sinks
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+  set count 0
+  dict for {name net} $leaf_nets {
+    lassign [net_sinks $net] driver sinks
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    set blocks 0
+    foreach sink $sinks {
+      if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+        incr blocks
+      }
+    }
+    if {$blocks > 0} {
       continue
     }
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-      incr sum_x [lindex $sink 1]
-      incr sum_y [lindex $sink 2]
-    }
-    set x [expr {$sum_x / [llength $sinks]}]
-    set y [expr {$sum_y / [llength $sinks]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set box [$driver getBBox]
     set distance [ord::dbu_to_microns [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
-    if {$distance <= $eco_leaf_reach} {
+    if {$distance <= $leaf_reach} {
       continue
     }
     set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-    if {$span > $eco_leaf_span} {
-      puts [format "clock leaf %s: buffer %.1f um from its %d sinks, which span %.1f um: left" \
-        [$net getName] $distance [llength $sinks] $span]
+    if {$span > $leaf_span} {
+      puts [format "clock leaf %s: buffer %.1f um from its %d sinks, which span %.1f um: left" $name $distance [llength $sinks] $span]
       continue
     }
-    puts [format "clock leaf %s: buffer %s moved %.1f um to its %d sinks" [$net getName] [$driver getName] $distance [llength $sinks]]
-    $driver setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-    incr moved
-  }
-  return $moved
-}
-
-proc eco_arrivals {pins} {
-  set arrivals [dict create]
-  foreach pin $pins {
-    set arrival [corner_arrival $pin slow]
-    if {$arrival ne ""} {
-      dict set arrivals [get_full_name $pin] $arrival
+    set repeater [odb::dbInst_create $block [$driver getMaster] clkrep_$count]
+    set output [odb::dbNet_create $block clkrep_${count}_net]
+    $output setSigType CLOCK
+    foreach sink $sinks {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock leaf %s: repeater clkrep_%d for its %d sinks, %.1f um from its buffer %s" \
+      $name $count [llength $sinks] $distance [$driver getName]]
+    incr count
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      lappend ::repeated_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  return $arrivals
+  puts "clock leaves: $count repeaters"
 }
 
-# Arrival on the routed wires plus the change that the placement estimates
-# show.
-proc eco_predicted {routed before after} {
-  set predicted [dict create]
-  dict for {name arrival} $routed {
-    if {[dict exists $before $name] && [dict exists $after $name]} {
-      dict set predicted $name [expr {$arrival + [dict get $after $name] - [dict get $before $name]}]
-    }
-  }
-  return $predicted
-}
+# The repeated registers' clocks are read early by the wire to the
+# repeater, so their hold is repaired with that much more uncertainty
+# (the SDC's 8 ps and 25 ps), and setup keeps the SDC's 34 ps.
+set repeated_pins {}
+set repeated_hold_uncertainty 33
+set repeated_setup_uncertainty 34
 
-proc eco_spread {label arrivals} {
-  set values [lsort -real [dict values $arrivals]]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "port registers of clk, %s: %d from %.1f to %.1f ps, mean %.1f ps" \
-    $label [llength $values] [lindex $values 0] [lindex $values end] $mean]
-  return $mean
-}
+# PORT REGISTERS
+# Then each leaf net whose port registers arrive more than port_band ahead
+# of the mean of all port registers at the slow corner gets a chain of
+# buffers in front of its leaf buffer, placed with it, so that their centre
+# comes to the mean. The chain's nets are timed without wire.
+set port_band 25.0
+set delay_master BUFx4f_ASAP7_75t_L
 
-proc eco_insert_delay {driver count tag} {
-  global eco_delay_master
+proc insert_delay {driver count tag} {
+  global delay_master
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $eco_delay_master]
+  set master [[ord::get_db] findMaster $delay_master]
   set input [$driver findITerm A]
   set net [$input getNet]
   lassign [$driver getLocation] x y
@@ -241,11 +240,9 @@ proc eco_insert_delay {driver count tag} {
   return $buffers
 }
 
-proc eco_remove_delay {driver buffers} {
-  set block [ord::get_db_block]
+proc remove_delay {driver buffers} {
   set input [$driver findITerm A]
-  set first [[lindex $buffers 0] findITerm A]
-  set net [$first getNet]
+  set net [[[lindex $buffers 0] findITerm A] getNet]
   $input disconnect
   foreach buffer $buffers {
     set output [[$buffer findITerm Y] getNet]
@@ -255,36 +252,44 @@ proc eco_remove_delay {driver buffers} {
   $input connect $net
 }
 
-proc eco_clock_leaves {} {
-  global eco_port_band out_dir eco_port_pins
-  set pins $eco_port_pins
-  set routed [eco_arrivals $pins]
-  eco_spread "routed" $routed
-  estimate_parasitics -placement
-  set before [eco_arrivals $pins]
-  set moved [eco_move_far_leaves]
-  estimate_parasitics -placement
-  set predicted [eco_predicted $routed $before [eco_arrivals $pins]]
-  set mean [eco_spread "leaf buffers moved" $predicted]
+proc port_arrivals {pins label} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    set arrival [corner_arrival $pin slow]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  set values [lsort -real [dict values $arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "port registers of clk, %s: %d from %.1f to %.1f ps, mean %.1f ps" \
+    $label [llength $values] [lindex $values 0] [lindex $values end] $mean]
+  return [list $arrivals $mean]
+}
 
-  # DELAY CHAINS
-  # A first guess of 18 ps a stage, then the stage delay that each chain
+proc balance_port_leaves {pins} {
+  global port_band out_dir stage
+  set block [ord::get_db_block]
+  lassign [port_arrivals $pins "routed"] arrivals mean
+  # A first guess of 17 ps a stage, then the stage delay that each chain
   # shows, for up to three rounds.
   set chains [dict create]
   foreach round {1 2 3} {
     set nets [dict create]
     foreach pin $pins {
       set name [get_full_name $pin]
-      if {![dict exists $predicted $name]} {
-        continue
+      if {[dict exists $arrivals $name]} {
+        dict lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName] [dict get $arrivals $name]
       }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict lappend nets [$net getName] [dict get $predicted $name]
     }
     set changed 0
     dict for {name values} $nets {
-      set net [[ord::get_db_block] findNet $name]
-      lassign [eco_net_sinks $net] driver sinks
+      set driver ""
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         continue
       }
@@ -292,34 +297,33 @@ proc eco_clock_leaves {} {
       set high [tcl::mathfunc::max {*}$values]
       set centre [expr {($low + $high) / 2}]
       set stages 0
-      set stage_delay 18.0
+      set stage_delay 17.0
+      set first $centre
       if {[dict exists $chains $name]} {
         lassign [dict get $chains $name] stages buffers first
         if {$stages > 0 && $centre - $first > 4.0} {
           set stage_delay [expr {($centre - $first) / $stages}]
         }
-      } else {
-        set first $centre
       }
-      if {$stages == 0 && $low >= $mean - $eco_port_band} {
+      if {$stages == 0 && $low >= $mean - $port_band} {
         continue
       }
       set wanted [expr {max(0, round(($mean - $first) / $stage_delay))}]
-      # No chain may push the net's latest register past the band.
-      while {$wanted > 0 && $high + ($wanted - $stages) * $stage_delay > $mean + $eco_port_band} {
+      # No chain may take the net's latest register past the band.
+      while {$wanted > 0 && $high + ($wanted - $stages) * $stage_delay > $mean + $port_band} {
         incr wanted -1
       }
       if {$wanted == $stages} {
         continue
       }
       if {$stages > 0} {
-        eco_remove_delay $driver $buffers
+        remove_delay $driver $buffers
       }
       set buffers {}
       if {$wanted > 0} {
-        set buffers [eco_insert_delay $driver $wanted "${round}_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+        set buffers [insert_delay $driver $wanted "${round}_[regsub -all {[^A-Za-z0-9_]} $name _]"]
       }
-      puts [format "round %d: leaf %s, port registers %.1f to %.1f ps against a mean of %.1f: %d delay stages (were %d, %.1f ps a stage)" \
+      puts [format "round %d: leaf %s, port registers %.1f to %.1f ps against a mean of %.1f ps: %d delay stages (were %d, %.1f ps a stage)" \
         $round $name $low $high $mean $wanted $stages $stage_delay]
       dict set chains $name [list $wanted $buffers $first]
       incr changed
@@ -327,32 +331,88 @@ proc eco_clock_leaves {} {
     if {$changed == 0} {
       break
     }
-    estimate_parasitics -placement
-    set predicted [eco_predicted $routed $before [eco_arrivals $pins]]
-    set mean [eco_spread "round $round" $predicted]
+    lassign [port_arrivals $pins "round $round"] arrivals mean
   }
   set added 0
   dict for {name chain} $chains {
     incr added [lindex $chain 0]
   }
-  puts "clock leaves: $moved leaf buffers moved, $added delay buffers on [dict size $chains] leaf nets"
-  set file [open $out_dir/eco_clock.txt w]
-  dict for {name arrival} $predicted {
+  puts "port registers: $added delay buffers on [dict size $chains] leaf nets"
+  set file [open $out_dir/${stage}_port_registers.txt w]
+  dict for {name arrival} $arrivals {
     puts $file [format "%s %.1f" $name $arrival]
   }
   close $file
-
-  # The routed wires again, for the repair.
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_before.spef
-  }
 }
 
+# CLOCK GATE ENABLES
+# The top's worst setup path after the first round (-16.4 ps in the flow's
+# timing, commit ffc51f6) ends on the enable of the input clock gate's
+# clone, at 133 ps of slew over the last 35 fF of wire, where the gate's
+# setup time is 77 ps; the repair left it. An enable that misses setup by
+# less than the setup margin and stands further than enable_reach from its
+# driver gets a repeater halfway, which drives the enable alone.
+set enable_reach 40.0
+set enable_master BUFx12f_ASAP7_75t_SL
+
+proc repeat_far_enables {margin} {
+  global enable_reach enable_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $enable_master]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+    if {$slack eq "" || $slack >= $margin} {
+      continue
+    }
+    lassign [net_sinks $net] driver sinks
+    if {$driver eq ""} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$inst getBBox]
+    set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+    set x1 [expr {([$to xMin] + [$to xMax]) / 2}]
+    set y1 [expr {([$to yMin] + [$to yMax]) / 2}]
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance <= $enable_reach} {
+      continue
+    }
+    set repeater [odb::dbInst_create $block $master enarep_$count]
+    set output [odb::dbNet_create $block enarep_${count}_net]
+    $enable disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $enable connect $output
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock gate %s: enable %.1f ps, %.1f um from %s: repeater enarep_%d halfway" \
+      [$inst getName] $slack $distance [$driver getName] $count]
+    incr count
+  }
+  puts "clock gate enables: $count repeaters"
+}
+
+global_route -start_incremental
 if {[llength $eco_port_pins] > 0} {
-  global_route -start_incremental
-  eco_clock_leaves
-} else {
-  global_route -start_incremental
+  repeat_far_leaves
+  balance_port_leaves $eco_port_pins
+  repeat_far_enables 5.0
+  if {[llength $repeated_pins] > 0} {
+    set pins [get_pins $repeated_pins]
+    set_clock_uncertainty -hold $repeated_hold_uncertainty $pins
+    set_clock_uncertainty -setup $repeated_setup_uncertainty $pins
+    puts "[llength $repeated_pins] repeated clock pins repaired with $repeated_hold_uncertainty ps of hold uncertainty"
+  }
 }
 
 # REPAIR
@@ -361,14 +421,15 @@ if {[llength $eco_port_pins] > 0} {
 # read its hold worse than this extraction and the wires of the added
 # cells; 5 ps on the top, where sign-off and the flow read the same hold
 # (-1.8 ps, flow at commit eff05e8). Hold repair keeps setup: it may not
-# break a path that meets it. The top may use the kit's delay cells, as in
-# its clock plan.
-if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-}
+# break a path that meets it. The top's hold repair may use the kit's delay
+# cells, as in its clock plan; its design repair may not, since it took
+# HB1xp67 as a repeater on long wires (ECO at commit ffc51f6).
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -skip_pin_swap
+if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
@@ -454,26 +515,26 @@ foreach net [$block getNets] {
 puts "eco: $destroyed wires destroyed"
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
-  -output_drc $out_dir/eco_drc.rpt \
-  -output_maze $out_dir/eco_maze.log \
+  -output_drc $out_dir/${stage}_drc.rpt \
+  -output_maze $out_dir/${stage}_maze.log \
   -drc_report_iter_step 10 \
   -verbose 1
-check_antennas -report_file $out_dir/eco_antennas.rpt
+check_antennas -report_file $out_dir/${stage}_antennas.rpt
 
 # REPORTS
 # Timing on the new wires is reported by the finishing stage, which
 # extracts them.
 set violations 0
-if {[file exists $out_dir/eco_drc.rpt]} {
-  set report_file [open $out_dir/eco_drc.rpt]
+if {[file exists $out_dir/${stage}_drc.rpt]} {
+  set report_file [open $out_dir/${stage}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report_file]]
   close $report_file
 }
-set summary [format "design %s stage eco new_cells %d touched_nets %d destroyed_wires %d drc_violations %d repaired yes" \
-  $design $new_cells [dict size $touched] $destroyed $violations]
+set summary [format "design %s stage %s new_cells %d touched_nets %d destroyed_wires %d drc_violations %d repaired yes" \
+  $design $stage $new_cells [dict size $touched] $destroyed $violations]
 puts $summary
-set summary_file [open $out_dir/eco_summary.txt w]
+set summary_file [open $out_dir/${stage}_summary.txt w]
 puts $summary_file $summary
 close $summary_file
 
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$::env(ECO_OUTPUT).odb

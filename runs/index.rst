@@ -274,3 +274,25 @@ exist.
      - 0 after iteration 4
      - 23,041 cells, 9 hold buffers
      - :doc:`eco`
+   * - top eco, round 1
+     - ``ffc51f6`` on the ``eff05e8`` database
+     - dve
+     - ECO stage, finishing stage, sign-off (not recorded)
+     - -1.2 (sign-off)
+     - -1.2
+     - +5.3
+     - 
+     - 0
+     - 51,223 cells; 13 capacitance and 43 slew pins over
+     - :doc:`top-eco`
+   * - top eco, round 2
+     - ``131ba8b`` on round 1's database
+     - dve
+     - second ECO round, finishing stage, sign-off (not recorded)
+     - -45.5 (sign-off)
+     - -45.5
+     - -16.6
+     - 
+     - 0
+     - 51,326 cells; clock slew 74.8 ps on 7 pins, port skew 57.1 ps
+     - :doc:`top-eco`

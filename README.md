@@ -36,11 +36,11 @@ Figures are from this session's run and its sign-off runs (`runs/top-signoff.rst
 
 - Top setup: `rast_valid` into the input clock gate's clone, -3.4 ps. The gate sits high in the tree and is clocked about 200 ps ahead of the port's reference, the structure that `shd_ready` had. The drain gates passed once their registers took their hold delay at their own D pins (`flow/clock_top.tcl`); the input gate needs a later clock beside its registers.
 - Top hold: -1.8 ps on two TAP status-shift registers on `tck`; not traced.
-- Port registers: the flow's balancing moved 86 early slot registers onto late leaf buffers, but once routed they still arrived 73.7 ps ahead of the mean, and those leaf nets broke the clock slew limit at TT (227.4 ps). The balancing needs leaf nets of bounded size, like the `tck` leaves, which now pass.
+- Port registers and clock slew: eight leaf buffers of the input clock gate stand at the spine, 60 to 110 um from the slot registers that they clock at the west edge, which gives those registers 144 to 227 ps of clock slew at TT; the flow's balancing left 64 slot registers 73.7 ps ahead of the mean. Repeaters at those leaves and delay chains ahead of early leaves, tried as an ECO round (`runs/top-eco.rst`), took the clock slew to 74.8 ps on 7 pins (a spread `ring_clk` leaf) and the port skew to 57.1 ps against 56.1, with registers now late by the repeaters' input wire, which that round did not time.
 - 34 pins over the signal slew limit at SS (worst 447.1 ps on an output port buffer's input) after a 20% margin at global route.
 - Hold cells: the engine took 5,365 (22.7% of its cells) and the top 14,564 (28.4%); most sit on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`). A 1 um penalty on branch changes in the chain order saved a fifth of the engine's for 11% more scan wire (`runs/scan.rst`); it is not in the flow.
 - The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
-- The ECO stage routes the whole level again from its guides; on a copy of the rebuild's engine it added 9 hold buffers and routed clean in 27 min at six threads (`runs/eco.rst`). It has not run on the top and is off for both levels.
+- The ECO stage (`flow/eco.tcl`) repairs a routed level and routes it again from its guides. Two rounds on the top's routed database (commits `ffc51f6` and `131ba8b`, `runs/top-eco.rst`) fixed its hold (-1.8 to +5.3 ps) and brought setup to -1.2 ps in the first round, but the first round's design repair took delay cells as wire repeaters (13 pins over their 23 fF, slew up to 940 ps), and the second round's repeaters on far clock leaves and port-register delay chains came with a repeater on the clock-gate enable that legalization put 110 um from its pin (setup -62 ps) and scan hops left at -16.4 ps of hold. Both are off by default, so `make signoff` builds the top as routed; the first round's delay cells are now barred from the design repair.
 - Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`).
 - For the next run: M8 straps at 5.4 um, which took the rebuild's redrawn grid from 1.90% to 1.43% of VSS drop (`runs/ir-trial.rst`), and clock buffers named apart from their nets in the clock plan itself rather than at the finishing stage.
 
