@@ -19,8 +19,48 @@ set engine_clock_lead 120
 set engine_clock_master dve_engine
 set engine_buffer BUFx12f_ASAP7_75t_L
 
+# CLOCK-GATE CLONES
+# The scan stage's design repair clones the input clock gate for its fanout
+# and places the clone beside its share of the slot registers: in the flow
+# at commit eff05e8 it stood in a west channel at (40.7, 156.1) um, 170 um
+# from the source of its enable, and missed setup there by 3.4 ps at
+# sign-off (-109.6 ps at commit 2a7f6ac), while the original gate in the
+# spine passed. The tree builder fans a gated clock out on its own, so each
+# clone's registers go back on the original gate before the build.
+proc merge_gate_clones {} {
+  set block [ord::get_db_block]
+  set merged 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]
+        || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+      error "clock gate clone [$inst getName] has no original $original_name"
+    }
+    set target [[$original findITerm GCLK] getNet]
+    set clone_net [[$inst findITerm GCLK] getNet]
+    if {$target eq "NULL" || $clone_net eq "NULL"} {
+      error "clock gate [$inst getName] or its original has no output net"
+    }
+    foreach iterm [$clone_net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $target
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    incr merged
+  }
+  puts "clock gate clones merged into their originals: $merged"
+}
+
 proc clock_plan_before {} {
   global engine_clock_master engine_clock_pins
+  merge_gate_clones
   set block [ord::get_db_block]
   set engine_clock_pins {}
   foreach inst [$block getInsts] {
@@ -173,12 +213,21 @@ proc build_engine_head {} {
   return $net
 }
 
+# Each chain ends in one more buffer beside the engine's clock pin, 2 um
+# from it towards the spine. The stages spread along the path left 45 to
+# 130 um of wire ahead of the north and south engines' pins (flow at commit
+# eff05e8: 134 ps of slew at engine e0's pin at the slow corner), where the
+# engine's views assume a sharp edge; the pin buffer keeps that wire on a
+# buffer's input instead.
 proc build_engine_chain {iterm index stages} {
   global engine_head_net
   set head [net_driver_location $engine_head_net]
   set end [$iterm getBBox]
   set corners [list {*}$head [spine_centre] [box_y $end] [box_x $end] [box_y $end]]
-  lassign [build_chain engine_$index $engine_head_net [path_points $corners $stages]] net buffers
+  set step [ord::microns_to_dbu 2.0]
+  set pin_x [expr {[box_x $end] + ([box_x $end] < [spine_centre] ? $step : -$step)}]
+  set points [concat [path_points $corners $stages] [list $pin_x [box_y $end]]]
+  lassign [build_chain engine_$index $engine_head_net $points] net buffers
   $iterm connect $net
   return $buffers
 }
@@ -208,6 +257,11 @@ proc remove_engine_chain {iterm buffers} {
 # broke the clock slew limit on tck. Each such net is split: its sinks are
 # grouped within the leaf diameter, the driver moves to the largest group,
 # and every other group gets a copy of the driver on the same input net.
+# clk and ring_clk have such nets too (flow at commit eff05e8): the input
+# clock gate's leaf buffers stood in the spine with slot registers up to
+# 94 um away on one net (227 ps of clock slew at the typical corner, 119
+# pins), registers near the spine on the same nets arrived up to 73 ps
+# ahead of the port registers' mean, and one ring_clk leaf spanned 132 um.
 proc repair_clock_leaves {clocks diameter reach} {
   set block [ord::get_db_block]
   set nets {}
@@ -280,7 +334,7 @@ proc repair_clock_leaves {clocks diameter reach} {
     set index 0
     foreach group [lrange $groups 1 end] centre [lrange $centres 1 end] {
       incr index
-      set copy [odb::dbInst_create $block [$driver getMaster] ${name}_leaf_$index]
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_${name}_leaf_$index]
       set output [odb::dbNet_create $block ${name}_leaf_$index]
       $output setSigType CLOCK
       [$copy findITerm A] connect $input
@@ -392,9 +446,8 @@ proc balance_port_registers {clock corner limit} {
         incr sum_x [box_x $box]
         incr sum_y [box_y $box]
       }
-      set copy_name ${name}_late_$round
-      set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
-      set output [odb::dbNet_create $block $copy_name]
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_${name}_late_$round]
+      set output [odb::dbNet_create $block ${name}_late_$round]
       $output setSigType CLOCK
       [$copy findITerm A] connect $net
       [$copy findITerm Y] connect $output
@@ -461,7 +514,7 @@ proc plan_hold_guard {} {
 
 proc clock_plan_after {} {
   global engine_clock_pins engine_clock_lead out_dir
-  repair_clock_leaves {tck} 20 30
+  repair_clock_leaves {tck clk ring_clk} 20 30
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -505,7 +558,9 @@ proc clock_plan_after {} {
   }
   detailed_placement
   estimate_parasitics -placement
-  balance_port_registers clk slow 40
+  # The limit leaves 26 ps of the 56.1 ps at sign-off for the difference
+  # between these estimated wires and the routed ones.
+  balance_port_registers clk slow 30
   puts [format "clk: mean register arrival %.1f ps" [lindex [mean_register_arrival clk] 0]]
   write_db $out_dir/4_cts_tree.odb
 
