@@ -20,47 +20,54 @@ set engine_clock_master dve_engine
 set engine_buffer BUFx12f_ASAP7_75t_L
 
 # CLOCK-GATE CLONES
-# The scan stage's design repair clones the input clock gate for its fanout
-# and places the clone beside its share of the slot registers: in the flow
-# at commit eff05e8 it stood in a west channel at (40.7, 156.1) um, 170 um
-# from the source of its enable, and missed setup there by 3.4 ps at
-# sign-off (-109.6 ps at commit 2a7f6ac), while the original gate in the
-# spine passed. The tree builder fans a gated clock out on its own, so each
-# clone's registers go back on the original gate before the build.
-proc merge_gate_clones {} {
+# The tree builder clones the input clock gate and places the clone at the
+# centre of its share of the slot registers: in the flow at commit eff05e8
+# in a west channel at (40.7, 156.1) um, 170 um from the source of its
+# enable in the spine, where it missed setup by 3.4 ps at sign-off (-109.6
+# ps at commit 2a7f6ac) behind 133 ps of slew at the pin, while the original
+# gate in the spine passed. Each clone moves to the column of its enable's
+# driver at the height of its own subtree's root, which shortens the enable
+# by the width of the west channel and engine and leaves the gated clock's
+# root wire short.
+proc place_gate_clones {} {
   set block [ord::get_db_block]
-  set merged 0
+  set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]
-        || ![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set original [$block findInst $original_name]
-    if {$original eq "NULL"} {
-      error "clock gate clone [$inst getName] has no original $original_name"
+    set enable [[$inst findITerm ENA] getNet]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$enable eq "NULL" || $output eq "NULL"} {
+      error "clock gate clone [$inst getName] has no enable or output net"
     }
-    set target [[$original findITerm GCLK] getNet]
-    set clone_net [[$inst findITerm GCLK] getNet]
-    if {$target eq "NULL" || $clone_net eq "NULL"} {
-      error "clock gate [$inst getName] or its original has no output net"
-    }
-    foreach iterm [$clone_net getITerms] {
+    lassign [net_driver_location $enable] driver_x driver_y
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
       if {[$iterm getInst] eq $inst} {
         continue
       }
-      $iterm disconnect
-      $iterm connect $target
+      incr sum_y [box_y [[$iterm getInst] getBBox]]
+      incr count
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $clone_net
-    incr merged
+    if {$count == 0} {
+      error "clock gate clone [$inst getName] drives nothing"
+    }
+    set box [$inst getBBox]
+    set old_x [box_x $box]
+    set old_y [box_y $box]
+    set y [expr {$sum_y / $count}]
+    $inst setLocation [expr {$driver_x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    puts [format "clock gate clone %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
+      [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$driver_x / 1000.0}] [expr {$y / 1000.0}]]
+    incr moved
   }
-  puts "clock gate clones merged into their originals: $merged"
+  puts "clock gate clones moved: $moved"
 }
 
 proc clock_plan_before {} {
   global engine_clock_master engine_clock_pins
-  merge_gate_clones
   set block [ord::get_db_block]
   set engine_clock_pins {}
   foreach inst [$block getInsts] {
@@ -267,7 +274,12 @@ proc repair_clock_leaves {clocks diameter reach} {
   set nets {}
   foreach clock $clocks {
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      # The engines' clock pins are off their nets until their chains exist.
+      set pin_net [get_nets -quiet -of_objects $pin]
+      if {[llength $pin_net] == 0} {
+        continue
+      }
+      set net [$block findNet [get_full_name $pin_net]]
       if {$net ne "NULL"} {
         dict set nets [$net getName] $net
       }
@@ -286,7 +298,10 @@ proc repair_clock_leaves {clocks diameter reach} {
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+    # A net into an engine's pin is left to the tree builder: the engine's
+    # centre says nothing of where its pin is.
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0
+        || [llength [lsearch -all -inline -exact [lmap sink $sinks {[[[lindex $sink 0] getInst] getMaster] isBlock}] 1]] > 0} {
       continue
     }
     set limit [ord::microns_to_dbu $diameter]
@@ -514,6 +529,7 @@ proc plan_hold_guard {} {
 
 proc clock_plan_after {} {
   global engine_clock_pins engine_clock_lead out_dir
+  place_gate_clones
   repair_clock_leaves {tck clk ring_clk} 20 30
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
