@@ -275,14 +275,12 @@ proc repair_clock_leaves {clocks diameter reach} {
   foreach clock $clocks {
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       # The engines' clock pins are off their nets until their chains exist.
-      set pin_net [get_nets -quiet -of_objects $pin]
-      if {[llength $pin_net] == 0} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set net [$block findNet [get_full_name $pin_net]]
-      if {$net ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
     }
   }
   set split 0
