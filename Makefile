@@ -173,15 +173,16 @@ images: $(ENGINE)/3_place.png $(TOP)/3_place.png
 # ECO
 # A level that names it repairs on its routed wires before the finishing
 # stage (flow/eco.tcl), which then starts from 5_3_eco.odb. TOP_ECO=eco and
-# ENGINE_ECO=eco name it for the top and the engine (both off: on the top
-# both rounds below left it worse than routed, runs/top-eco.rst), and
+# ENGINE_ECO=eco name it for the top and the engine. The top runs its first
+# round, which repairs hold and the slew of routed wires (runs/top-eco.rst);
+# the engine, signed off as routed, runs none.
 # ECO_HOLD_MARGIN_<level> sets its hold margin in ps. The stage routes the
 # whole level again at the level's pinned thread count: 25 minutes on the
 # engine at six threads (runs/eco.rst), 81 minutes on the top at twelve.
 # ECO_CLOCK_LEAVES_<level>=1 adds a second round of the same script on the
 # first round's routed and extracted result (5_4_eco.odb), which mends the
 # clock leaves and balances the port registers before it repairs.
-TOP_ECO ?=
+TOP_ECO ?= eco
 ENGINE_ECO ?=
 ECO_HOLD_MARGIN_dve_engine ?= 10
 ECO_HOLD_MARGIN_dve ?= 5

@@ -2,6 +2,15 @@
 set_clock_uncertainty -setup 34 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# ENGINE VIEWS
+# write_timing_model writes the engines' arcs without derate, and the 5%
+# inside an engine came to 18 ps on an L2 input in flat timing (commit
+# eff05e8). Where the engines are views, their clock pins take 20 ps more
+# setup uncertainty for it.
+if {![get_property [get_cells u_engine_e0] is_hierarchical]} {
+  set_clock_uncertainty -setup 54 [get_pins {u_engine_*/clk u_engine_*/ring_clk}]
+}
+
 # VARIATION
 # The SRAMs sit inside the engines, whose views have every corner.
 set_timing_derate -early 0.95

@@ -17,6 +17,21 @@ rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 source $platform_dir/setRC.tcl
 
+# PIN TRANSITIONS
+# write_timing_model gives each input scalar arcs, taken at the transition
+# set here, or at 0 ps without one. The slow view takes the 110 ps that the
+# L2 bus reaches at the north engines' pins in the routed top (108.7 ps at
+# e0's l2_in_data[144] at commit eff05e8), which cost that path 33 ps inside
+# the engine in flat timing and none in a 0 ps view. The fast view keeps its
+# inputs sharp, the early case for hold. Clock pins take the 30 ps of a
+# buffer beside the pin.
+set clock_sources {}
+foreach clock [all_clocks] {
+  lappend clock_sources {*}[get_property $clock sources]
+}
+set_input_transition [expr {$corner eq "slow" ? 110 : 0}] [all_inputs]
+set_input_transition 30 $clock_sources
+
 # PARASITICS
 if {$source eq "6_final"} {
   read_spef $out_dir/6_final.spef
