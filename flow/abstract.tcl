@@ -25,12 +25,8 @@ source $platform_dir/setRC.tcl
 # the engine in flat timing and none in a 0 ps view. The fast view keeps its
 # inputs sharp, the early case for hold. Clock pins take the 30 ps of a
 # buffer beside the pin.
-set clock_sources {}
-foreach clock [all_clocks] {
-  lappend clock_sources {*}[get_property $clock sources]
-}
 set_input_transition [expr {$corner eq "slow" ? 110 : 0}] [all_inputs]
-set_input_transition 30 $clock_sources
+set_input_transition 30 [get_ports {clk ring_clk}]
 
 # PARASITICS
 if {$source eq "6_final"} {
