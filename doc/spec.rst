@@ -681,13 +681,31 @@ Latency and skew
   FF, inside the window of 92 to 143 ps that the engine's views give (its
   inputs want 50 to 104 ps of hold after the pin, its outputs change 161 ps
   after it at the earliest). The L2 inputs from the ports want at least
-  105 ps.
+  105 ps. The chain ends in a buffer 2 um from the pin, so that the pin sees
+  a sharp edge as the engine's views assume. The chains of the north and
+  south engines cannot reach the lead with one stage and a pin buffer, and
+  stand 14 to 38 ps behind it in the flow's estimate.
+* Engine views. The views' arcs are scalar. The slow view is written at
+  110 ps input transition (the L2 bus at the north engines), the fast view
+  at 0 ps, and the clock pins at 30 ps. The views carry no derate, so the
+  top gives the engines' clock pins 20 ps more setup uncertainty, which is
+  the 5% of an engine's own data and clock paths on an L2 input
+  (``runs/flat-timing.rst``).
 * Port registers. Port budgets count from the mean arrival of the top's own
   registers, and each port register must stand within 5% of the period of
   that mean (56.1 ps). The flow hangs every port register that arrives more
-  than 40 ps ahead of the mean on a buffer of its own.
-* ``tck`` and ``ring_clk`` run on the builder's tree. ``tck`` leaf nets that
-  span more than 20 um are split.
+  than 30 ps ahead of the mean at SS on a buffer of its own, which leaves
+  26 ps for the routed wire.
+* Leaf nets. The tree builder hangs groups of registers on upper buffers
+  far away: the input clock gate's leaves stood in the spine with slot
+  registers up to 94 um away on one net. On every clock, a leaf net that
+  spans more than 20 um is split into groups with a buffer each, and a
+  leaf buffer more than 30 um from its registers moves to them.
+* Clock gates. The tree builder clones the input clock gate for its
+  fanout and places the clone among its registers. The clone moves to the
+  column of its enable's driver, at the height of its registers.
+* ``tck`` and ``ring_clk`` run on the builder's tree, with their leaves
+  split as above.
 
 Hold margins
 ------------
