@@ -102,59 +102,6 @@ foreach net [$block getNets] {
   set before_net([$net getName]) [net_signature $net]
 }
 
-# PORT BUFFERS
-# The placer left the input buffers of rast_valid and rast_data[175] in the
-# west channel 150 um south of their pins, and those of ring_in_valid and
-# six ring_in_data bits in the channel of those pins (flow at commit
-# f87d349). rast_valid then crossed 155 um of wire from its pin to its
-# buffer, 96 ps at the slow corner on the way to the input clock gate's
-# enable, the top's worst setup path. An input's only buffer that stands
-# further than port_reach from its pin moves beside it. Clock and scan ports
-# are left, since their first cells belong to the tree and the spine. The
-# moved buffers' wires are timed as they were routed until the finishing
-# stage extracts them again.
-set port_reach 100.0
-
-proc move_port_buffers {reach} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
-        || [regexp {^(scan_|clk$|ring_clk$|tck$)} [$bterm getName]]} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-      continue
-    }
-    set inst [[lindex $iterms 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set pin [$bterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set box [$inst getBBox]
-    set cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($cell_x - $pin_x) + abs($cell_y - $pin_y)}]
-    if {$distance <= [ord::microns_to_dbu $reach]} {
-      continue
-    }
-    set x [expr {max([$core xMin], min([$core xMax] - [$box getDX], $pin_x - [$box getDX] / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$box getDY], $pin_y - [$box getDY] / 2))}]
-    $inst setLocation $x $y
-    puts [format "eco: port buffer %s of %s moved %.1f um to its pin" [$inst getName] [$bterm getName] \
-      [ord::dbu_to_microns $distance]]
-    incr moved
-  }
-  puts "eco: $moved port buffers moved to their pins"
-}
-
-move_port_buffers $port_reach
-
 # CLOCK LEAVES
 # On the top's routed database (flow at commit eff05e8), eight leaf buffers
 # of the input clock gate stood at the spine, 60 to 110 um from the slot
