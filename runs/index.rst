@@ -296,3 +296,25 @@ exist.
      - 0
      - 51,326 cells; clock slew 74.8 ps on 7 pins, port skew 57.1 ps
      - :doc:`top-eco`
+   * - flat timing against the engine's view
+     - ``eff05e8`` files, read again
+     - dve, flat
+     - timing analysis only
+     - -24.5 flat, +12.0 alone (one path)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`flat-timing`
+   * - top, mended clock plan and views
+     - ``f050f47``, from the floorplan
+     - dve
+     - sign-off (recorded at ``07cb783``)
+     - -44.2 (sign-off)
+     - -70.9
+     - +6.2
+     - 0
+     - 0
+     - 50,304 cells; port skew 53.7 ps, clock slew 24.5 ps; 39 slew pins, VDD drop 2.13%
+     - :doc:`top-closure`

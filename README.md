@@ -4,28 +4,28 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 <img src="runs/top-route.png" width="150" alt="routed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The pictures are the routed top level and the routed engine of this session's run (top flow at commit `eff05e8`, engine flow at `80fb2a3`; `runs/top-route.rst`, `runs/engine-route.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
+The pictures are the routed top level and the routed engine (top flow at commit `f050f47`, `runs/top-closure.rst`; engine flow at `80fb2a3`, `runs/engine-route.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 30 checks (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top was built again on the wider engines (207.792 x 615.600 um, 127,917 um2 against 130,000): DRC, LVS, routing, parasitics, gatesim, crossings and the grid pass, the drain clock gates behind `shd_ready` now meet setup, `scan_out` meets its budget, and the supplies, now fed at the bumps, stay within 2.0% (VDD 1.86%, VSS 1.93%). The own checks on the routed levels pass except flat timing of the chip (setup -24.5 ps on the east L2 inputs into engine e0, hold -1.8 ps on the same TAP registers). It is SIGNOFF OPEN with 26 checks passed and misses by small margins: setup -3.4 ps on one endpoint (`rast_valid` into the input clock gate's clone), hold -1.8 ps on two TAP registers, `clk` port skew 73.7 ps against 56.1, clock slew on the input queues' slot registers, and 34 pins over the signal slew limit at SS; each stands in `signoff/pending` with its figure and cause (`runs/top-signoff.rst`). No Release 1.0 was made: its bars need SIGNOFF PASS at both levels. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off.** The engine is signed off at its 46% outline: SIGNOFF PASS with 30 checks, run again at commit `f87d349` with the same figures (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps; `runs/engine-route.rst`, `runs/signoff.csv`). The top (207.792 x 615.600 um, 127,917 um2 against 130,000) was built again from its floorplan with the mended clock plan and engine views of commit `f050f47` (`runs/top-closure.rst`). DRC, LVS, routing, parasitics, gatesim, crossings and the grid pass, and the clock misses of the earlier run are gone: `clk` port skew 53.7 ps against 56.1, clock slew 24.5 ps against 60, hold +6.2 ps. It misses setup by 44.2 ps on the input clock gates' enables (`rast_valid`), output setup by 2.2 ps on `scan_out[12]`, VDD drop by 0.13 points (2.13% against 2.0%) and the signal slew limit on 39 pins at SS; each stands in `signoff/pending` with its figure and cause. Flat timing of the chip fails on the same setup and on hold (-3.9 ps into engine e3). Its recorded sign-off (commit `07cb783`) is SIGNOFF OPEN with 26 checks passed; the figures stand in `runs/signoff.csv`. The flow at the head no longer has that run's ECO move of port buffers (commit `af8aea4`), so a new build will not repeat these figures exactly. No Release 1.0 was made: its bars need SIGNOFF PASS at both levels. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Figures are from this session's run and its sign-off runs (`runs/top-signoff.rst`, `runs/engine-route.rst`, `runs/signoff.csv`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
+Figures are from the sign-off runs of the top built at commit `f050f47` (`runs/top-closure.rst`) and of the engine (`runs/engine-route.rst`), and from `runs/signoff.csv`. Setup is at SS with 5% OCV and 34 ps uncertainty (54 ps at the engines' clock pins, for the derate that their views leave out), hold at FF with 8 ps. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top -3.4 ps on one endpoint, `rast_valid` to `clone_1_u_input_gate.u_icg/ENA` (func, scan_capture and mbist) | engine met; top missed by 3.4 ps, listed |
-| hold | no violation | engine +2.9 ps; top -1.8 ps on two endpoints of `u_tap.status_shift` (every mode, FF) | engine met; top missed, listed |
+| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top -44.2 ps on two endpoints, `rast_valid` to the enables of the input clock gate and its clone (func, scan_capture and mbist), and -2.2 ps on the output `scan_out[12]` | engine met; top missed, listed |
+| hold | no violation | engine +2.9 ps; top +6.2 ps (every mode, FF); flat timing of the chip -3.9 ps into engine e3 | levels met; flat timing missed, listed |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 51,197 routed cells, 85.6% of the spine's rows | met |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,304 routed cells, 85.6% of the spine's rows | met |
 | outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 12,312.5 um2, top 127,916.8 um2 (sign-off goals passed at both levels) | met |
 | engine utilization | 46% | 46.9% routed | met |
 | SLVT share | at most 32% of cells | 0.0% at both levels (`make check-targets`) | met |
 | channels between engines | at most 12 um | 11.856 um | met |
 | routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7; grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at its M6 pins; top fed at its 48 bumps a rail VDD 1.86% (13.0 mV), VSS 1.93% (13.5 mV) at sign-off; split at 1.25 times peak 2.686% VDD and 2.798% VSS (`make check-targets-final`) | met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.309% at its M6 pins; top fed at its 48 bumps a rail VDD 2.13% (14.9 mV), VSS 1.74% (12.2 mV) at sign-off | top VDD missed by 0.13 points, listed |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.54% of the routed signal wire; 3.10% of placed HPWL at the placement stage (listed); shift simulation through the routed netlists of both levels, 45 chains, no error (`make scan-check-final`) | met on routed wire |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`, again at both sign-offs) | met |
@@ -34,15 +34,16 @@ Figures are from this session's run and its sign-off runs (`runs/top-signoff.rst
 
 ## Open items
 
-- Top setup: `rast_valid` into the input clock gate's clone, -3.4 ps. The gate sits high in the tree and is clocked about 200 ps ahead of the port's reference, the structure that `shd_ready` had. The drain gates passed once their registers took their hold delay at their own D pins (`flow/clock_top.tcl`); the input gate needs a later clock beside its registers.
-- Top hold: -1.8 ps on two TAP status-shift registers on `tck`; not traced.
-- Port registers and clock slew: eight leaf buffers of the input clock gate stand at the spine, 60 to 110 um from the slot registers that they clock at the west edge, which gives those registers 144 to 227 ps of clock slew at TT; the flow's balancing left 64 slot registers 73.7 ps ahead of the mean. Repeaters at those leaves and delay chains ahead of early leaves, tried as an ECO round (`runs/top-eco.rst`), took the clock slew to 74.8 ps on 7 pins (a spread `ring_clk` leaf) and the port skew to 57.1 ps against 56.1, with registers now late by the repeaters' input wire, which that round did not time.
-- 34 pins over the signal slew limit at SS (worst 447.1 ps on an output port buffer's input) after a 20% margin at global route.
-- Hold cells: the engine took 5,365 (22.7% of its cells) and the top 14,564 (28.4%); most sit on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`). A 1 um penalty on branch changes in the chain order saved a fifth of the engine's for 11% more scan wire (`runs/scan.rst`); it is not in the flow.
+- Top setup, -44.2 ps at the input clock gate's clone and -26.7 ps at the gate itself, both from `rast_valid`. The gates hang high in the tree, about 180 ps ahead of the port registers' mean, which is the ports' reference. Splitting the leaves moved that mean 29 ps later, and the ECO's move of `rast_valid`'s input buffer to its pin (since taken out) left 217 um of unbuffered wire into the enable logic. What a next run needs is the `rast_valid` pin beside its enable logic, or gates lower in the tree with shallower subtrees (`runs/top-closure.rst`).
+- Pin order on the west edge. The `rast_valid` and `rast_data[175]` pins stand in the upper channel and the ring input pins in the lower one, while the logic of each sits across from its pins. Either the pins or the buffers then carry 150 um of wire.
+- Output setup, -2.2 ps on `scan_out[12]` from engine w3.
+- Signal slew: 39 pins over 320 ps at SS (worst 562.5 ps behind the moved ring input buffers). The ECO round repairs the limits it sees and then routes the whole level again, which makes new ones.
+- VDD drop 2.13% against the top's 2.0% (VSS 1.74%). M8 straps at 5.4 um read 1.43% on the earlier layout (`runs/ir-trial.rst`) and are not yet in the flow, since they change the grid file that the engine shares.
+- Flat timing of the chip: setup as above, and hold -3.9 ps at FF from queue 7 into engine e3, which the top alone reads within its +6.2 ps. The engine's fast view carries no derate, and the top gives the engines' clock pins no hold uncertainty for it (`runs/flat-timing.rst`).
+- Scan distance at the placement stage: 3.07% of placed HPWL against 3%. The routed measure was 2.54% on the earlier run and was not taken on this one.
+- Hold cells: the top now takes 12,514 in its tree and global-route stages (14,167 before). Most sit on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`).
 - The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
-- The ECO stage (`flow/eco.tcl`) repairs a routed level and routes it again from its guides. Two rounds on the top's routed database (commits `ffc51f6` and `131ba8b`, `runs/top-eco.rst`) fixed its hold (-1.8 to +5.3 ps) and brought setup to -1.2 ps in the first round, but the first round's design repair took delay cells as wire repeaters (13 pins over their 23 fF, slew up to 940 ps), and the second round's repeaters on far clock leaves and port-register delay chains came with a repeater on the clock-gate enable that legalization put 110 um from its pin (setup -62 ps) and scan hops left at -16.4 ps of hold. Both are off by default, so `make signoff` builds the top as routed; the first round's delay cells are now barred from the design repair.
-- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`).
-- For the next run: M8 straps at 5.4 um, which took the rebuild's redrawn grid from 1.90% to 1.43% of VSS drop (`runs/ir-trial.rst`), and clock buffers named apart from their nets in the clock plan itself rather than at the finishing stage.
+- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The hand-off views and tables under `doc/tables` come from the earlier run.
 
 ## RTL freeze
 
