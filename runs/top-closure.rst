@@ -154,6 +154,11 @@ What went wrong
 - Slew. The ECO repairs 12 slew limits and then routes the whole level
   again, which makes others. 39 pins read over the limit at the end.
 
+``make check-targets-final`` fails on the VDD split (3.025% at 1.25 times
+peak against 3%, the top's share 2.661% against 2.50%). VSS (2.566%), SLVT,
+engine utilization (46.9%), channels, layers, chain balance and the routed
+scan wire (2.51% against 3%) pass.
+
 Not run: ``scan-check-final`` and the hold report on this layout. The
 run's ``eco.hash`` was rewritten by a make of a later commit, which was
 stopped before it changed any layout file.

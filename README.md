@@ -40,7 +40,7 @@ Figures are from the sign-off runs of the top built at commit `f050f47` (`runs/t
 - Signal slew: 39 pins over 320 ps at SS (worst 562.5 ps behind the moved ring input buffers). The ECO round repairs the limits it sees and then routes the whole level again, which makes new ones.
 - VDD drop 2.13% against the top's 2.0% (VSS 1.74%). M8 straps at 5.4 um read 1.43% on the earlier layout (`runs/ir-trial.rst`) and are not yet in the flow, since they change the grid file that the engine shares.
 - Flat timing of the chip: setup as above, and hold -3.9 ps at FF from queue 7 into engine e3, which the top alone reads within its +6.2 ps. The engine's fast view carries no derate, and the top gives the engines' clock pins no hold uncertainty for it (`runs/flat-timing.rst`).
-- Scan distance at the placement stage: 3.07% of placed HPWL against 3%. The routed measure was 2.54% on the earlier run and was not taken on this one.
+- Scan distance at the placement stage: 3.07% of placed HPWL against 3%. On the routed levels it reads 2.51% of signal wire (`make check-targets-final`), which also fails the VDD split: 3.025% at 1.25 times peak against 3%.
 - Hold cells: the top now takes 12,514 in its tree and global-route stages (14,167 before). Most sit on scan inputs where a chain crosses between clock-gate branches (`runs/hold.rst`).
 - The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
 - Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The hand-off views and tables under `doc/tables` come from the earlier run.
@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 4 min 31 s on a clean clone with an empty HOME at commit `8e6a538`.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 4 min 3 s on a clean clone with an empty HOME at commit `9ef0873`.
 
 Other targets:
 
