@@ -683,8 +683,9 @@ Latency and skew
   after it at the earliest). The L2 inputs from the ports want at least
   105 ps. The chain ends in a buffer 2 um from the pin, so that the pin sees
   a sharp edge as the engine's views assume. The chains of the north and
-  south engines cannot reach the lead with one stage and a pin buffer, and
-  stand 14 to 38 ps behind it in the flow's estimate.
+  south engines stood 9 to 26 ps behind the target in the flow's last
+  estimate, and the routed engine pins led the registers' mean by 101.8 ps
+  at FF (``runs/top-closure.rst``).
 * Engine views. The views' arcs are scalar. The slow view is written at
   110 ps input transition (the L2 bus at the north engines), the fast view
   at 0 ps, and the clock pins at 30 ps. The views carry no derate, so the
