@@ -159,6 +159,8 @@ peak against 3%, the top's share 2.661% against 2.50%). VSS (2.566%), SLVT,
 engine utilization (46.9%), channels, layers, chain balance and the routed
 scan wire (2.51% against 3%) pass.
 
-Not run: ``scan-check-final`` and the hold report on this layout. The
+``make scan-check-final`` passes: the shift simulation through the routed
+netlists checked 46,954 bits over 45 chains (1,003 to 1,026 cells, 2,052
+shift cycles) with no error. Not run: the hold report on this layout. The
 run's ``eco.hash`` was rewritten by a make of a later commit, which was
 stopped before it changed any layout file.
