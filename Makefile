@@ -186,17 +186,25 @@ TOP_ECO ?= eco
 ENGINE_ECO ?=
 ECO_HOLD_MARGIN_dve_engine ?= 10
 ECO_HOLD_MARGIN_dve ?= 5
+# Setup margin in ps, slew and capacitance margins in percent (flow/eco.tcl).
+ECO_SETUP_MARGIN_dve_engine ?= 5
+ECO_SETUP_MARGIN_dve ?= 10
+ECO_SLEW_MARGIN_dve_engine ?= 0
+ECO_SLEW_MARGIN_dve ?= 20
+ECO_CAP_MARGIN_dve_engine ?= 0
+ECO_CAP_MARGIN_dve ?= 10
+ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN_$(1))
 ECO_CLOCK_LEAVES_dve_engine ?= 0
 ECO_CLOCK_LEAVES_dve ?= 0
 define eco_stage
 $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
-	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) 0)
+	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) 0 $$(call ECO_MARGINS,$(2)))
 
 $(1)/5_3_eco.odb: $(1)/eco.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_2_route.odb SPEF_FILE=$(abspath $(1))/eco_before.spef \
 	  $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || { tail -30 $(1)/eco_extract.log; exit 1; }
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=0 \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) $$(call ECO_MARGINS,$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=0 \
 	  ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco ECO_STAGE=eco SPEF_FILE=$(abspath $(1))/eco_before.spef \
 	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cat $(1)/eco_summary.txt
@@ -208,13 +216,13 @@ FINISH_INPUT_dve = $(call finish_input,$(TOP_ECO),$(ECO_CLOCK_LEAVES_dve))
 
 define eco_round_stage
 $(1)/eco2.hash: $(1)/5_3_eco.odb flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(3) $(4) $(5) FORCE
-	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)))
+	$$(call content_hash,$(2) $(ROUTE_THREADS_$(2)) $(ECO_HOLD_MARGIN_$(2)) $$(call ECO_MARGINS,$(2)))
 
 $(1)/5_4_eco.odb: $(1)/eco2.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) INPUT_ODB=$(abspath $(1))/5_3_eco.odb SPEF_FILE=$(abspath $(1))/eco2_before.spef \
 	  $(OPENROAD) flow/extract.tcl > $(1)/eco2_extract.log 2>&1 || { tail -30 $(1)/eco2_extract.log; exit 1; }
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) ROUTE_THREADS=$(ROUTE_THREADS_$(2)) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=1 \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(2)) $$(call ECO_MARGINS,$(2)) CLOCK_PLAN=$(if $(5),$(abspath $(5))) ECO_CLOCK_LEAVES=1 \
 	  ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_STAGE=eco2 SPEF_FILE=$(abspath $(1))/eco2_before.spef \
 	  openroad -no_init -threads $(ROUTE_THREADS_$(2)) -exit flow/eco.tcl > $(1)/eco2.log 2>&1 || { tail -30 $(1)/eco2.log; exit 1; }
 	@cat $(1)/eco2_summary.txt

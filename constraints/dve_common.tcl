@@ -7,8 +7,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # inside an engine came to 18 ps on an L2 input in flat timing (commit
 # eff05e8). Where the engines are views, their clock pins take 20 ps more
 # setup uncertainty for it.
+# The fast view lacks the 5% early derate in the same way: flat timing read
+# hold 10.1 ps worse than the top alone on queue 7's path into engine e3's
+# quad input skid (-3.9 ps against +6.2 ps, flow at commit f050f47), so the
+# engines' clock pins take 10 ps more hold uncertainty where they are views.
 if {![get_property [get_cells u_engine_e0] is_hierarchical]} {
   set_clock_uncertainty -setup 54 [get_pins {u_engine_*/clk u_engine_*/ring_clk}]
+  set_clock_uncertainty -hold 18 [get_pins {u_engine_*/clk u_engine_*/ring_clk}]
 }
 
 # VARIATION

@@ -54,10 +54,22 @@ write_summary ${stage}_before
 # the hold margin less 2 ps (8 ps at the default 10), or a slew, capacitance
 # or fanout limit is broken. Otherwise the routed database goes on
 # unchanged.
-set hold_margin 10
-if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
+#
+# A level may also set margins of its own for the repair below
+# (ECO_SETUP_MARGIN in ps, ECO_SLEW_MARGIN and ECO_CAP_MARGIN in percent);
+# without them the repair takes 5 ps of setup and no design margin, and the
+# trigger reads setup against the setup margin. The top takes 10 ps of setup,
+# 20% of slew and 10% of capacitance: sign-off read scan_out[12] 2.2 ps
+# short after a repair at 5 ps, and 39 slew limits broken after this stage
+# had repaired them and routed the level again (flow at commit f050f47).
+proc eco_margin {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
 }
+set hold_margin [eco_margin ECO_HOLD_MARGIN 10]
+set setup_margin [eco_margin ECO_SETUP_MARGIN 5]
 set time_unit [sta::unit_scale time]
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene slow] max] / $time_unit}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] / $time_unit}]
@@ -65,7 +77,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 set drv_file [open $out_dir/${stage}_before_drv.rpt]
 set drv_before [regexp -all {\(VIOLATED\)} [read $drv_file]]
 close $drv_file
-if {$setup_before >= 5.0 && $hold_before >= $hold_margin - 2.0 && $drv_before == 0} {
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin - 2.0 && $drv_before == 0} {
   puts [format "eco: setup %.1f ps, hold %.1f ps and no limit broken need no repair" $setup_before $hold_before]
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_hold.rpt
@@ -416,7 +428,7 @@ if {[llength $eco_port_pins] > 0} {
 }
 
 # REPAIR
-# Limits first, then setup with a margin of 5 ps, and hold with the level's
+# Limits first, then setup with the setup margin, and hold with the level's
 # margin (ECO_HOLD_MARGIN): 10 ps on the engine, the 4 ps by which sign-off
 # read its hold worse than this extraction and the wires of the added
 # cells; 5 ps on the top, where sign-off and the flow read the same hold
@@ -424,9 +436,16 @@ if {[llength $eco_port_pins] > 0} {
 # break a path that meets it. The top's hold repair may use the kit's delay
 # cells, as in its clock plan; its design repair may not, since it took
 # HB1xp67 as a repeater on long wires (ECO at commit ffc51f6).
-repair_design
+set design_margins {}
+foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {
+  set margin [eco_margin $name 0]
+  if {$margin > 0} {
+    lappend design_margins $flag $margin
+  }
+}
+repair_design {*}$design_margins
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 }

@@ -261,12 +261,21 @@ if {$design eq "dve_engine"} {
   }
 
   # WEST AND EAST PINS
-  # Rasterizer slots enter through the upper and lower west channels, ring,
+  # Rasterizer slot data enter through the upper and lower west channels,
   # TAP, scan and clocks through the middle one. Shader launch leaves through
   # the middle east channel. The scan ports of the north and south engines'
   # chains join the slots in the upper and lower channels: from the middle
   # one, scan_out of engines e3 and w0 missed its budget by up to 79 ps
   # after the tree, most of it wire.
+  # rast_valid and rast_ready enter through the middle channel: their logic
+  # and the input clock gates stand in the spine at its middle height, about
+  # y 337 um, and from the upper channel rast_valid missed the gates' enable
+  # by 44.2 ps behind 218 um of wire (sign-off, flow at commit f050f47).
+  # The ring's data ports enter through the upper channel: the ring goes in
+  # at w0 and out of e0, both in the north row, and from the middle channel
+  # their wires ran 150 um to their logic: the ring's input gates and
+  # output buffers gave most of the 39 slew misses of that run. ring_rst_n,
+  # which reaches all eight engines, stays in the middle.
   proc channel_range {row_above} {
     global die_height core_margin engine_height channel l2_strip
     set top [expr {$die_height - $core_margin - $l2_strip - ($row_above + 1) * $engine_height - $row_above * $channel}]
@@ -278,7 +287,6 @@ if {$design eq "dve_engine"} {
     lappend slot0_pins "rast_data\[$bit\]"
     lappend slot1_pins "rast_data\[[expr {$bit + 176}]\]"
   }
-  lappend slot0_pins rast_valid rast_ready
   set moved_scan_pins {}
   foreach row {0 3} pins {slot0_pins slot1_pins} {
     foreach side {w e} {
@@ -302,9 +310,10 @@ if {$design eq "dve_engine"} {
     }
   }
   puts "scan ports in the upper and lower channels: [llength $moved_scan_pins], middle: [llength $middle_pins]"
-  set_io_pin_constraint -pin_names [get_ports $slot0_pins] -region left:[channel_range 0]
+  set ring_pins [get_ports {ring_in_* ring_out_*}]
+  set_io_pin_constraint -pin_names [concat [get_ports $slot0_pins] $ring_pins] -region left:[channel_range 0]
   set_io_pin_constraint -pin_names [get_ports $slot1_pins] -region left:[channel_range 2]
-  set_io_pin_constraint -pin_names [concat [get_ports {ring_* trst_n tap_* test_mode rst_n}] [get_ports $middle_pins]] \
+  set_io_pin_constraint -pin_names [concat [get_ports {rast_valid rast_ready ring_rst_n trst_n tap_* test_mode rst_n}] [get_ports $middle_pins]] \
     -region left:[channel_range 1]
   set_io_pin_constraint -pin_names [get_ports {shd_*}] -region right:[channel_range 1]
 

@@ -49,7 +49,11 @@ if {$design eq "dve_engine"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 10.800 -offset [format %.3f $m8_offset]
+  # M8 carries no signal, so its straps come twice as often as M9's. Fed at
+  # the bumps, that took VDD from 1.48% to 1.01% and VSS from 1.90% to 1.43%
+  # on a redrawn grid (runs/ir-trial.rst); the routed top at commit f050f47
+  # read 2.13% of VDD drop at 10.8 um.
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 5.400 -offset [format %.3f [expr {fmod($m8_offset, 5.400)}]]
   add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
