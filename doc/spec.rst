@@ -690,8 +690,10 @@ Latency and skew
   110 ps input transition (the L2 bus at the north engines), the fast view
   at 0 ps, and the clock pins at 30 ps. The views carry no derate, so the
   top gives the engines' clock pins 20 ps more setup uncertainty, which is
-  the 5% of an engine's own data and clock paths on an L2 input
-  (``runs/flat-timing.rst``).
+  the 5% of an engine's own data and clock paths on an L2 input, and 10 ps
+  more hold uncertainty (18 ps), the gap that flat timing read on queue 7's
+  path into engine e3 at commit ``f050f47``. With both, flat timing of the
+  chip passes on the top built at ``0cd6206`` (``runs/flat-timing.rst``).
 * Port registers. Port budgets count from the mean arrival of the top's own
   registers, and each port register must stand within 5% of the period of
   that mean (56.1 ps). The flow hangs every port register that arrives more

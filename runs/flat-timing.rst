@@ -90,3 +90,14 @@ What changed
 The new view's setup arc on ``l2_in_data[144]`` is -37.0 ps in place of
 -62.2 ps (rise), so the top's own flow now sees these paths about 25 ps
 tighter, and 20 ps more for the uncertainty.
+
+Top built at commit ``0cd6206``
+===============================
+
+With 18 ps of hold uncertainty at the engines' clock pins where they are
+views (``constraints/dve_common.tcl``), ``make flat-timing`` on the layout
+of :doc:`top-pins` passes in every mode and corner: at SS the worst setup
+reads +8.9 ps flat against the top's own +17.8 ps (func, scan_capture,
+mbist), and hold +4.6 ps (SS) and +5.4 ps (FF) flat against +4.6 and +3.4
+ps. The hold into engine e3's quad input registers that read -3.9 ps flat
+at ``f050f47`` no longer limits.

@@ -174,3 +174,35 @@ The top's GDS now has the LEF's outline. The Liberty files still carry VDD
 and VSS as ordinary input pins, and the SRAM's cell is empty in both GDS
 files, since the kit has no layout for it. The timing arcs rest on the
 SRAM's typical-only view, so they are estimates.
+
+Views of the top built at commit ``0cd6206``
+=============================================
+
+In the build folder of :doc:`top-pins`, ``make handoff-dve_engine
+handoff-dve`` (with make told to keep the engine's floorplan and grid
+stages, as in that record) collected GDS, LEF, Liberty at the slow,
+typical and fast corners (each written in a session of its own corner),
+netlist, SPEF and the SDC of each of the four modes into
+``build/handoff/dve_engine`` and ``build/handoff/dve``. ``make
+handoff-readback`` then read them where they stood, at the commit that
+lands this section. Every read passed. Liberty timing figures rest on the
+SRAM's typical-only view, so they are estimates.
+
+::
+
+  READBACK LEF dve_engine.lef: macro dve_engine 87.696 x 140.400 um, class BLOCK, 1121 signal pins
+    (M6 279, M4 296, M5 546), supply pins VDD VSS
+  READBACK LINK dve: 50539 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LEF dve.lef: macro dve 207.792 x 615.600 um, class BLOCK, 1868 signal pins (M4 419, M5 1092, M6 357),
+    supply pins VDD VSS
+  READBACK LIB dve_slow.lib: cell dve, 1870 pins, 2837 timing arc sets (min clock tree path 4,
+    max clock tree path 4, hold 965, setup 968, Reg Clk to Q 896)
+  READBACK PINS dve: the LEF and the Liberty name the same 1868 signal pins
+  READBACK GDS dve.gds: top cell dve, 207.792 x 615.600 um, 135 cells below the top cell, 44 layers with shapes;
+    8 dve_engine placed; empty: fakeregfile_128x64
+  READBACK GDS outline matches the abstract, 207.792 x 615.600 um
+
+Clock insertion in the top's Liberty (rise/fall, ps, estimates), ``clk``:
+slow 204.4/214.9 to 232.8/244.8, typical 157.7/165.5 to 185.0/198.6, fast
+130.7/136.9 to 158.1/173.6. The SDC files were written but not read back.
+The GDS of this layout carries the DRC markers of :doc:`top-pins`.

@@ -318,3 +318,14 @@ exist.
      - 0
      - 50,304 cells; port skew 53.7 ps, clock slew 24.5 ps; 39 slew pins, VDD drop 2.13%
      - :doc:`top-closure`
+   * - top, west pin order, M8 at 5.4 um
+     - ``0cd6206``, from the floorplan
+     - dve
+     - sign-off (recorded at ``d84179f``)
+     - +33.7 (sign-off)
+     - 0.0
+     - +3.4
+     - 0
+     - 316 V7 markers
+     - 50,531 cells; port skew 49.5 ps; VDD 1.78%, VSS 1.34%; 3 slew pins; flat timing passes
+     - :doc:`top-pins`
