@@ -185,8 +185,11 @@ The three slew pins:
 
 The V7 markers all lie in the middle channel's rows (y 300 to 319 um) under
 the east engines' M7 straps (x 120 to 207 um). At a 5.4 um pitch one M8
-strap crosses the edge of the engines' grid at y 312 um, and pdngen cuts
-the M7-to-M8 arrays of that partial overlap at its default cut pitch. The
+strap (VSS, y 312.392 to 313.992 um) crosses the edge of the engines' grid.
+There the engine grid's M7 strap meets it with a 21 x 7 cut array, and the
+core grid's M5-to-M8 stack of the M5 strap below lands its own V7 cuts
+inside the same box (at (120.2, 312.4) um: ``via7_8_120_364_5_1_340_80``
+inside ``via7_8_544_1600_21_7_78_78``, read from the final database). The
 deck ran on 261 of 1,302 windows, so other rows may hold more.
 
 Own checks on this layout

@@ -36,7 +36,7 @@ Figures are from the sign-off runs of the top built at commit `0cd6206` (`runs/t
 
 Recorded sign-off of the top at commit `d84179f` (layout of flow commit `0cd6206`): SIGNOFF OPEN with 27 checks passed, open: drc and electrical, both on the pending list below; figures in `runs/signoff.csv`.
 
-- DRC: 316 markers of V7 cut spacing (V7.S.1-2-3, 45 nm) in the 261 windows that the deck drew, all in the middle channel's rows under the east engines' M7 straps. With M8 straps at 5.4 um, one crosses the edge of the engines' grid at y 312 um, and pdngen cuts the M7-to-M8 arrays of that partial overlap at its default cut pitch. The grid needs a cut pitch on that connect or an M8 offset clear of the engines' grid edges; both change the top's grid stage, so the top is built again from there (`runs/top-pins.rst`).
+- DRC: 316 markers of V7 cut spacing (V7.S.1-2-3, 45 nm) in the 261 windows that the deck drew, all in the middle channel's rows under the east engines' M7 straps. With M8 straps at 5.4 um, one crosses the edge of the engines' grid at y 312 um, where the core grid's M5-to-M8 stack lands its V7 cuts inside the engine grid's M7-to-M8 array. The grid stage has to keep those stacks off the engines' M7 straps, which builds the top again from its grid stage (`runs/top-pins.rst`).
 - Signal slew: 3 pins over 320 ps at SS (2 at TT and FF). `wire9827/A` (421.0 ps): the ECO's design repair put a BUFx2 just after the BUFx16f that drove `scan_in[43]`'s 170 um wire, and left the BUFx2 the wire. The TAP status clock's level-2 net (348.1 ps): the clock plan's leaf split hangs its copies on the net that fed the split leaf, which then spans 305 um of the spine. `place9157/Y` (327.6 ps): a BUFx3 drives `bist_start[0]` 140 um to engine w0.
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - Hold cells: the top takes 13,767 (12,211 in its tree stage, 1,553 at global route), 10,688 of them on scan inputs (`runs/top-pins.rst`). On `l2w_in_valid` the tree stage's hold repair put two delay cells where one was enough, and global route's setup repair took them out again.
@@ -75,7 +75,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 4 min 3 s on a clean clone with an empty HOME at commit `9ef0873`.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 12 s on a clean clone with an empty HOME at commit `c16b9a1`.
 
 Other targets:
 
