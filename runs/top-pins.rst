@@ -189,7 +189,10 @@ strap (VSS, y 312.392 to 313.992 um) crosses the edge of the engines' grid.
 There the engine grid's M7 strap meets it with a 21 x 7 cut array, and the
 core grid's M5-to-M8 stack of the M5 strap below lands its own V7 cuts
 inside the same box (at (120.2, 312.4) um: ``via7_8_120_364_5_1_340_80``
-inside ``via7_8_544_1600_21_7_78_78``, read from the final database). The
+inside ``via7_8_544_1600_21_7_78_78``, read from the final database).
+Over the whole die the final database holds 24 core-grid V7 stacks inside
+an engine-grid array, all at y 303 and 312 um, the two edges of the middle
+channel (a probe of the database's special wires, not a DRC run). The
 deck ran on 261 of 1,302 windows, so other rows may hold more.
 
 Own checks on this layout
