@@ -285,6 +285,7 @@ proc repair_clock_leaves {clocks diameter reach} {
   }
   set split 0
   set moved 0
+  set copies {}
   dict for {name net} $nets {
     set driver ""
     set sinks {}
@@ -359,10 +360,73 @@ proc repair_clock_leaves {clocks diameter reach} {
       lassign $centre x y
       $copy setLocation [expr {$x - [$driver_box getDX] / 2}] [expr {$y - [$driver_box getDY] / 2}]
       $copy setPlacementStatus PLACED
+      lappend copies $copy
       incr split
     }
   }
   puts "clock leaves: $moved drivers moved to their sinks, $split copies added"
+  repeat_far_copies $copies
+}
+
+# FAR COPIES
+# A copy hangs on its driver's input net, which then reaches the copy's
+# group. The TAP status clock's level-2 net carried 14 leaf buffers and
+# copies, one of them 199 um from the net's buffer, and sign-off read
+# 348 ps of slew at that copy's input against 320 ps (flow at commit
+# 0cd6206); copies up to 126 um away on such nets, and clk's copies up to
+# 189 um away on nets of 5 sinks, passed. A copy further than copy_reach
+# from the buffer of an input net with more than copy_sinks sinks gets a
+# repeater halfway, which drives it alone.
+set copy_reach 150.0
+set copy_sinks 8
+
+proc repeat_far_copies {copies} {
+  global copy_reach copy_sinks
+  set block [ord::get_db_block]
+  set count 0
+  foreach copy $copies {
+    set name [$copy getName]
+    set input [$copy findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    if {$driver eq "" || $sinks <= $copy_sinks} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$copy getBBox]
+    set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+    set x1 [expr {([$to xMin] + [$to xMax]) / 2}]
+    set y1 [expr {([$to yMin] + [$to yMax]) / 2}]
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance <= $copy_reach} {
+      continue
+    }
+    set repeater [odb::dbInst_create $block [$copy getMaster] ${name}_rep]
+    set output [odb::dbNet_create $block ${name}_rep_net]
+    $output setSigType CLOCK
+    $input disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $input connect $output
+    $repeater setLocation [expr {($x0 + $x1 - [$to getDX]) / 2}] [expr {($y0 + $y1 - [$to getDY]) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock copy %s: %.1f um from %s, which drives %d sinks: repeater %s_rep halfway" \
+      $name $distance [$driver getName] $sinks $name]
+    incr count
+  }
+  puts "clock copies: $count repeaters"
 }
 
 # PORT REGISTERS

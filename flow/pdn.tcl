@@ -118,6 +118,54 @@ if {$design eq "dve_engine"} {
 
 pdngen -failed_via_report $out_dir/pdn_failed_vias.rpt
 if {$design ne "dve_engine"} {
+  # V7 CUTS AT THE ENGINES' GRID EDGE
+  # Where an M8 strap crosses the edge of an engine's grid, the core grid's
+  # M5-to-M8 stack and the engine grid's M7-to-M8 array both put V7 cuts
+  # under the strap, one inside the other: sign-off read 316 markers of V7
+  # cut spacing there, at the middle channel's two edges, where the routed
+  # top held 24 such stacks (flow at commit 0cd6206, M8 straps at 5.4 um).
+  # Of two V7 arrays that overlap, the smaller goes; its stack still lands
+  # on the engine's M7 strap, which the larger array joins to M8.
+  set m8_pitch [ord::microns_to_dbu 5.400]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set rows [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M7"} {
+          continue
+        }
+        set row [expr {round(([$sbox yMin] + [$sbox yMax]) / 2.0 / $m8_pitch)}]
+        dict lappend rows $row [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+          [expr {double([$sbox xMax] - [$sbox xMin]) * ([$sbox yMax] - [$sbox yMin])}]]
+      }
+    }
+    set doomed [dict create]
+    dict for {row vias} $rows {
+      set count [llength $vias]
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $vias $i] a ax0 ay0 ax1 ay1 aarea
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          lassign [lindex $vias $j] b bx0 by0 bx1 by1 barea
+          if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+            dict set doomed [expr {$aarea < $barea ? $a : $b}] 1
+          }
+        }
+      }
+    }
+    foreach sbox [dict keys $doomed] {
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+  puts "grid: $removed V7 arrays removed inside larger ones"
   # CELLS OFF THE STRIPS' BUS COLUMNS
   # In the strips along the die's north and south edges, the cells inside a
   # bus column had only the 18 nm M1 and M2 rails from the nearest M5 strap,
