@@ -41,18 +41,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # session would drop the router's patches, and the detailed route below
 # then read the whole block as violating (286,757 violations at 30% of its
 # first iteration on the engine, against 35 without it).
-#
-# The wires are first estimated from the placement, and the extraction then
-# replaces the estimate on every net that it holds. Without an estimate the
-# repairs below timed each net that they changed with no wire at all
-# (EST-0027): on the top (flow at commit 0cd6206) the design repair put a
-# BUFx2 behind scan_in[43]'s BUFx16f and sized the buffer of bist_start[0]
-# to BUFx3_R, both on nets of 140 to 170 um, and sign-off read 421 ps and
-# 328 ps of slew there against 320 ps. With the estimate, a net that a
-# repair changes is timed with its placement wire, while the others keep
-# their extracted wire (the same 63 slew limits found and the same setup
-# repair, -15.1 to +18.0 ps, read on that database).
-estimate_parasitics -placement
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
@@ -440,39 +429,44 @@ if {[llength $eco_port_pins] > 0} {
 }
 
 # NEW DRIVERS
-# A net that the design repair changed is timed with its placement wire,
-# which read 0.76 of the extracted wire's slew on bist_start[0]'s net, and
-# the route below may lengthen it: that net's capacitance went from 43.6 to
-# 56.9 fF when the ECO at commit 0cd6206 routed the block again. So every
-# buffer that the design repair added or resized is widened, step by step
-# on the kit's buffer ladder and in its own threshold voltage, until the
-# slew at each pin of its net reads at most new_net_slew (55% of the 320 ps
-# limit: 176 ps / 0.76 x 1.31 = 303 ps).
-set new_net_slew 176.0
+# The repairs below time each net that they change with no wire at all
+# (EST-0027): on the top (flow at commit 0cd6206) the design repair put a
+# BUFx2 behind scan_in[43]'s BUFx16f and sized the buffer of bist_start[0]
+# to BUFx3_R, both on nets of 140 to 170 um, and sign-off read 421 ps and
+# 328 ps of slew there against 320 ps. Timing those nets by their placement
+# wire instead stopped the setup repair with GRT-0703 (the incremental
+# global route held no segment at a changed pin), so each buffer that the
+# design repair added or resized is widened on the kit's buffer ladder, in
+# its own threshold voltage, until its drive covers the half-perimeter of
+# its net at drive_reach um per unit of drive (x2 25 um, x4 50 um, x16
+# 200 um): a BUFx16f drove 170 um at 256.7 ps on that layout.
+set drive_reach 12.5
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
-# The engines' pins carry no slew limit in their views, and sign-off reads
-# none there, so only the kit's cells count.
-proc net_worst_slew {driver_pin} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $driver_pin]] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] != 1 || ![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
+proc net_half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
   }
-  return $worst
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
 proc widen_new_drivers {} {
-  global before_master new_net_slew buffer_ladder
+  global before_master drive_reach buffer_ladder
   set block [ord::get_db_block]
   set widened 0
-  set left 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -486,38 +480,30 @@ proc widen_new_drivers {} {
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    set driver_pin [get_pins -quiet $name/Y]
-    if {[llength $driver_pin] != 1} {
-      error "eco: no timing pin for $name/Y"
-    }
     set start [lsearch -exact $buffer_ladder $size]
     if {$start < 0} {
       error "eco: $master is not on the buffer ladder"
     }
-    set slew [net_worst_slew $driver_pin]
-    set from $master
-    foreach step [lrange $buffer_ladder [expr {$start + 1}] end] {
-      if {$slew <= $new_net_slew} {
-        break
-      }
-      set cell [get_lib_cells -quiet */${step}_ASAP7_75t_$vt]
-      if {[llength $cell] == 0} {
+    set length [net_half_perimeter $net]
+    set wanted $size
+    foreach step [lrange $buffer_ladder $start end] {
+      if {[llength [get_lib_cells -quiet */${step}_ASAP7_75t_$vt]] == 0} {
         continue
       }
-      replace_cell [get_cells $name] [lindex $cell 0]
-      set slew [net_worst_slew $driver_pin]
+      set wanted $step
+      regexp {^BUFx([0-9]+)} $step -> drive
+      if {$drive * $drive_reach >= $length} {
+        break
+      }
     }
-    set master [[$inst getMaster] getName]
-    if {$master ne $from} {
-      puts [format "eco: %s widened from %s to %s, %.1f ps on its net" $name $from $master $slew]
+    if {$wanted ne $size} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */${wanted}_ASAP7_75t_$vt] 0]
+      puts [format "eco: %s widened from %s to %s for %.1f um of net" $name $master \
+        [[$inst getMaster] getName] $length]
       incr widened
     }
-    if {$slew > $new_net_slew} {
-      puts [format "eco: %s (%s) still reads %.1f ps on its net" $name $master $slew]
-      incr left
-    }
   }
-  puts "eco: $widened new or resized buffers widened, $left left above [format %.0f $new_net_slew] ps"
+  puts "eco: $widened new or resized buffers widened"
 }
 
 # REPAIR
