@@ -693,7 +693,8 @@ Latency and skew
   the 5% of an engine's own data and clock paths on an L2 input, and 10 ps
   more hold uncertainty (18 ps), the gap that flat timing read on queue 7's
   path into engine e3 at commit ``f050f47``. With both, flat timing of the
-  chip passes on the top built at ``0cd6206`` (``runs/flat-timing.rst``).
+  chip passes on the tops built at ``0cd6206`` and ``d27015e``
+  (``runs/flat-timing.rst``).
 * Port registers. Port budgets count from the mean arrival of the top's own
   registers, and each port register must stand within 5% of the period of
   that mean (56.1 ps). The flow hangs every port register that arrives more

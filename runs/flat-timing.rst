@@ -101,3 +101,11 @@ reads +8.9 ps flat against the top's own +17.8 ps (func, scan_capture,
 mbist), and hold +4.6 ps (SS) and +5.4 ps (FF) flat against +4.6 and +3.4
 ps. The hold into engine e3's quad input registers that read -3.9 ps flat
 at ``f050f47`` no longer limits.
+
+Top built at commit ``d27015e``
+===============================
+
+``make flat-timing`` on the layout of :doc:`top-grid-edge` passes in every
+mode and corner: at SS the worst setup reads +10.9 ps flat against the
+top's own +7.1 ps (func, scan_capture, mbist), and hold +3.6 ps (SS) and
++4.8 ps (FF) flat against +3.6 and +3.3 ps.

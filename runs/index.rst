@@ -329,3 +329,14 @@ exist.
      - 316 V7 markers
      - 50,531 cells; port skew 49.5 ps; VDD 1.78%, VSS 1.34%; 3 slew pins; flat timing passes
      - :doc:`top-pins`
+   * - top, grid edge, far clock copy, ECO buffers widened
+     - ``d27015e``, from the grid stage
+     - dve
+     - sign-off (recorded at ``a9f16c4``)
+     - +41.6 (sign-off)
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     - 50,743 cells; port skew 53.7 ps; VDD 1.76%, VSS 1.35%; 0 slew pins; SIGNOFF PASS
+     - :doc:`top-grid-edge`

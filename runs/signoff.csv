@@ -3,19 +3,19 @@ dve,bench_cycles,9190
 dve,bench_feed_end_ns,3345.6
 dve,bench_feed_start_ns,1048.8
 dve,bench_samples_per_cycle,8
-dve,cell_area_um2,9263.46
+dve,cell_area_um2,9285.62
 dve,core_area_um2,126143
 dve,die_area_um2,127917
 dve,excepted_endpoints,5668
 dve,exceptions,20
-dve,hold_slack_ns,0.003422
+dve,hold_slack_ns,0.003251
 dve,max_delays_ns,31.122
 dve,period_ns,1.122
-dve,power_mw,206.125
-dve,setup_slack_ns,0.017807
+dve,power_mw,206.134
+dve,setup_slack_ns,0.007111
 dve,synth_cells,29195
 dve,timed_endpoints,128100
-dve,wire_length_um,688869
+dve,wire_length_um,689366
 dve_engine,bench_cycles,9190
 dve_engine,bench_feed_end_ns,3345.6
 dve_engine,bench_feed_start_ns,1048.8
