@@ -206,3 +206,31 @@ Clock insertion in the top's Liberty (rise/fall, ps, estimates), ``clk``:
 slow 204.4/214.9 to 232.8/244.8, typical 157.7/165.5 to 185.0/198.6, fast
 130.7/136.9 to 158.1/173.6. The SDC files were written but not read back.
 The GDS of this layout carries the DRC markers of :doc:`top-pins`.
+
+Views of the top built at commit ``d27015e``
+=============================================
+
+In the build folder of :doc:`top-grid-edge`, ``make handoff-dve_engine
+handoff-dve`` (make told to keep the engine's floorplan and grid stages)
+collected the same set of views, and ``make handoff-readback`` read them at
+commit ``994e833``. Every read passed:
+
+::
+
+  READBACK LINK dve: 50751 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LEF dve.lef: macro dve 207.792 x 615.600 um, class BLOCK, 1868 signal pins (M4 419, M5 1092, M6 357),
+    supply pins VDD VSS
+  READBACK LIB dve_slow.lib: cell dve, 1870 pins, 2837 timing arc sets (min clock tree path 4,
+    max clock tree path 4, hold 965, setup 968, Reg Clk to Q 896)
+  READBACK PINS dve: the LEF and the Liberty name the same 1868 signal pins
+  READBACK GDS dve.gds: top cell dve, 207.792 x 615.600 um, 138 cells below the top cell, 44 layers with shapes;
+    8 dve_engine placed; empty: fakeregfile_128x64
+  READBACK GDS outline matches the abstract, 207.792 x 615.600 um
+
+The engine's views read back as before (1,121 signal pins, 1,590 timing
+arc sets). Clock insertion in the top's Liberty (rise/fall, ps,
+estimates), ``clk``: typical 157.5/165.1 to 186.2/199.9, fast 130.5/136.8
+to 159.1/172.6; at slow the read gives min 303.9/215.1 and max
+233.7/245.9, a minimum rise above the maximum that was not traced (the
+view of ``0cd6206`` read 204.4/214.9 to 232.8/244.8). The SDC files were
+written but not read back.

@@ -40,7 +40,7 @@ Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - Hold cells: the top takes 13,980 (12,205 in its tree stage, 1,773 more at global route), 10,722 of them on scan inputs (`runs/top-grid-edge.rst`). In the run at `0cd6206` the tree stage's hold repair put two delay cells on `l2w_in_valid` where one was enough, and global route's setup repair took them out again (`runs/top-pins.rst`).
 - The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
-- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The views of the top built at `0cd6206` and of the engine were collected by `make handoff-dve_engine handoff-dve` and read back by `make handoff-readback`; the tables under `doc/tables` come from that run.
+- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The views of the top built at `d27015e` and of the engine were collected by `make handoff-dve_engine handoff-dve` and read back by `make handoff-readback`; the top's slow Liberty reads a minimum `clk` insertion rise (303.9 ps) above its maximum (233.7 ps), not traced; the SDC files are not read back. The tables under `doc/tables` come from that run.
 
 ## RTL freeze
 
