@@ -213,7 +213,8 @@ Views of the top built at commit ``d27015e``
 In the build folder of :doc:`top-grid-edge`, ``make handoff-dve_engine
 handoff-dve`` (make told to keep the engine's floorplan and grid stages)
 collected the same set of views, and ``make handoff-readback`` read them at
-commit ``994e833``. Every read passed:
+commit ``a9f16c4`` (its scripts are the same at the commit that lands this
+section). Every read passed:
 
 ::
 
