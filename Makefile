@@ -612,11 +612,21 @@ define read_back
 
 endef
 
+# Each mode's SDC is read on the level's handed-off netlist and SPEF, the
+# top's against the engine's handed-off LEF and slow view.
+define read_back_sdc
+	LEVEL=$(1) MODE=$(3) VIEWS=$(abspath $(2)) ENGINE_VIEWS=$(abspath $(READBACK_ENGINE)) \
+	  $(OPENROAD) scripts/read_back_sdc.tcl > $(READBACK_WORK)/$(1)_$(3)_sdc.log 2>&1 || { grep -E "READBACK|rror" $(READBACK_WORK)/$(1)_$(3)_sdc.log; exit 1; }
+	@grep "^READBACK" $(READBACK_WORK)/$(1)_$(3)_sdc.log
+
+endef
+
 .PHONY: handoff-readback
 
 handoff-readback: $(BUILD)/lib/.unzipped
 	@mkdir -p $(READBACK_WORK)
 	$(foreach corner,$(VIEW_CORNERS),$(call read_back,dve_engine,$(READBACK_ENGINE),$(corner))$(call read_back,dve,$(READBACK_TOP),$(corner)))
+	$(foreach mode,$(MODES),$(call read_back_sdc,dve_engine,$(READBACK_ENGINE),$(mode))$(call read_back_sdc,dve,$(READBACK_TOP),$(mode)))
 	$(KLAYOUT_PYTHON) scripts/read_back_gds.py --gds $(READBACK_ENGINE_GDS) --design dve_engine \
 	  --tech $(KLAYOUT_TECH) --layer-names $(KLAYOUT_TECH:.lyt=.lyp) --lef $(READBACK_ENGINE)/dve_engine.lef \
 	  --blocks fakeregfile_128x64 > $(READBACK_WORK)/dve_engine_gds.log 2>&1 || { cat $(READBACK_WORK)/dve_engine_gds.log; exit 1; }

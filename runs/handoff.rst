@@ -235,3 +235,73 @@ to 159.1/172.6; at slow the read gives min 303.9/215.1 and max
 233.7/245.9, a minimum rise above the maximum that was not traced (the
 view of ``0cd6206`` read 204.4/214.9 to 232.8/244.8). The SDC files were
 written but not read back.
+
+SDC read back, views of the top built at commit ``d27015e``
+============================================================
+
+``make handoff-readback`` now also reads each mode's hand-off SDC in
+OpenROAD (``scripts/read_back_sdc.tcl``), one mode a session, on the
+level's hand-off netlist and SPEF at the slow corner, the top against the
+engine's hand-off LEF and slow view. A read fails on any message while the
+SDC is read, on a clock other than the level's clock ports, on a case value
+of ``test_mode`` or ``scan_en`` other than the mode's, and, outside scan
+shift, on an unconstrained endpoint that no path delay check reaches. Run on
+the views of :doc:`top-grid-edge` (the section above), every read passed:
+
+::
+
+  READBACK SDC dve_engine_func.sdc: clk 1122 ps, ring_clk 5000 ps; test_mode 0, scan_en 0; no message while read;
+    0 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 46.1 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_func.sdc: clk 1122 ps, ring_clk 5000 ps, tck 40000 ps; test_mode 0, scan_en 0; no message while read;
+    1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack 7.1 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_engine_scan_shift.sdc: clk 10000 ps, ring_clk 10000 ps; test_mode 1, scan_en 1; no message while read;
+    4698 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 4212.1 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_scan_shift.sdc: clk 10000 ps, ring_clk 10000 ps, tck 10000 ps; test_mode 1, scan_en 1; no message while read;
+    23156 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 4449.3 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_engine_scan_capture.sdc: clk 1122 ps, ring_clk 5000 ps; test_mode 1, scan_en 0; no message while read;
+    0 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 46.1 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_scan_capture.sdc: clk 1122 ps, ring_clk 5000 ps, tck 40000 ps; test_mode 1, scan_en 0; no message while read;
+    9 unconstrained endpoints, 9 of them bounded by a path delay; worst setup slack 7.1 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_engine_mbist.sdc: clk 1122 ps, ring_clk 5000 ps; test_mode 0, scan_en 0; no message while read;
+    0 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 46.1 ps at SS on the handed-off netlist and SPEF
+  READBACK SDC dve_mbist.sdc: clk 1122 ps, ring_clk 5000 ps, tck 40000 ps; test_mode 0, scan_en 0; no message while read;
+    1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack 7.1 ps at SS on the handed-off netlist and SPEF
+
+The worst setup slack that the hand-off files give at SS equals the
+sign-off figures of both levels (engine +46.1 ps, top +7.1 ps, the output
+setup of ``scan_out[8]``). The endpoint that only a path delay bounds in the
+top's functional and MBIST modes is the first stage of the ``rst_n``
+synchronizer (``set_max_delay`` of one period from ``rst_n``).
+
+In scan shift, check_setup lists 4,698 unconstrained endpoints in the
+engine and 23,156 at the top; the engine's count is the same when the
+project's own ``constraints/dve_engine_scan_shift.sdc`` is read on the same
+netlist, so write_sdc lost nothing there. They are registers behind clock
+gates (in the engine 3,425 SI pins, 716 D pins and the outputs that they
+drive): in shift ``scan_en`` holds each gate's test enable at 1, and OpenSTA
+passes no rising edge through an ICG whose enable is held at 1, as the
+sign-off command's notes on this kit say. Sign-off times those registers;
+a chip-level STA of scan shift with these files would not, and integration
+must know it. The top's count was not compared with its own SDC.
+
+The checks were seen to fail: the engine's functional SDC with a line
+``set_input_delay 10 -clock clk [get_ports no_such_port]`` added failed
+(``READBACK FAIL ...: messages while reading``, after ``[WARNING STA-0366]
+port 'no_such_port' not found``), and the top's functional SDC with the
+``set_max_delay`` from ``rst_n`` removed failed (``READBACK FAIL ...:
+unconstrained endpoint u_reset_sync.u_sync.stage1$_DFF_P_/D``).
+
+Clock insertion in the top's slow Liberty
+-----------------------------------------
+
+The same session as the slow view (the routed top of ``d27015e``, slow
+views, the functional SDC without driving cells, the top's SPEF), with
+``report_clock_latency -clock clk``, read rise latency 288.7 ps at the
+earliest register (``g_drain_half[1].u_merge.second_data[96]``), 446.0 ps
+at the latest (the first stage of the ``rst_n`` synchronizer) and 245.4 ps
+at the engines' ``clk`` pins (``u_engine_w0``); with the engines' internal
+latency, 506.1 ps. The slow view's minimum rise (303.9 ps) and maximum
+(233.7 ps) bound none of these: the maximum lies 11.7 ps below the engine
+pins' latency and the minimum 15.2 ps above the earliest register. How
+write_timing_model chose them was not traced; the integration notes give
+the measured figures.
