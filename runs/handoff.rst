@@ -276,13 +276,16 @@ synchronizer (``set_max_delay`` of one period from ``rst_n``).
 In scan shift, check_setup lists 4,698 unconstrained endpoints in the
 engine and 23,156 at the top; the engine's count is the same when the
 project's own ``constraints/dve_engine_scan_shift.sdc`` is read on the same
-netlist, so write_sdc lost nothing there. They are registers behind clock
-gates (in the engine 3,425 SI pins, 716 D pins and the outputs that they
-drive): in shift ``scan_en`` holds each gate's test enable at 1, and OpenSTA
-passes no rising edge through an ICG whose enable is held at 1, as the
-sign-off command's notes on this kit say. Sign-off times those registers;
-a chip-level STA of scan shift with these files would not, and integration
-must know it. The top's count was not compared with its own SDC.
+netlist, so write_sdc lost nothing there. In the engine they are 3,425 SI
+pins, 716 D pins and 557 output ports. The one register traced
+(``bank_read_address[0]``, SI) is clocked through the clock gate of
+``u_quad_in``; in shift ``scan_en`` holds each gate's test enable at 1, and
+the sign-off command's notes on this kit say that OpenSTA passes no rising
+edge through an ICG whose enable is held at 1, which fits. The others were
+not traced. Sign-off times scan shift itself and passes it; a chip-level STA
+of scan shift with these files leaves those endpoints untimed, and
+integration must know it. The top's count was not compared with its own
+SDC.
 
 The checks were seen to fail: the engine's functional SDC with a line
 ``set_input_delay 10 -clock clk [get_ports no_such_port]`` added failed
