@@ -47,3 +47,39 @@ first run's detailed route at twelve. Both read setup -10.8 ps (TNS
 the same. The earlier difference between the rebuild (-74.0 ps) and the
 third run (-63.2 ps) therefore came from inputs that differed below the
 summaries' resolution, not from the global-route stage itself.
+
+The top's clock tree stage, release run
+=======================================
+
+The release run built the top from a clean checkout of
+commit ``a015ed9``. Its placement and scan databases (``3_place.odb``,
+``3_scan.odb``) and the tree stage's first database (``4_cts_tree.odb``,
+written after the tree and before repair) are byte for byte those of the
+build at flow commit ``d27015e`` (:doc:`top-grid-edge`), and so is the tree
+stage's summary (setup -47.1 ps, hold +2.1 ps, 48,612 cells). Its
+``4_cts.odb`` is not: three cells stand at the same place with another
+orientation (the flops ``g_queue[3].u_queue.g_slot[0].g_entry[1].value[113]``
+and ``g_queue[3].u_queue.g_slot[1].g_entry[3].value[5]`` and the buffer
+``delaybuf_1_ring_clk``). Global route then parted at its first repair
+(302 buffers in 158 nets against 159; 1,103 hold buffers against 1,193 in
+the first hold round) and ended at setup +6.1 ps in both, hold -1.2 ps
+against -1.3 ps, 50,687 cells against 50,773.
+
+A third run of the stage from the same ``3_scan.odb``, in a folder of its
+own at four threads, wrote the same ``4_cts_tree.odb`` again and a third
+``4_cts.odb``, which differs from the other two in the orientation of one
+and two of those cells. To find the step, that run also wrote its database
+before ``detailed_placement`` and before ``optimize_mirroring``.
+``optimize_mirroring`` on the second of them, three times in fresh
+sessions, and ``detailed_placement`` with ``optimize_mirroring`` on the
+first, twice in fresh sessions, wrote five identical databases, which differ
+from that run's own ``4_cts.odb`` in the same few bytes. The two steps thus
+repeat from a database read afresh; in the stage's own session, after the
+tree and the repairs, they come out otherwise, so state inside the session
+that the database does not hold changes their outcome (which of the two
+steps it reaches was not isolated). The engine's tree stage repeated
+exactly (above), and so did the top's global route from one ``4_cts.odb``.
+
+Open: a stage that writes its database and runs the detailed placement and
+the mirroring in a session of its own would make the top's tree stage
+repeat; it was not made, since it would change the released layout.
