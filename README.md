@@ -80,7 +80,7 @@ Other targets:
 
 - `make signoff`: builds both levels to GDS (scan ahead of the clock tree, the top against the routed engine's views), then runs `signoff run` at both levels and the own checks, and prints a summary; a level passes only with SIGNOFF PASS. From a clean clone at commit `eb286cd` it took 4 h 36 min with `make -j 3 signoff SIGNOFF_CORES=14` (`runs/top-route.rst`). The top's figures above come from a build that reused the engine's routed files and the top's floorplan and rebuilt the top from its grid stage: detailed route took 1 h 31 min and the ECO round 1 h 19 min at twelve threads, and the sign-off runs and own checks were run one target at a time (`runs/top-grid-edge.rst`).
 - `make handoff`: collects GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and each mode's SDC into `build/handoff/LEVEL/`.
-- `make handoff-readback`: reads each level's LEF and Liberty back in OpenROAD at every corner (the engine's linked by the top's netlist) and each GDS in KLayout, and prints cells, pins, arcs and layers; the clean rebuild's views are recorded in `runs/handoff.rst`.
+- `make handoff-readback`: reads each level's LEF and Liberty back in OpenROAD at every corner (the engine's linked by the top's netlist), each mode's SDC on the level's hand-off netlist and SPEF at SS (no message, the mode's clocks and case values, no unconstrained endpoint outside scan shift, and the worst setup slack), and each GDS in KLayout, and prints cells, pins, arcs, layers and slack (`runs/handoff.rst`).
 - `make scan-table` and `make integration-tables`: write the chain table of `doc/scan.rst` and the outline, pin, supply, clock and sign-off tables of `doc/integration.rst` into `doc/tables/` from the routed databases named by `ROUTED_ENGINE` and `ROUTED_TOP` (and the sign-off reports and clock report), naming the run given in `RUN_NAME`.
 - `make scan-enable-delay`: times the `scan_en` tree flat from its pin to every SE pin of the chip on the routed netlists and parasitics; 4,574.6 ps at SS on the clean rebuild (`doc/scan.rst`).
 - Stages: `make synth`, `make engine-place`, `engine-scan`, `engine-cts`, `engine-grt`, `engine-route`, `engine-gds`, `engine-abstract`, and `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-gds`. A stage reruns only when the content of its inputs changes.
