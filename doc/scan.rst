@@ -159,9 +159,11 @@ pulses in phase with ``clk``.
 In the at-speed modes the chains are idle, and the scan ports are held to
 half the ``clk`` period (561 ps) to keep their paths short. The sign-off
 figures in the integration notes give the worst setup and hold slack in
-scan shift. In the clean rebuild at commit ``eb286cd``, ``scan_out[16]``
-missed that 561 ps output budget by 53.7 ps at SS in the at-speed modes,
-which is listed as open. It does not touch the shift timing.
+scan shift. In the release run (a clean ``make signoff`` of commit
+``a015ed9``), ``scan_out[8]``, from engine w2's chain, missed that 561 ps
+output budget by 14.5 ps at SS in the at-speed modes, which is listed as
+open (+7.1 ps in the top built at flow commit ``d27015e``). It does not
+touch the shift timing, where the worst setup slack is 4,424 ps.
 
 The TAP pins are not timed in shift. With ``trst_n`` low the controller
 state, the instruction and the MBIST control register are held in reset, so
@@ -259,11 +261,12 @@ Checks
 
 ``make scan-check`` runs all three on the scan databases, and
 ``make scan-check-final`` runs the shift simulation on the routed ones. In
-the clean rebuild at commit ``eb286cd`` the routed shift simulation passed
+the release run (commit ``a015ed9``) the routed shift simulation passed
 with 4,023 bits checked over the engine's 4 chains and 46,954 bits over the
 top's 45 chains, with no error. The placement-stage distance check read
-3.12% of placed half-perimeter wirelength there, over its 3%, and is listed
-as open. On routed wire the same chains read 2.58% (table above).
+3.09% of placed half-perimeter wirelength there, over its 3%, and is listed
+as open. On routed wire the same chains read 2.53% (``make
+check-targets-final``: 2.72% in the engine, 2.11% in the top).
 
 No capture pattern has been generated or simulated, so there is no fault
 coverage figure yet. Sign-off compares the scanned netlist with the RTL in

@@ -308,3 +308,28 @@ latency, 506.1 ps. The slow view's minimum rise (303.9 ps) and maximum
 pins' latency and the minimum 15.2 ps above the earliest register. How
 write_timing_model chose them was not traced; the integration notes give
 the measured figures.
+
+Views of the release run
+========================
+
+In the folder of the release run (:doc:`release-1.0`, a clean ``make
+signoff`` of commit ``a015ed9``), ``make handoff`` collected every view of
+both levels without rebuilding a stage, and ``make handoff-readback`` at
+commit ``1c6b3e6`` read them all back; every read passed. What differs from
+the views of ``d27015e`` above:
+
+::
+
+  READBACK LINK dve: 50840 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LIB clock clk: tree path rise/fall (ps) min 205.4/215.6, max 235.5/247.4          (dve_slow.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 158.6/166.6, max 187.3/201.1          (dve_typical.lib)
+  READBACK SDC dve_func.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack -14.5 ps at SS
+  READBACK SDC dve_scan_shift.sdc: ... 23156 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 4427.1 ps at SS
+  READBACK SDC dve_scan_capture.sdc: ... 9 unconstrained endpoints, 9 of them bounded by a path delay; worst setup slack -14.5 ps at SS
+  READBACK SDC dve_mbist.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack -14.5 ps at SS
+
+The engine's views and SDC read-backs print what they printed above (its
+files are the same). The top's hand-off files give the release run's
+sign-off miss, -14.5 ps at ``scan_out[8]``. Its slow Liberty's ``clk``
+insertion now has its minimum below its maximum; the cause of the reversed
+pair in the build of ``d27015e`` was not traced.
