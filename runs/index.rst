@@ -340,3 +340,25 @@ exist.
      - 0
      - 50,743 cells; port skew 53.7 ps; VDD 1.76%, VSS 1.35%; 0 slew pins; SIGNOFF PASS
      - :doc:`top-grid-edge`
+   * - release run, clean ``make signoff``, engine
+     - ``a015ed9``, clean clone
+     - dve_engine
+     - sign-off with release bars
+     - +46.1 (sign-off)
+     - 0.0
+     - +2.9
+     - 0
+     - 0
+     - 23,637 cells; 46.9%; files as signed off at ``0cd6206``; SIGNOFF PASS
+     - :doc:`release-1.0`
+   * - release run, clean ``make signoff``, top
+     - ``a015ed9``, clean clone
+     - dve
+     - sign-off with release bars
+     - -14.5 (output ``scan_out[8]``; registers +34.7)
+     - -0.02
+     - -1.8
+     - 0
+     - 0
+     - 50,832 cells; port skew 54.8 ps; VDD 1.77%, VSS 1.35%; 0 slew pins; SIGNOFF FAIL (slack)
+     - :doc:`release-1.0`

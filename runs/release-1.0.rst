@@ -1,0 +1,172 @@
+=====================================
+Release 1.0 run: clean ``make signoff``
+=====================================
+
+The run
+=======
+
+A fresh clone of commit ``a015ed9``, with ``build/`` a link to an empty
+folder, ran
+
+::
+
+  make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release
+
+from 08:31:04 to 14:03:54 UTC (5 h 32 min 49 s; 786% CPU on average, 22.1 GB at most). ``SIGNOFF_FLAGS=--release`` makes each
+level's ``signoff run`` in it the release run (``signoff run
+signoff/LEVEL.toml -j 14 --release``), which runs every check and the
+release bars, so no second run of each level was made. Thread counts:
+four for every OpenROAD stage but the detailed routes, eight for the
+engine's detailed route, twelve for the top's detailed route and for its
+ECO stage (the Makefile's pins), fourteen jobs for each sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - stage
+     - ended (UTC)
+     - summary line
+   * - engine synthesis to placement
+     - 08:32:10
+     - 15,898 synthesized cells, 4,013 flops; placed 17,767 cells, 39.9%
+   * - engine tree
+     - 08:33:39
+     - setup +12.2 ps, hold +5.7 ps, 21,943 cells
+   * - engine global route
+     - 08:42:30
+     - setup +19.2 ps, hold +12.1 ps, 23,637 cells, overflow 0
+   * - engine detailed route, finish, views
+     - 09:07:27
+     - 0 violations; setup +46.1 ps, hold +7.7 ps, 46.9%
+   * - top synthesis to scan
+     - 09:14:37
+     - 29,195 synthesized cells; placed 33,545 cells, 83.0%; 13 chains of 1,025 to 1,026 cells, 4 lockup latches
+   * - top tree
+     - 09:21:38
+     - setup -47.1 ps, hold +2.1 ps, 48,612 cells
+   * - top global route
+     - 09:55:39
+     - setup +6.1 ps, hold -1.3 ps, 50,773 cells, overflow 0
+   * - top detailed route
+     - 11:35:00
+     - 0 violations (1 h 39 min at twelve threads)
+   * - top ECO
+     - 13:08:13
+     - before: setup -26.5 ps (TNS -35.1 ps), hold -1.3 ps; 59 new cells, 133 nets touched, 0 violations after its route
+   * - top finish and views
+     - 13:11:11
+     - setup +9.0 ps, hold +2.1 ps (the flow's own figures), 50,832 cells
+   * - engine sign-off (release)
+     - 13:19:58
+     - SIGNOFF PASS, 30 checks passed
+   * - top sign-off (release)
+     - 13:46:45
+     - SIGNOFF FAIL, 29 passed, failed: slack
+   * - own checks
+     - 14:03:54
+     - scan-check OPEN (listed), flat-timing FAIL, the other five PASS
+
+The layout took 4 h 40 min and the two sign-off runs 35 min.
+
+Verdicts
+========
+
+``dve_engine``: SIGNOFF PASS with the release bars, 30 checks passed (not
+applicable: frozen, antenna, rebuilt, levels). Its GDS, DEF, netlist, LEF
+and three Liberty views are byte for byte those built at ``d15e63c`` and
+signed off at ``0cd6206`` (the SPEF differs only in its date line). Setup
++46.1 ps, hold +2.9 ps, 23,637 cells, 24.0 mW.
+
+``dve``: SIGNOFF FAIL, 29 checks passed, failed: slack (6 of 72 items)::
+
+  fail output_setup/func/SS: -0.014506 ns (at least 0), u_engine_w2/scan_out[0] to scan_out[8]; 2 of 896 endpoints miss, by 0.02167 ns in all
+  fail hold/func/FF: -0.001819 ns (at least 0), tap_tms to u_tap.state[5]$_DFF_PN0_/D; 2 of 31087 endpoints miss, by 0.001947 ns in all
+
+and the same two in ``scan_capture`` and ``mbist``. Everything else
+passed: register setup +34.7 ps at SS (``l2e_in_data[230]`` into engine
+e0), hold +6.8 ps at SS and +4.3 ps at TT, ``clk`` port skew 54.8 ps
+against 56.1 ps, clock slew 24.7 ps, no slew pin over 320 ps (worst
+280.7 ps), VDD 1.77% and VSS 1.35% against 2.0%, DRC, LVS, gatesim,
+levels, goals, record; 50,832 cells, 206.1 mW (estimate, 2.0 mW a SRAM).
+
+Release 1.0 is therefore not made.
+
+Why the top differs from the signed-off build
+=============================================
+
+The same flow (no file under ``flow/``, ``scripts/``, ``constraints/`` or
+``rtl/`` changed between ``d27015e`` and ``a015ed9``) gave SIGNOFF PASS on
+the build of :doc:`top-grid-edge` (output setup +7.1 ps, hold +3.3 ps).
+The two builds are byte for byte the same up to the top's tree stage, whose
+``4_cts.odb`` has three cells in another orientation; global route parted
+from there (:doc:`repeat`, The top's clock tree stage, release run), and
+the ECO stage started from setup -26.5 ps and hold -1.3 ps against -24.5 ps
+and -4.5 ps.
+
+Both misses are port paths, and the flow reads them too well. The ECO and
+finish stages read the SDC before the parasitics (``flow/eco.tcl`` and
+``flow/finish.tcl``), so ``at_mean_arrival`` picks its reference register
+from unextracted clock arrivals. On the layout of ``d27015e`` a session of
+the same kind read ``scan_out[8]`` at +29.7 ps against the reference
+``g_queue[4].u_queue.g_slot[0].g_entry[1].value[109]`` (clock at
+453.8 ps, SS); with the SPEF read before the SDC it picked
+``g_queue[7].u_queue.g_slot[0].g_entry[2].value[119]`` (431.1 ps) and read
++7.1 ps, the sign-off figure. The flow thus saw the output budget about
+22.6 ps looser than sign-off and the input hold budgets looser too, and its
+ECO, which reads +9.0 ps and +2.1 ps here, left both misses. The path to
+``scan_out[8]`` is the engine's scan output (519 ps from the engine's
+``clk`` pin in its view) and a BUFx2 port buffer that drives 23 fF
+(110.0 ps, 192.8 ps slew, on the layout of ``d27015e``).
+
+The fixes, not run: read the SDC after the parasitics in the ECO and
+finish stages, so that their port budgets are sign-off's, and run the tree
+stage's detailed placement and mirroring in a session of their own so that
+it repeats (:doc:`repeat`). The listed misses stand in ``signoff/pending``.
+
+Own checks
+==========
+
+The summary that ``make signoff`` printed::
+
+  dve_engine: SIGNOFF PASS
+  dve: SIGNOFF FAIL
+  scan-check: OPEN
+  four-state: PASS
+  check-targets: PASS
+  scan-check-final: PASS
+  check-targets-final: PASS
+  flat-timing: FAIL
+  clock-report: PASS
+  make signoff: FAIL in signoff-dve flat-timing
+
+- scan-check: the placement-stage scan distance reads 3.09% of placed
+  half-perimeter wirelength against 3% (listed in ``signoff/pending``); the
+  chains are balanced (45 chains of 1,003 to 1,026 cells).
+- scan-check-final: the shift simulation through the routed netlists passed
+  with 4,023 bits over the engine's 4 chains and 46,954 bits over the top's
+  45 chains, no error.
+- check-targets-final: routed scan distance 2.53% of signal wire (engine
+  2.72%, top 2.11%); IR split at 1.25 times peak 2.579% (VDD) and 2.077%
+  (VSS) against 3%; utilization, channels, layers and SLVT share pass.
+- flat-timing (both levels' netlists and SPEF, eight engine copies) fails
+  on the same two paths: setup -10.4 ps (TNS -13.8 ps) at the slow corner
+  and hold -1.8 ps at the fast one in func, scan_capture and mbist; scan
+  shift passes (setup +4,539 ps, hold +14.0 ps at the fast corner).
+- clock-report: the engine's registers spread 53.0 ps of ``clk`` latency at
+  the slow corner (248.7 to 301.6 ps).
+
+Hand-off views
+==============
+
+In the same folder, ``make handoff`` (13:41 to 13:45) collected every view of
+both levels without rebuilding anything, and ``make handoff-readback`` at
+commit ``1c6b3e6`` read them all back (:doc:`handoff`, Views of the release
+run).
+
+Pictures
+========
+
+``scripts/layout_image.py`` on this run's ``6_final.def`` files drew
+``engine-route.png`` byte for byte as committed and a new
+``top-route.png``, committed with this record.
