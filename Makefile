@@ -229,13 +229,15 @@ $(1)/5_4_eco.odb: $(1)/eco2.hash
 endef
 
 define backend_stages
-$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl flow/hold.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
+$(1)/cts.hash: $(1)/$(CTS_SOURCE).odb flow/cts.tcl flow/cts_place.tcl flow/hold.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE
 	$$(call content_hash,$(2) $(CTS_SOURCE))
 
 $(1)/4_cts.odb: $(1)/cts.hash
 	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) INPUT_ODB=$(abspath $(1))/$(CTS_SOURCE).odb \
 	  CLOCK_PLAN=$(if $(7),$(abspath $(7))) \
 	  $(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || { tail -30 $(1)/cts.log; exit 1; }
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) \
+	  $(OPENROAD) flow/cts_place.tcl > $(1)/cts_place.log 2>&1 || { tail -30 $(1)/cts_place.log; exit 1; }
 	@cat $(1)/cts_summary.txt
 
 $(1)/grt.hash: $(1)/4_cts.odb flow/route.tcl flow/hold.tcl $(COMMON_TCL) $(3) $(4) $(7) FORCE

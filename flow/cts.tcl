@@ -138,17 +138,10 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 source [file join [file dirname [info script]] hold.tcl]
 repair_hold_by_class 10 20
 
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/cts_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/cts_hold.rpt
-report_clock_skew -digits 1 > $out_dir/cts_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_drv.rpt
-write_summary cts
-
-write_db $out_dir/4_cts.odb
+# REPAIRED DATABASE
+# Detailed placement and mirroring run in a session of their own
+# (flow/cts_place.tcl), which reads this database afresh: run in this
+# session after the tree and the repairs, they flipped one to three cells
+# differently from one run to the next on byte-identical inputs, while from
+# a database read afresh they repeat exactly (runs/repeat.rst).
+write_db $out_dir/4_cts_repaired.odb

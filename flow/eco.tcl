@@ -13,6 +13,23 @@ read_repair_views
 set_thread_count $threads
 set block [ord::get_db_block]
 
+# PARASITICS
+# The routed wires come from the extraction of the routed database
+# (flow/extract.tcl, eco_before.spef), read once for each corner, since a
+# single read leaves the fast corner's hold a few ps off. Extraction in this
+# session would drop the router's patches, and the detailed route below
+# then read the whole block as violating (286,757 violations at 30% of its
+# first iteration on the engine, against 35 without it).
+# They are read ahead of the SDC: at_mean_arrival picks each port's
+# reference register from the arrivals at the time the SDC is read, and
+# read before the parasitics it picked another register than sign-off
+# does, which put the port budgets about 22 ps looser than sign-off's
+# (scan_out[8] read +9.0 ps here and -14.5 ps at sign-off, release run at
+# commit a015ed9, runs/release-1.0.rst).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_FILE)
+}
+
 # CONSTRAINTS
 # As in the repair at global route: scan_en is freed, so that the shift
 # paths are repaired too. test_mode is freed for the design repair only:
@@ -34,17 +51,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# PARASITICS
-# The routed wires come from the extraction of the routed database
-# (flow/extract.tcl, eco_before.spef), read once for each corner, since a
-# single read leaves the fast corner's hold a few ps off. Extraction in this
-# session would drop the router's patches, and the detailed route below
-# then read the whole block as violating (286,757 violations at 30% of its
-# first iteration on the engine, against 35 without it).
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+# TIMING BEFORE THE REPAIR
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/${stage}_before_hold.rpt
 write_summary ${stage}_before

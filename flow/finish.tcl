@@ -58,11 +58,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 
 # FINAL TIMING
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# The SPEF is read ahead of the SDC, so that at_mean_arrival picks the port
+# reference registers from extracted arrivals, as sign-off does.
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out_dir/final_hold.rpt
 report_clock_skew -digits 1 > $out_dir/final_skew.rpt

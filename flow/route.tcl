@@ -12,8 +12,16 @@ if {$step eq "global"} {
   }
 
   # CONSTRAINTS
-  set ::clock_tree_built 1
+  # Read first without port references (the clocks propagated, since the
+  # wire estimate leaves ideal clock nets without wire), and again once the
+  # global routes are estimated below: at_mean_arrival picks
+  # each port's reference register from the arrivals at the time the SDC
+  # is read, and read here, before any parasitics, its pick differed from
+  # sign-off's, which read port budgets up to 22 ps tighter than this stage
+  # (release run at commit a015ed9, runs/release-1.0.rst).
+  set ::clock_tree_built 0
   read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 
@@ -55,6 +63,8 @@ if {$step eq "global"} {
   # them again took up to 9 ps of hold back on paths that the repair had
   # left alone, so hold is repaired a second time on the routes that result.
   estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
 
   # Routed wires read up to 30% more slew than their global routes: 56 pins
