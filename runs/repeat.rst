@@ -80,6 +80,28 @@ that the database does not hold changes their outcome (which of the two
 steps it reaches was not isolated). The engine's tree stage repeated
 exactly (above), and so did the top's global route from one ``4_cts.odb``.
 
-Open: a stage that writes its database and runs the detailed placement and
-the mirroring in a session of its own would make the top's tree stage
-repeat; it was not made, since it would change the released layout.
+The tree stage in two sessions
+==============================
+
+From commit ``8d614d6`` the tree stage writes ``4_cts_repaired.odb`` after
+the tree and the repairs, and a second session (``flow/cts_place.tcl``)
+reads it afresh, runs ``detailed_placement`` and ``optimize_mirroring``
+and writes ``4_cts.odb`` with the stage's reports. Both sessions ran twice
+side by side at four threads each, in folders of their own
+(``/var/cache/dve-probe/cts2``), from the ``3_scan.odb`` of the release run
+of ``a015ed9``: both wrote the same ``4_cts_tree.odb`` as that run, and
+byte-identical ``4_cts_repaired.odb``, ``4_cts.odb``, ``cts_setup.rpt``,
+``cts_hold.rpt`` and ``cts_drv.rpt``. The second session, run a third time
+on the first run's ``4_cts_repaired.odb`` with its final constraint reading,
+wrote the same ``4_cts.odb`` again. Its summary reads setup -45.6 ps and
+hold +2.1 ps, 48,612 cells (the single session of the release run read
+-47.1 ps and +2.1 ps on its own placement).
+
+Two readings on the way: with the SDC read before the wire estimate, the
+same database read setup -63.9 ps, since ``at_mean_arrival`` picked the
+port reference registers from arrivals without wire; and with the clocks
+still ideal at the estimate, hold read -14.8 ps, since the estimate leaves
+ideal clock nets without wire. The second session therefore reads the SDC
+once without references, propagates the clocks, estimates, and reads the
+SDC again; global route does the same (``flow/route.tcl``), and the ECO and
+finishing stages read the SPEF ahead of the SDC.
