@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level and the routed engine of the release run, a clean `make signoff` of commit `a015ed9` (`runs/release-1.0.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off; Release 1.0 is not made.** One `make signoff` from a clean checkout of commit `a015ed9` with an empty build folder, each level's sign-off run with the release bars, gave SIGNOFF PASS for the engine and SIGNOFF FAIL for the top: output setup -14.5 ps at `scan_out[8]` and hold -1.8 ps at FF from `tap_tms`, two endpoints each, in the functional, scan capture and MBIST modes (`runs/release-1.0.rst`); those six items now stand in `signoff/pending`. An earlier build of the same flow, which reused the stages before the top's power grid, gave SIGNOFF PASS at the top (commit `a9f16c4`, layout of flow commit `d27015e`: output setup +7.1 ps, hold +3.3 ps; `runs/top-grid-edge.rst`). The two builds part at the top's clock tree stage, which does not repeat exactly (three cells flipped, `runs/repeat.rst`), and the flow's ECO and finish stages read the SDC before the parasitics, so they judged the port budgets about 22 ps looser than sign-off and left the misses. The fixes are named in the release record and have not been run. The engine (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps) passed the release run on files byte for byte those signed off at `0cd6206`. The top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off; Release 1.0 is not made.** One `make signoff` from a clean checkout of commit `a015ed9` with an empty build folder, each level's sign-off run with the release bars, gave SIGNOFF PASS for the engine and SIGNOFF FAIL for the top: output setup -14.5 ps at `scan_out[8]` and hold -1.8 ps at FF from `tap_tms`, two endpoints each, in the functional, scan capture and MBIST modes (`runs/release-1.0.rst`). An earlier build of the same flow, which reused the stages before the top's power grid, gave SIGNOFF PASS at the top (commit `a9f16c4`, layout of flow commit `d27015e`: output setup +7.1 ps, hold +3.3 ps; `runs/top-grid-edge.rst`). The two builds part at the top's clock tree stage, which does not repeat exactly (three cells flipped, `runs/repeat.rst`), and the flow's ECO and finish stages read the SDC before the parasitics, so they judged the port budgets about 22 ps looser than sign-off and left the misses. Both fixes are in the flow from commit `8d614d6` (`runs/repeat.rst`), and the six slack rows are out of `signoff/pending` from `bbb66ca`, whose clean `make signoff` is the next release run; until its record lands, every figure here is from the runs named. The engine (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps) passed the release run on files byte for byte those signed off at `0cd6206`. The top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Figures are from the release run at commit `a015ed9` (`runs/release-1.0.rst`, bo
 
 Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The release run's top lies within the record check's bounds of those figures (its `record` check passed). The engine's recorded sign-off is that of `0cd6206`, on files that are byte for byte those built again at `d15e63c` (no engine input changed after it).
 
-- Release 1.0: not made. The clean `make signoff` of commit `a015ed9` (release bars on) gave the top SIGNOFF FAIL on two port paths (above, `runs/release-1.0.rst`). Open fixes, not run: read the SDC after the parasitics in the ECO and finish stages, and give the tree stage's detailed placement and mirroring a session of their own.
+- Release 1.0: not made. The clean `make signoff` of commit `a015ed9` (release bars on) gave the top SIGNOFF FAIL on two port paths (above, `runs/release-1.0.rst`). The fixes (the ECO and finish stages read the SPEF ahead of the SDC, global route reads the SDC again once its routes are estimated, and the tree stage's detailed placement and mirroring run in a session of their own, which repeated byte for byte in three runs) are in the flow from commit `8d614d6`; a clean `make signoff` of `bbb66ca` with them has not finished yet.
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - Hold cells: the top takes 13,980 (12,205 in its tree stage, 1,773 more at global route), 10,722 of them on scan inputs (`runs/top-grid-edge.rst`). In the run at `0cd6206` the tree stage's hold repair put two delay cells on `l2w_in_valid` where one was enough, and global route's setup repair took them out again (`runs/top-pins.rst`).
 - The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
