@@ -1,9 +1,98 @@
-=====================================
-Release 1.0 run: clean ``make signoff``
-=====================================
+=========================================
+Release 1.0 runs: clean ``make signoff``
+=========================================
 
-The run
-=======
+Two clean runs were made. Neither gave Release 1.0: the first (commit
+``a015ed9``) ended with the top failing sign-off on two port paths, the
+second (commit ``bbb66ca``, with the flow fixes for those) stopped in the
+top's global route.
+
+Second run: commit ``bbb66ca``
+==============================
+
+A fresh clone of commit ``bbb66ca``, with ``build/`` a link to an empty
+folder, ran ``make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release``
+from 14:39:05 UTC. Its flow differs from the first run's by commit
+``8d614d6`` (:doc:`repeat`, The tree stage in two sessions): global route
+reads the SDC again once its routes are estimated, the ECO and finishing
+stages read the SPEF ahead of the SDC, and the tree stage's detailed
+placement and mirroring run in a session of their own. ``bbb66ca`` took the
+six slack rows of the first run out of ``signoff/pending``.
+
+At 16:09 UTC, while the top's global route ran, the clone was
+fast-forwarded to ``9da0648``, which changes only ``runs/signoff.csv`` (the
+engine's record, from a sign-off of this run's engine, below) and the
+README; neither is read by any layout stage. The run stopped before any
+sign-off step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - stage
+     - ended (UTC)
+     - summary line
+   * - engine synthesis to scan
+     - 14:40:53
+     - 15,898 synthesized cells; placed 17,767 cells, 39.9%; 4 chains of 1,003 to 1,004 cells
+   * - engine tree (two sessions)
+     - 14:43:08
+     - setup +12.2 ps, hold +5.7 ps, 21,943 cells (as in the first run)
+   * - engine global route
+     - 14:52:17
+     - setup +14.9 ps, hold +12.1 ps, 23,877 cells, 47.1%, overflow 0 (first run: +19.2 ps, 23,637 cells)
+   * - engine detailed route and finish
+     - 15:12:28
+     - 0 violations; setup +18.5 ps, hold +7.3 ps, 47.1%
+   * - top synthesis to scan
+     - 15:18:00
+     - placed 33,492 cells, 83.0%; 13 chains of 1,025 to 1,026 cells, 4 lockup latches
+   * - top tree (two sessions)
+     - 15:23:39
+     - setup +5.8 ps, hold +2.3 ps, 49,026 cells, 85.4% (first run: 48,612 cells)
+   * - top global route
+     - 16:48:42
+     - stopped: ``GRT-0232`` (routing congestion too high) in the second round of hold repair
+
+The engine
+----------
+
+The engine's layout is the same as the first run's up to its tree and
+parts at global route, where the repair now reads sign-off's port budgets:
+240 more cells, setup +18.5 ps and hold +7.3 ps at the flow's finish
+(first run +46.1 ps and +7.7 ps). ``signoff run signoff/dve_engine.toml
+--record`` on this run's engine gave SIGNOFF PASS with 29 checks (record
+not applicable, its figures written): setup +18.5 ps at SS on
+``depth_less_equal`` to a lane's ``row[248]``, a register path through 19
+cells; hold +7.3 ps; 23,877 cells; 24.1 mW (estimate). Its release run is
+below.
+
+The top's global route
+----------------------
+
+The top's placement and tree differ from the first run's, since the
+engine's views did (placed 33,492 cells against 33,545; after the tree
+49,026 against 48,612, with 11,306 hold cells on scan inputs in the tree
+stage against 11,020). Global route had no overflow at first. Its first
+round of repair added 248 design-rule buffers, 9 port guards and about
+1,770 hold cells (the log reads "Inserted 1 hold buffers" for the first
+pass, while the cell count rose by about 940 in it), which left 51,059
+cells where the first run had 50,474. In the second round, 99 hold cells
+went in and the incremental routing behind the repair of the next 354
+endpoints ran into ``GRT-0232`` twice (16:27 and 16:48 UTC), and the stage
+stopped. The spine's rows stood at 85.4% after the tree.
+
+Two sessions of the stage's first steps on this run's ``4_cts.odb``
+(``/var/cache/dve-probe/grt3``), one reading the SDC as this flow does and
+one as the first run's did (once, before any parasitics), found 936 and
+1,152 hold endpoints at the first pass, and 248 and 250 design-rule
+buffers: the SDC's second reading does not add the cells. The cause is the
+density of the spine, which the first run passed at 50,773 cells and this
+one did not at 51,459.
+
+First run: commit ``a015ed9``
+=============================
+
 
 A fresh clone of commit ``a015ed9``, with ``build/`` a link to an empty
 folder, ran
@@ -70,7 +159,7 @@ ECO stage (the Makefile's pins), fourteen jobs for each sign-off run.
 The layout took 4 h 40 min and the two sign-off runs 35 min.
 
 Verdicts
-========
+--------
 
 ``dve_engine``: SIGNOFF PASS with the release bars, 30 checks passed (not
 applicable: frozen, antenna, rebuilt, levels). Its GDS, DEF, netlist, LEF
@@ -93,7 +182,7 @@ levels, goals, record; 50,832 cells, 206.1 mW (estimate, 2.0 mW a SRAM).
 Release 1.0 is therefore not made.
 
 Why the top differs from the signed-off build
-=============================================
+---------------------------------------------
 
 The same flow (no file under ``flow/``, ``scripts/``, ``constraints/`` or
 ``rtl/`` changed between ``d27015e`` and ``a015ed9``) gave SIGNOFF PASS on
@@ -125,7 +214,7 @@ stage's detailed placement and mirroring in a session of their own so that
 it repeats (:doc:`repeat`). The listed misses stand in ``signoff/pending``.
 
 Own checks
-==========
+----------
 
 The summary that ``make signoff`` printed::
 
@@ -157,7 +246,7 @@ The summary that ``make signoff`` printed::
   the slow corner (248.7 to 301.6 ps).
 
 Hand-off views
-==============
+--------------
 
 In the same folder, ``make handoff`` (13:41 to 13:45) collected every view of
 both levels without rebuilding anything, and ``make handoff-readback`` at
@@ -165,7 +254,7 @@ commit ``1c6b3e6`` read them all back (:doc:`handoff`, Views of the release
 run).
 
 Pictures
-========
+--------
 
 ``scripts/layout_image.py`` on this run's ``6_final.def`` files drew
 ``engine-route.png`` byte for byte as committed and a new

@@ -6,22 +6,22 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level and the routed engine of the release run, a clean `make signoff` of commit `a015ed9` (`runs/release-1.0.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off; Release 1.0 is not made.** One `make signoff` from a clean checkout of commit `a015ed9` with an empty build folder, each level's sign-off run with the release bars, gave SIGNOFF PASS for the engine and SIGNOFF FAIL for the top: output setup -14.5 ps at `scan_out[8]` and hold -1.8 ps at FF from `tap_tms`, two endpoints each, in the functional, scan capture and MBIST modes (`runs/release-1.0.rst`). An earlier build of the same flow, which reused the stages before the top's power grid, gave SIGNOFF PASS at the top (commit `a9f16c4`, layout of flow commit `d27015e`: output setup +7.1 ps, hold +3.3 ps; `runs/top-grid-edge.rst`). The two builds part at the top's clock tree stage, which does not repeat exactly (three cells flipped, `runs/repeat.rst`), and the flow's ECO and finish stages read the SDC before the parasitics, so they judged the port budgets about 22 ps looser than sign-off and left the misses. Both fixes are in the flow from commit `8d614d6` (`runs/repeat.rst`), and the six slack rows are out of `signoff/pending` from `bbb66ca`, whose clean `make signoff` is the next release run; until its record lands, every figure here is from the runs named. The engine (87.696 x 140.400 um, 12,312.5 um2 against the 12,400 um2 goal, 46.9% routed, setup +46.1 ps, hold +2.9 ps) passed the release run on files byte for byte those signed off at `0cd6206`. The top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off; Release 1.0 is not made.** Two clean `make signoff` runs were made (`runs/release-1.0.rst`). The first, of commit `a015ed9`, gave SIGNOFF PASS for the engine and SIGNOFF FAIL for the top: output setup -14.5 ps at `scan_out[8]` and hold -1.8 ps at FF from `tap_tms`, two endpoints each, in the functional, scan capture and MBIST modes. Its ECO and finish stages had read the SDC before the parasitics, so they judged those port budgets about 22 ps looser than sign-off; that and the tree stage's run-to-run differences are fixed in the flow from commit `8d614d6` (`runs/repeat.rst`). The second run, of commit `bbb66ca` with those fixes, built and signed off the engine and stopped in the top's global route with `GRT-0232` (routing congestion too high) in its second round of hold repair, at 51,459 cells in a spine whose rows stood at 85.4% after the tree; it reached no sign-off step. The engine of that run: SIGNOFF PASS with the release bars, 30 checks (its record, `runs/signoff.csv`, was written from the same files at `9da0648`), 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 47.1% routed, setup +18.5 ps, hold +7.3 ps. The top of the first run is 207.792 x 615.600 um (127,917 um2 against 130,000). A wider spine (33.264 um, die 210.816 um wide, 129,778 um2) is under trial at global route and not in the flow. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
-Figures are from the release run at commit `a015ed9` (`runs/release-1.0.rst`, both levels) and, where marked, from the earlier top build of flow commit `d27015e` that passed (`runs/top-grid-edge.rst`, `runs/signoff.csv`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
+Figures are from the first release run at commit `a015ed9` (`runs/release-1.0.rst`, both levels; its engine is the one of `0cd6206`), the engine of the second run at commit `bbb66ca` where marked, and, from the earlier top build of flow commit `d27015e` that passed (`runs/top-grid-edge.rst`, `runs/signoff.csv`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top registers +34.7 ps (every mode, SS); top output setup -14.5 ps at `scan_out[8]` in the release run (+7.1 ps in the build of `d27015e`) | missed at one output port |
-| hold | no violation | engine +2.9 ps; top -1.8 ps at FF from `tap_tms` in the release run (+3.3 ps in the build of `d27015e`); flat timing of the chip in the release run: setup -10.4 ps and hold -1.8 ps on the same two paths, scan shift passes (`make flat-timing`) | missed at one input port |
+| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS; +18.5 ps on the engine of the `bbb66ca` run); top registers +34.7 ps (every mode, SS); top output setup -14.5 ps at `scan_out[8]` in the release run (+7.1 ps in the build of `d27015e`) | missed at one output port |
+| hold | no violation | engine +2.9 ps (+7.3 ps on the engine of the `bbb66ca` run); top -1.8 ps at FF from `tap_tms` in the release run (+3.3 ps in the build of `d27015e`); flat timing of the chip in the release run: setup -10.4 ps and hold -1.8 ps on the same two paths, scan shift passes (`make flat-timing`) | missed at one input port |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
-| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells | synthesized count under the estimate by 28% |
+| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells (23,877 in the `bbb66ca` run) | synthesized count under the estimate by 28% |
 | top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,832 routed cells in the release run, 85.6% of the spine's rows | met |
 | outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 12,312.5 um2, top 127,916.8 um2 (sign-off goals passed at both levels) | met |
-| engine utilization | 46% | 46.9% routed | met |
+| engine utilization | 46% | 46.9% routed (47.1% in the `bbb66ca` run) | met |
 | SLVT share | at most 32% of cells | 0.0% at both levels (`make check-targets`) | met |
 | channels between engines | at most 12 um | 11.856 um | met |
 | routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7; grids on M8 and M9 | met |
@@ -36,10 +36,10 @@ Figures are from the release run at commit `a015ed9` (`runs/release-1.0.rst`, bo
 
 Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The release run's top lies within the record check's bounds of those figures (its `record` check passed). The engine's recorded sign-off is that of `0cd6206`, on files that are byte for byte those built again at `d15e63c` (no engine input changed after it).
 
-- Release 1.0: not made. The clean `make signoff` of commit `a015ed9` (release bars on) gave the top SIGNOFF FAIL on two port paths (above, `runs/release-1.0.rst`). The fixes (the ECO and finish stages read the SPEF ahead of the SDC, global route reads the SDC again once its routes are estimated, and the tree stage's detailed placement and mirroring run in a session of their own, which repeated byte for byte in three runs) are in the flow from commit `8d614d6`; a clean `make signoff` of `bbb66ca` with them has not finished yet.
+- Release 1.0: not made. The clean `make signoff` of commit `a015ed9` (release bars on) gave the top SIGNOFF FAIL on two port paths; the fixes for them are in the flow from `8d614d6`. The clean run of `bbb66ca` with them stopped at the top's global route (`GRT-0232`, spine too dense at 51,459 cells) before any sign-off step (`runs/release-1.0.rst`). The top has not been routed on the fixed flow, so whether its port paths now pass is not known.
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - Hold cells: the top takes 13,980 (12,205 in its tree stage, 1,773 more at global route), 10,722 of them on scan inputs (`runs/top-grid-edge.rst`). In the run at `0cd6206` the tree stage's hold repair put two delay cells on `l2w_in_valid` where one was enough, and global route's setup repair took them out again (`runs/top-pins.rst`).
-- The engine's hold is +2.9 ps, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone.
+- The engine's hold is +2.9 ps in the first release run, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the engine of the `bbb66ca` run reads +7.3 ps, but no top has been built on it.
 - Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The release run's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included. In the build of `d27015e` the top's slow Liberty read a minimum `clk` insertion rise (303.9 ps) above its maximum (233.7 ps), which no measured latency bears out; in the release run it reads 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the release run.
 
 ## RTL freeze
