@@ -64,8 +64,10 @@ parts at global route, where the repair now reads sign-off's port budgets:
 --record`` on this run's engine gave SIGNOFF PASS with 29 checks (record
 not applicable, its figures written): setup +18.5 ps at SS on
 ``depth_less_equal`` to a lane's ``row[248]``, a register path through 19
-cells; hold +7.3 ps; 23,877 cells; 24.1 mW (estimate). Its release run is
-below.
+cells; hold +7.3 ps; 23,877 cells; 24.1 mW (estimate). ``signoff run
+signoff/dve_engine.toml --release`` on the same files, at ``9da0648``,
+gave SIGNOFF PASS with 30 checks; its record check there compares the
+files with figures written from themselves, so it shows no reproduction.
 
 The top's global route
 ----------------------
