@@ -124,19 +124,20 @@ sign-off run times their change, and the tester must let them settle with
 the clocks stopped between steps 2 and 4. ``make scan-enable-delay`` times
 the ``scan_en`` tree flat, from the pin to every SE pin of the chip with
 the routed netlists and parasitics of both levels
-(``scripts/scan_enable_delay.tcl``). On the clean rebuild at commit
-``eb286cd`` it printed
+(``scripts/scan_enable_delay.tcl``). On the first release run (commit
+``a015ed9``, ``runs/release-1.0.rst``) it printed
 
 ::
 
-  SETTLE scan_en latest_ps 4574.6 at u_engine_w3/bank_write_data[483]$_DFF_P_/SE over 45627 SE pins   (slow)
-  SETTLE scan_en latest_ps 2709.3 at u_engine_w3/bank_write_data[483]$_DFF_P_/SE over 45627 SE pins   (fast)
+  SETTLE scan_en latest_ps 4319.5 at u_engine_e3/g_lane[0].u_lane.row[11]$_DFF_P_/SE over 45627 SE pins   (slow)
+  SETTLE scan_en latest_ps 2754.6 at u_engine_e3/g_lane[0].u_lane.row[11]$_DFF_P_/SE over 45627 SE pins   (fast)
 
-With that cell's clock latency (451.3 ps) and setup (64.8 ps) at SS, the
-first clock edge at the pins must come at least 4.2 ns after ``scan_en``
-changes, and one idle 10 ns shift period between them leaves 5.8 ns. About
-3.6 ns of the path is a chain of 58 buffers that the top's repair
-built from the pin to engine w3, and 1.0 ns lies inside the engine.
+With that cell's clock latency (442.2 ps) and setup (51.5 ps) at SS, the
+first clock edge at the pins must come at least 3.9 ns after ``scan_en``
+changes, and one idle 10 ns shift period between them leaves 6.1 ns. About
+2.8 ns of the path is a chain of 41 buffers that the top's repair built
+from the pin to engine e3, and 1.5 ns (17 buffers) lies inside the engine.
+(The clean rebuild at commit ``eb286cd`` read 4,574.6 ps at engine w3.)
 ``test_mode`` is set once before the test and was not timed.
 
 A chain of L cells gives at ``scan_out`` the bit that entered L rising edges
