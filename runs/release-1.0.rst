@@ -92,6 +92,23 @@ buffers: the SDC's second reading does not add the cells. The cause is the
 density of the spine, which the first run passed at 50,773 cells and this
 one did not at 51,459.
 
+A wider spine, tried at global route
+------------------------------------
+
+The top's outline may grow to 130,000 um2, so the spine's least width
+(``flow/floorplan.tcl``, 30.0 um, which set the spine at 30.240 um) was
+raised to 33.2 um in a trial (``/var/cache/dve-probe/spine``, the top
+rebuilt from its floorplan on this run's engine, four threads): outline
+210.816 x 615.600 um (129,778 um2), spine 33.264 um, placed 33,473 cells at
+81.8%, 48,649 cells after the tree at 84.2% (setup -25.6 ps, hold
++2.3 ps). Its first global route then overflowed in 23 places, all in the
+north L2 strip at x 153.9 to 156.8 um and y 605.3 to 614.5 um, beside
+engine e0's bus column, where the ``l2e_in_data`` ports' nets and their
+buffers' nets met horizontal capacity of 22 to 24 with 24 to 29 used (and
+three places of no capacity). Moving the east column by 3.024 um moved its
+bus column against the M8 straps, whose pitch is 10.8 um; the strip was
+not studied further, and the trial is not in the flow.
+
 First run: commit ``a015ed9``
 =============================
 
