@@ -105,9 +105,10 @@ rebuilt from its floorplan on this run's engine, four threads): outline
 north L2 strip at x 153.9 to 156.8 um and y 605.3 to 614.5 um, beside
 engine e0's bus column, where the ``l2e_in_data`` ports' nets and their
 buffers' nets met horizontal capacity of 22 to 24 with 24 to 29 used (and
-three places of no capacity). Moving the east column by 3.024 um moved its
-bus column against the M8 straps, whose pitch is 10.8 um; the strip was
-not studied further, and the trial is not in the flow.
+three places of no capacity). The east column moved by 3.024 um, which
+also moves its bus column against the grid's 5.4 and 10.8 um strap
+pitches; whether that is the cause was not checked. The trial is not in
+the flow.
 
 First run: commit ``a015ed9``
 =============================
