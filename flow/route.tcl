@@ -18,10 +18,16 @@ if {$step eq "global"} {
   # each port's reference register from the arrivals at the time the SDC
   # is read, and read here, before any parasitics, its pick differed from
   # sign-off's, which read port budgets up to 22 ps tighter than this stage
-  # (release run at commit a015ed9, runs/release-1.0.rst).
-  set ::clock_tree_built 0
+  # (release run at commit a015ed9, runs/release-1.0.rst). The engine reads
+  # its SDC once, with references, as before: read twice, its repair took
+  # 240 more cells (23,877), and the top placed on that engine's views
+  # stopped in global route with GRT-0232 at 51,459 cells where the first
+  # release run's top passed at 50,773 (release run at commit bbb66ca).
+  set ::clock_tree_built [expr {$design eq "dve_engine"}]
   read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  if {$design ne "dve_engine"} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 
@@ -63,8 +69,10 @@ if {$step eq "global"} {
   # them again took up to 9 ps of hold back on paths that the repair had
   # left alone, so hold is repaired a second time on the routes that result.
   estimate_parasitics -global_routing
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
+  if {$design ne "dve_engine"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+  }
   unset_case_analysis [get_ports scan_en]
 
   # Routed wires read up to 30% more slew than their global routes: 56 pins
