@@ -12,6 +12,11 @@ ROUTE_THREADS ?= 8
 # build and runs alone, so it takes twelve of the fifteen cores.
 ROUTE_THREADS_dve_engine ?= $(ROUTE_THREADS)
 ROUTE_THREADS_dve ?= 12
+# Extra cost in um of a scan link between two clock branches (flow/scan.tcl,
+# CHAIN ORDER). Off at both levels in the released flow; the trial of 2 um
+# at the top is in runs/scan-branch.rst.
+SCAN_BRANCH_PENALTY_dve_engine ?= 0
+SCAN_BRANCH_PENALTY_dve ?= 0
 CTS_SOURCE ?= 3_scan
 ENGINE_VIEW_SOURCE ?= 6_final
 
@@ -122,10 +127,10 @@ $(1)/3_place.odb: $(1)/place.hash
 	@cat $(1)/place_summary.txt
 
 $(1)/scan.hash: $(1)/3_place.odb flow/scan.tcl $(COMMON_TCL) $(3) $(4) FORCE
-	$$(call content_hash,$(2))
+	$$(call content_hash,$(2) $(SCAN_BRANCH_PENALTY_$(2)))
 
 $(1)/3_scan.odb: $(1)/scan.hash
-	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) \
+	DESIGN=$(2) OUT_DIR=$(abspath $(1)) SDC_FILE=$(firstword $(3)) SCAN_BRANCH_PENALTY=$(SCAN_BRANCH_PENALTY_$(2)) \
 	  $(OPENROAD) flow/scan.tcl > $(1)/scan.log 2>&1 || { tail -30 $(1)/scan.log; exit 1; }
 	@cat $(1)/scan_summary.txt
 

@@ -54,6 +54,7 @@ proc clock_domain {net} {
 # Nothing in u_tap joins a chain, so a scan load never disturbs the BIST
 # controls. The TAP's clear flops (DFFASRHQN) have no scan twin anyway.
 set scan_cells {}
+set branch_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -82,7 +83,12 @@ foreach inst [$block getInsts] {
   set box [$scan_inst getBBox]
   set centre_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set centre_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lappend scan_cells [list $name $domain $centre_x $centre_y]
+  set branch [lsearch -exact $branch_names [$clock_net getName]]
+  if {$branch < 0} {
+    set branch [llength $branch_names]
+    lappend branch_names [$clock_net getName]
+  }
+  lappend scan_cells [list $name $domain $centre_x $centre_y $branch]
 }
 puts "scan cells [llength $scan_cells]"
 
@@ -126,17 +132,33 @@ foreach cell $scan_cells {
 # Each domain's cells are ordered as a short path through their placed
 # centres: a nearest-neighbour walk over a bucket grid, then 2-opt and single
 # cell moves among each cell's nearest neighbours until no move gains.
+#
+# A link between two cells of different clock branches (the net that clocks
+# them before the tree: a clock gate's output or the clock port's net) counts
+# SCAN_BRANCH_PENALTY um more (0 when unset). Once the tree is built, such a
+# hop steps between branches whose arrivals stand up to 45 ps apart at the
+# fast corner, and the tree stage's hold repair put a delay cell on most of
+# them (runs/hold.rst). The penalty trades those cells for scan wire
+# (runs/scan-branch.rst).
+set branch_penalty 0.0
+if {[info exists ::env(SCAN_BRANCH_PENALTY)] && $::env(SCAN_BRANCH_PENALTY) ne ""} {
+  set branch_penalty $::env(SCAN_BRANCH_PENALTY)
+}
+set branch_ids {}
 proc distance {xs ys a b} {
-  expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}
+  expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])
+        + ([lindex $::branch_ids $a] == [lindex $::branch_ids $b] ? 0.0 : $::branch_penalty)}
 }
 
 proc order_path {points} {
   set count [llength $points]
   set xs {}
   set ys {}
+  set ::branch_ids {}
   foreach point $points {
     lappend xs [lindex $point 1]
     lappend ys [lindex $point 2]
+    lappend ::branch_ids [lindex $point 3]
   }
   if {$count < 3} {
     return [lrange {0 1} 0 $count-1]
@@ -336,9 +358,9 @@ proc order_path {points} {
 
 set domains [dict create]
 foreach cell $scan_cells {
-  lassign $cell name domain x y
+  lassign $cell name domain x y branch
   if {![dict exists $second_stage $name]} {
-    dict lappend domains $domain [list $name $x $y]
+    dict lappend domains $domain [list $name $x $y $branch]
   }
 }
 proc domain_path {domain} {
@@ -581,12 +603,22 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/scan_drv.rpt
 
 set lengths {}
+set cell_branch [dict create]
+foreach cell $scan_cells {
+  dict set cell_branch [lindex $cell 0] [lindex $cell 4]
+}
+set crossings 0
 foreach chain $chains {
   lappend lengths [llength $chain]
+  for {set k 1} {$k < [llength $chain]} {incr k} {
+    if {[dict get $cell_branch [lindex $chain $k-1 0]] != [dict get $cell_branch [lindex $chain $k 0]]} {
+      incr crossings
+    }
+  }
 }
-set summary [format "design %s scan_cells %d chains %d length %d..%d lockup_latches %d wns_ps %.1f" \
+set summary [format "design %s scan_cells %d chains %d length %d..%d lockup_latches %d branches %d branch_crossings %d wns_ps %.1f" \
   $design [llength $scan_cells] $chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-  $lockup_count [expr {[sta::worst_slack_cmd max] / [sta::unit_scale time]}]]
+  $lockup_count [llength $branch_names] $crossings [expr {[sta::worst_slack_cmd max] / [sta::unit_scale time]}]]
 puts $summary
 set summary_file [open $out_dir/scan_summary.txt w]
 puts $summary_file $summary

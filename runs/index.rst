@@ -362,3 +362,14 @@ exist.
      - 0
      - 50,832 cells; port skew 54.8 ps; VDD 1.77%, VSS 1.35%; 0 slew pins; SIGNOFF FAIL (slack)
      - :doc:`release-1.0`
+   * - scan order by clock branch, trial (2 um at the top)
+     - ``a8e168b`` and the change that adds the penalty
+     - dve
+     - global route
+     - +7.5
+     - 0.0
+     - +10.6
+     - 0
+     - not run
+     - 46,993 cells against 50,641 at 0 um; 10,271 hold cells against 13,932; not in the flow
+     - :doc:`scan-branch`
