@@ -362,6 +362,39 @@ exist.
      - 0
      - 50,832 cells; port skew 54.8 ps; VDD 1.77%, VSS 1.35%; 0 slew pins; SIGNOFF FAIL (slack)
      - :doc:`release-1.0`
+   * - second release run, clean ``make signoff``, top
+     - ``bbb66ca``, clean clone
+     - dve
+     - global route, stopped
+     - 
+     - 
+     - 
+     - GRT-0232
+     - not run
+     - 51,459 cells in the second round of hold repair; its engine signed off (setup +18.5 ps, hold +7.3 ps)
+     - :doc:`release-1.0`
+   * - third release run, clean ``make signoff``, engine
+     - ``a8e168b``, clean clone
+     - dve_engine
+     - sign-off with release bars
+     - +46.1 (sign-off)
+     - 0.0
+     - +2.9
+     - 0
+     - 0
+     - 23,637 cells; 46.9%; record of ``0cd6206`` reproduced; SIGNOFF PASS
+     - :doc:`release-1.0`
+   * - third release run, clean ``make signoff``, top
+     - ``a8e168b``, clean clone
+     - dve
+     - sign-off with release bars
+     - -96.9 (``scan_in[19]`` into engine e0, made by the ECO stage; output +14.0)
+     - -0.10
+     - -5.0
+     - 0
+     - 0
+     - 50,706 cells; port skew 55.3 ps; VDD 1.744%, VSS 1.357%; 2 slew pins; SIGNOFF FAIL (slack, electrical, record)
+     - :doc:`release-1.0`
    * - scan order by clock branch, trial (2 um at the top)
      - ``a8e168b`` and the change that adds the penalty
      - dve

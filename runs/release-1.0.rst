@@ -2,10 +2,122 @@
 Release 1.0 runs: clean ``make signoff``
 =========================================
 
-Two clean runs were made. Neither gave Release 1.0: the first (commit
+Three clean runs were made. None gave Release 1.0: the first (commit
 ``a015ed9``) ended with the top failing sign-off on two port paths, the
 second (commit ``bbb66ca``, with the flow fixes for those) stopped in the
-top's global route.
+top's global route, and the third (commit ``a8e168b``) signed off the engine
+and failed the top's sign-off on paths that its ECO stage made.
+
+Third run: commit ``a8e168b``
+=============================
+
+A fresh clone of commit ``a8e168b``, with ``build/`` a link to an empty
+folder, ran ``make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release``
+from 18:10:42 UTC; the top's sign-off ended at 23:30:41, and the own checks
+ran after it.
+Thread counts as in the first run: four for every OpenROAD stage but the
+detailed routes, eight for the engine's detailed route, twelve for the
+top's detailed route and ECO stage, fourteen jobs for each sign-off run.
+Its flow is that of the second run but for global route, which again reads
+the engine's SDC once (as in the first run), so the engine's layout and
+views are those of ``0cd6206``; the top reads it twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - stage
+     - ended (UTC)
+     - summary line
+   * - engine synthesis to scan
+     - 18:12:14
+     - 15,898 synthesized cells; placed 17,767 cells, 39.9%; 4 chains of 1,003 to 1,004 cells
+   * - engine tree (two sessions)
+     - 18:13:33
+     - setup +12.2 ps, hold +5.7 ps, 21,943 cells
+   * - engine global route
+     - 18:22:02
+     - setup +19.2 ps, hold +12.1 ps, 23,637 cells, 46.9%, overflow 0 (as in the first run)
+   * - engine detailed route and finish
+     - 18:40:28
+     - 0 violations; setup +46.1 ps, hold +3.0 ps (the finish stage now reads the SPEF ahead of the SDC)
+   * - top synthesis to scan
+     - 18:47:42
+     - 29,195 synthesized cells; placed 33,545 cells, 83.0%; 13 chains of 1,025 to 1,026 cells, 4 lockup latches
+   * - top tree (two sessions)
+     - 18:53:58
+     - setup -45.6 ps, hold +2.1 ps, 48,616 cells, 85.4%
+   * - top global route
+     - 20:11:41
+     - setup +15.2 ps, hold -1.3 ps, 50,641 cells, 85.6%, overflow 0
+   * - top detailed route
+     - 21:32:02
+     - 0 violations (1 h 20 min at twelve threads)
+   * - top ECO
+     - 22:48:34
+     - before: setup +6.4 ps, hold -6.4 ps; 65 new cells, 135 nets touched, 56,679 wires routed again, 0 violations
+   * - top finish
+     - 22:50:13
+     - setup -96.1 ps, hold -5.0 ps (the flow's own figures), 50,706 cells
+   * - engine sign-off (release)
+     - 22:58:04
+     - SIGNOFF PASS, 30 checks passed, record 19 of 19
+   * - top sign-off (release)
+     - 23:30:41
+     - SIGNOFF FAIL, 27 passed, failed: slack, electrical, record
+
+Verdicts
+--------
+
+``dve_engine``: SIGNOFF PASS with the release bars, 30 checks passed (not
+applicable: frozen, antenna, rebuilt, levels); its record check compares
+with the record of ``0cd6206`` (``runs/signoff.csv``) and passed all 19
+figures.
+
+``dve``: SIGNOFF FAIL, 27 checks passed, failed: slack, electrical and
+record::
+
+  fail setup/func/SS: -0.096866 ns (at least 0), scan_in[19] to u_engine_e0/scan_in[3]; 1 of 31099 endpoints miss
+  fail hold/func/FF: -0.004971 ns (at least 0), shd_engine[1]$_DFF_P_/QN to g_drain_half[0].u_merge.main_data[255]$_DFF_P_/SI; 1 of 31087 endpoints miss
+  fail slew/func/SS: 2 pins over; worst place9125/Y 0.3355 ns (at most 0.32), wire9844/A 0.325 ns (at most 0.32)
+  fail setup_slack_ns: -0.096866, recorded as 0.007111 (within 0.0224)
+
+with the same setup and hold misses in ``scan_capture`` and ``mbist``, the
+hold miss in ``scan_shift`` too, and the slew in every mode. Everything
+else passed, among it the two port paths that failed the first run: output
+setup +14.0 ps at SS (``scan_out[4]``), output hold +36.3 ps at FF, hold
++12.8 ps at SS and +4.2 ps at TT; ``clk`` port skew 55.3 ps against
+56.1 ps, clock slew 24.3 ps, VDD 1.744% and VSS 1.357% against 2.0%, DRC,
+LVS, gatesim, levels and goals; 50,706 cells, 206.2 mW (estimate, 2.0 mW a
+SRAM).
+
+The misses come from the ECO stage
+----------------------------------
+
+Before the ECO, on the routed and extracted top, the flow read setup
++6.4 ps and hold -6.4 ps. The stage's hold repair, at its 5 ps margin,
+found two endpoints under it and added three HB4xp67 delay cells
+(``flow/eco.tcl`` frees the kit's delay cells for the top's hold repair),
+two of them on the path from ``scan_in[19]`` into engine e0, whose hold
+read +3.6 ps: ``hold24559`` ahead of the port buffer ``input929`` and
+``hold24560`` behind it, placed at (59.1, 464.4) and (117.5, 497.3) um. The
+repair judged their setup cost on new nets without parasitics
+(``EST-0027``: wire-load models). Routed, the two delay cells drive 9.5 and
+5.9 fF with 231 and 147 ps of slew and take 194 and 159 ps at SS, and the
+port buffer between them takes 99 ps: the path arrives at 1,486.2 ps
+against 1,390.0 ps required and misses by 96.9 ps (``final_setup.rpt``).
+
+The stage then routes every signal wire again from its guides, clock nets
+included (``runs/eco.rst``), so each latency and load of the tree can move.
+The hold path that misses by 5.0 ps at FF is a scan hop between two
+flip-flops; the stage's repair found only two endpoints under its 5 ps
+margin, so this one read 5 ps or more before the wires were routed again.
+The two slew pins lie on wires routed anew. The first run's ECO stage made the same kind of change (59 new cells,
+every wire routed again) and ended with the flow reading +9.0 ps and
++2.1 ps.
+
+A change to the ECO stage was tried on this run's routed database (below,
+the trial of the ECO stage); it is not in the flow.
 
 Second run: commit ``bbb66ca``
 ==============================

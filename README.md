@@ -4,9 +4,9 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 <img src="runs/top-route.png" width="150" alt="routed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The pictures are the routed top level and the routed engine of the release run, a clean `make signoff` of commit `a015ed9` (`runs/release-1.0.rst`): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
+The pictures are the routed top level and the routed engine of the third release run, a clean `make signoff` of commit `a8e168b` (`runs/release-1.0.rst`; its engine is byte for byte the picture of the first run's): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off; Release 1.0 is not made.** Two clean `make signoff` runs were made (`runs/release-1.0.rst`). The first, of commit `a015ed9`, gave SIGNOFF PASS for the engine and SIGNOFF FAIL for the top: output setup -14.5 ps at `scan_out[8]` and hold -1.8 ps at FF from `tap_tms`, two endpoints each, in the functional, scan capture and MBIST modes. Its ECO and finish stages had read the SDC before the parasitics, so they judged those port budgets about 22 ps looser than sign-off; that and the tree stage's run-to-run differences are fixed in the flow from commit `8d614d6` (`runs/repeat.rst`). The second run, of commit `bbb66ca` with those fixes, built and signed off the engine and stopped in the top's global route with `GRT-0232` (routing congestion too high) in its second round of hold repair, at 51,459 cells in a spine whose rows stood at 85.4% after the tree; it reached no sign-off step. The engine of that run: SIGNOFF PASS with the release bars, 30 checks (its record, `runs/signoff.csv`, was written from the same files at `9da0648`), 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 47.1% routed, setup +18.5 ps, hold +7.3 ps. The top of the first run is 207.792 x 615.600 um (127,917 um2 against 130,000). A wider spine (33.264 um, die 210.816 um wide, 129,778 um2) is under trial at global route and not in the flow. The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off; Release 1.0 is not made.** Three clean `make signoff` runs were made (`runs/release-1.0.rst`); each signed off the engine and none the top. The latest, of commit `a8e168b`, gave the engine SIGNOFF PASS with the release bars (30 checks, its record of `0cd6206` reproduced) and the top SIGNOFF FAIL (27 passed; failed: slack, electrical, record): setup -96.9 ps at SS from `scan_in[19]` into engine e0 and hold -5.0 ps at FF on one scan hop, in the functional, scan capture and MBIST modes (the hold also in scan shift), and two pins over the 320 ps slew limit (335.5 ps worst). All three come from its ECO stage, which put two HB4xp67 delay cells on that port path, judged on nets without parasitics, and then routed every wire again, clock nets included. The two port paths that failed the first run (commit `a015ed9`) now pass (output setup +14.0 ps, output hold +36.3 ps). The second run (commit `bbb66ca`) stopped in the top's global route. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
 
 ## Targets and results
 
