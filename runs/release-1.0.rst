@@ -116,8 +116,47 @@ The two slew pins lie on wires routed anew. The first run's ECO stage made the s
 every wire routed again) and ended with the flow reading +9.0 ps and
 +2.1 ps.
 
-A change to the ECO stage was tried on this run's routed database (below,
-the trial of the ECO stage); it is not in the flow.
+Own checks
+----------
+
+The summary that ``make signoff`` printed::
+
+  dve_engine: SIGNOFF PASS
+  dve: SIGNOFF FAIL
+  scan-check: OPEN
+  four-state: PASS
+  check-targets: PASS
+  scan-check-final: PASS
+  check-targets-final: PASS
+  flat-timing: FAIL
+  clock-report: PASS
+  make signoff: FAIL in signoff-dve flat-timing
+
+- scan-check: the placement-stage scan distance reads 3.09% of placed
+  half-perimeter wire against 3% (listed in ``signoff/pending``), as in the
+  first run; chains balanced.
+- scan-check-final: the shift simulation through the routed netlists passed
+  with 4,023 bits over the engine's 4 chains and 46,954 bits over the top's
+  45 chains, no error.
+- check-targets-final: 45 chains of 1,003 to 1,026 cells (spread 2.24%);
+  routed scan distance 54,255 um, 2.53% of 2,148,707 um of signal wire
+  (engine 2.72%, top 2.10%); engine utilization 46.9%; channels 11.856 um;
+  signal wires up to M6 and M7; SLVT 0.0% and 0.1%; IR split at 1.25 times
+  peak 2.543% (VDD) and 2.084% (VSS) against 3%.
+- flat-timing (both levels' netlists and SPEF, eight engine copies) fails
+  on the same paths as sign-off: setup -105.0 ps at the slow corner
+  (-96.9 ps at the top alone) and hold -5.0 ps at the fast one, in func,
+  scan_capture and mbist; scan shift passes.
+- clock-report: passes at both levels.
+
+The misses are listed in ``signoff/pending`` with this run's figures.
+
+Pictures
+--------
+
+``scripts/layout_image.py`` drew the engine's ``6_final.def`` of this run
+byte for byte as ``engine-route.png`` (committed from the first run), and a
+new ``top-route.png`` from the top's.
 
 Second run: commit ``bbb66ca``
 ==============================

@@ -10,36 +10,36 @@ The pictures are the routed top level and the routed engine of the third release
 
 ## Targets and results
 
-Figures are from the first release run at commit `a015ed9` (`runs/release-1.0.rst`, both levels; its engine is the one of `0cd6206`), the engine of the second run at commit `bbb66ca` where marked, and, from the earlier top build of flow commit `d27015e` that passed (`runs/top-grid-edge.rst`, `runs/signoff.csv`). Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
+Figures are from the third release run at commit `a8e168b` (`runs/release-1.0.rst`, both levels; its engine is byte for byte the one of `0cd6206` and of the first run), the first release run at commit `a015ed9` and the earlier top build of flow commit `d27015e` that passed (`runs/top-grid-edge.rst`, `runs/signoff.csv`) where marked. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS; +18.5 ps on the engine of the `bbb66ca` run); top registers +34.7 ps (every mode, SS); top output setup -14.5 ps at `scan_out[8]` in the release run (+7.1 ps in the build of `d27015e`) | missed at one output port |
-| hold | no violation | engine +2.9 ps (+7.3 ps on the engine of the `bbb66ca` run); top -1.8 ps at FF from `tap_tms` in the release run (+3.3 ps in the build of `d27015e`); flat timing of the chip in the release run: setup -10.4 ps and hold -1.8 ps on the same two paths, scan shift passes (`make flat-timing`) | missed at one input port |
+| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top -96.9 ps from `scan_in[19]` into engine e0 through two delay cells of the ECO stage, 1 endpoint in func, scan capture and MBIST; top output setup +14.0 ps (`scan_out[4]`; -14.5 ps in the first release run, +7.1 ps in the build of `d27015e`) | missed on one input port path |
+| hold | no violation | engine +2.9 ps; top -5.0 ps at FF on one scan hop after the ECO stage's re-route, every mode (+3.3 ps in the build of `d27015e`); output hold +36.3 ps; flat timing of the chip in the third run: setup -105.0 ps and hold -5.0 ps on the same paths, scan shift passes (`make flat-timing`) | missed at one scan input |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
-| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells (23,877 in the `bbb66ca` run) | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,832 routed cells in the release run, 85.6% of the spine's rows | met |
+| engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells | synthesized count under the estimate by 28% |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,706 routed cells in the third release run, 85.6% of the spine's rows; with the engines 239,802 cells against the statement's about 191,000, 13,932 of the top's being hold cells (`runs/scan-branch.rst`) | met (synthesized) |
 | outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 12,312.5 um2, top 127,916.8 um2 (sign-off goals passed at both levels) | met |
 | engine utilization | 46% | 46.9% routed (47.1% in the `bbb66ca` run) | met |
 | SLVT share | at most 32% of cells | 0.0% at both levels (`make check-targets`) | met |
 | channels between engines | at most 12 um | 11.856 um | met |
 | routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7; grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.291% (VDD) and 0.310% (VSS) at its M6 pins; top fed at its bumps VDD 1.77% (12.4 mV), VSS 1.35% (9.46 mV) in the release run's sign-off; split at 1.25 times peak 2.579% (VDD) and 2.077% (VSS) (`make check-targets-final`, release run) | met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.291% (VDD) and 0.310% (VSS) at its M6 pins; top fed at its bumps VDD 1.744% (12.2 mV), VSS 1.357% (9.5 mV) in the third release run's sign-off; split at 1.25 times peak 2.543% (VDD) and 2.084% (VSS) (`make check-targets-final`, same run) | met |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.53% of the routed signal wire; 3.09% of placed HPWL at the placement stage (listed); shift simulation through the routed netlists of both levels, 45 chains, no error (`make scan-check-final`) | met on routed wire |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`, again at both sign-offs) | met |
 | coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | release run of `a015ed9`: engine SIGNOFF PASS (30 checks), top SIGNOFF FAIL (29 passed, slack failed); the top's build of `d27015e` gave SIGNOFF PASS (recorded at `a9f16c4`) | not met in the release run |
+| sign-off | SIGNOFF PASS at both levels in four modes | third release run of `a8e168b`: engine SIGNOFF PASS (30 checks, release bars), top SIGNOFF FAIL (27 passed; failed: slack, electrical (2 slew pins, 335.5 ps worst against 320), record); the top's build of `d27015e` gave SIGNOFF PASS (recorded at `a9f16c4`) | not met in the release runs |
 
 ## Open items
 
-Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The release run's top lies within the record check's bounds of those figures (its `record` check passed). The engine's recorded sign-off is that of `0cd6206`, on files that are byte for byte those built again at `d15e63c` (no engine input changed after it).
+Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The engine's recorded sign-off is that of `0cd6206`, on files that the third release run built again byte for byte (its record check passed all 19 figures).
 
-- Release 1.0: not made. The clean `make signoff` of commit `a015ed9` (release bars on) gave the top SIGNOFF FAIL on two port paths; the fixes for them are in the flow from `8d614d6`. The clean run of `bbb66ca` with them stopped at the top's global route (`GRT-0232`, spine too dense at 51,459 cells) before any sign-off step (`runs/release-1.0.rst`). The top has not been routed on the fixed flow, so whether its port paths now pass is not known.
+- Release 1.0: not made. Three clean `make signoff` runs (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`, and passing in the third run); `bbb66ca` stopped at the top's global route (`GRT-0232`, 51,459 cells; the engine's second SDC reading at global route, which gave that denser top, was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made, listed in `signoff/pending`: setup -96.9 ps from `scan_in[19]` into engine e0 (two HB4xp67 delay cells that the stage's hold repair judged on nets without parasitics), hold -5.0 ps at FF on one scan hop and two slew pins (335.5 ps worst) after the stage routed every wire again, clock nets included. Causes to fix: the ECO's hold repair without delay cells or with parasitics on its new nets, and its re-route keeping the clock nets' wires.
+- Hold cells and the top's density: the top takes 13,932 hold cells at global route (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
-- Hold cells: the top takes 13,980 (12,205 in its tree stage, 1,773 more at global route), 10,722 of them on scan inputs (`runs/top-grid-edge.rst`). In the run at `0cd6206` the tree stage's hold repair put two delay cells on `l2w_in_valid` where one was enough, and global route's setup repair took them out again (`runs/top-pins.rst`).
-- The engine's hold is +2.9 ps in the first release run, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the engine of the `bbb66ca` run reads +7.3 ps, but no top has been built on it.
+- The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the misses of flat timing in the third run are the top's two paths above (setup -105.0 ps flat on the path into engine e0, hold -5.0 ps).
 - Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The release run's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included. In the build of `d27015e` the top's slow Liberty read a minimum `clk` insertion rise (303.9 ps) above its maximum (233.7 ps), which no measured latency bears out; in the release run it reads 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the release run.
 
 ## RTL freeze
