@@ -333,3 +333,31 @@ files are the same). The top's hand-off files give the release run's
 sign-off miss, -14.5 ps at ``scan_out[8]``. Its slow Liberty's ``clk``
 insertion now has its minimum below its maximum; the cause of the reversed
 pair in the build of ``d27015e`` was not traced.
+
+Views of the third release run
+==============================
+
+In the folder of the third release run (:doc:`release-1.0`, a clean ``make
+signoff`` of commit ``a8e168b``), ``make handoff`` collected every view of
+both levels without rebuilding a stage (00:01 to 00:05 UTC), and ``make
+handoff-readback`` at the same commit read them all back; every read
+passed. What differs from the views of the first release run above:
+
+::
+
+  READBACK LINK dve: 50714 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LIB clock clk: tree path rise/fall (ps) min 303.7/314.9, max 234.7/246.4          (dve_slow.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 233.7/244.2, max 187.4/203.1          (dve_typical.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 193.9/138.1, max 162.3/178.5          (dve_fast.lib)
+  READBACK SDC dve_func.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack -96.9 ps at SS
+  READBACK SDC dve_scan_shift.sdc: ... 23156 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 4342.1 ps at SS
+  READBACK SDC dve_scan_capture.sdc: ... 9 unconstrained endpoints, 9 of them bounded by a path delay; worst setup slack -96.9 ps at SS
+  READBACK SDC dve_mbist.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack -96.9 ps at SS
+
+The engine's views and SDC read-backs print what they printed for the first
+release run (its files are the same; worst setup 46.1 ps at SS). The top's
+hand-off files give this run's sign-off miss, -96.9 ps from ``scan_in[19]``.
+Its Liberty files again read a minimum ``clk`` insertion above the maximum
+at the slow and typical corners (and for the rising edge at the fast one),
+as the build of ``d27015e`` did and the first release run did not; how
+write_timing_model chooses these is still not traced.

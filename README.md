@@ -40,7 +40,7 @@ Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e
 - Hold cells and the top's density: the top takes 13,932 hold cells at global route (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the misses of flat timing in the third run are the top's two paths above (setup -105.0 ps flat on the path into engine e0, hold -5.0 ps).
-- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The release run's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included. In the build of `d27015e` the top's slow Liberty read a minimum `clk` insertion rise (303.9 ps) above its maximum (233.7 ps), which no measured latency bears out; in the release run it reads 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the release run.
+- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The third release run's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included. In the build of `d27015e` and in the third release run the top's slow Liberty reads a minimum `clk` insertion rise (303.9 and 303.7 ps) above its maximum (233.7 and 234.7 ps), which no measured latency bears out; in the first release run it read 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the third release run.
 
 ## RTL freeze
 
