@@ -8,6 +8,17 @@ The pictures are the routed top level and the routed engine of the third release
 
 **Status: not signed off; Release 1.0 is not made.** Three clean `make signoff` runs were made (`runs/release-1.0.rst`); each signed off the engine and none the top. The latest, of commit `a8e168b`, gave the engine SIGNOFF PASS with the release bars (30 checks, its record of `0cd6206` reproduced) and the top SIGNOFF FAIL (27 passed; failed: slack, electrical, record): setup -96.9 ps at SS from `scan_in[19]` into engine e0 and hold -5.0 ps at FF on one scan hop, in the functional, scan capture and MBIST modes (the hold also in scan shift), and two pins over the 320 ps slew limit (335.5 ps worst). All three come from its ECO stage, which put two HB4xp67 delay cells on that port path, judged on nets without parasitics, and then routed every wire again, clock nets included. The two port paths that failed the first run (commit `a015ed9`) now pass (output setup +14.0 ps, output hold +36.3 ps). The second run (commit `bbb66ca`) stopped in the top's global route. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
 
+## Release 1.0
+
+Not made: the design is not signed off. The latest clean `make signoff` (release bars on) is of commit `a8e168b`, run from a fresh clone with an empty build folder from 18:10:42 UTC on 2026-12-25 (`runs/release-1.0.rst`, Third run):
+
+| level | verdict | open, with figure and cause |
+|---|---|---|
+| `dve_engine` | SIGNOFF PASS, 30 checks | none |
+| `dve` | SIGNOFF FAIL, 27 passed | setup -96.9 ps at SS from `scan_in[19]` into engine e0 (two delay cells of the ECO stage's hold repair, judged on nets without parasitics); hold -5.0 ps at FF on one scan hop and 2 pins over the 320 ps slew limit (335.5 ps worst), after the ECO stage routed every wire again; the record's setup figure with them. All are in `signoff/pending`. |
+
+The own checks of that run: flat timing fails on the same two paths; scan shift, targets (utilization, channels, layers, SLVT, scan wire, IR split), four-state and clock report pass; the placement-stage scan distance (3.09% against 3%) stays listed.
+
 ## Targets and results
 
 Figures are from the third release run at commit `a8e168b` (`runs/release-1.0.rst`, both levels; its engine is byte for byte the one of `0cd6206` and of the first run), the first release run at commit `a015ed9` and the earlier top build of flow commit `d27015e` that passed (`runs/top-grid-edge.rst`, `runs/signoff.csv`) where marked. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
