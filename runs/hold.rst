@@ -399,3 +399,59 @@ take most of them, and the cells on the engine's input ports doubled at the
 wider outline, for a cause not traced yet. Chain orders
 that keep to one branch cut them, at a price in scan wire
 (``runs/scan.rst``).
+
+Third release run
+=================
+
+``make hold-report`` with ``HOLD_STAGES="4_cts 5_1_grt 6_final"`` on the
+folders of the third release run (commit ``a8e168b``,
+:doc:`release-1.0`), without sinks files. The engine's figures are those of
+the 46% outline run above (its layout is the same). The top, by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top 4_cts
+     - top 5_1_grt
+     - top 6_final
+   * - block ports: from input ports
+     - 371
+     - 482
+     - 482
+   * - block ports: engine input pins
+     - 1,217
+     - 1,340
+     - 1,342
+   * - scan inputs: same leaf buffer
+     - 0
+     - 21
+     - 21
+   * - scan inputs: same clock gate, other leaf
+     - 257
+     - 778
+     - 778
+   * - scan inputs: branch crossing
+     - 9,300
+     - 9,882
+     - 9,883
+   * - register D pins
+     - 724
+     - 1,009
+     - 1,009
+   * - several classes
+     - 338
+     - 415
+     - 415
+   * - total
+     - 12,209
+     - 13,932
+     - 13,935
+   * - share of cells
+     - 25.1%
+     - 27.5%
+     - 27.5%
+
+The ECO stage added three (``hold24558`` to ``hold24560``). Chains ordered
+with a cost on links between branches, tried on this run's placement, put
+10,271 at global route (:doc:`scan-branch`).
