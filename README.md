@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 4 min 26 s on a clean clone with an empty HOME at commit `6ce3db2`.
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 6 min 59 s on a clean clone with an empty HOME at commit `3285aab`, beside a detailed route at twelve threads (5 min 49 s at `f2ec8d6`).
 
 Other targets:
 
