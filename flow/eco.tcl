@@ -519,9 +519,12 @@ proc widen_new_drivers {} {
 # read its hold worse than this extraction and the wires of the added
 # cells; 5 ps on the top, where sign-off and the flow read the same hold
 # (-1.8 ps, flow at commit eff05e8). Hold repair keeps setup: it may not
-# break a path that meets it. The top's hold repair may use the kit's delay
-# cells, as in its clock plan; its design repair may not, since it took
-# HB1xp67 as a repeater on long wires (ECO at commit ffc51f6).
+# break a path that meets it, but it judges that on new nets without
+# parasitics (EST-0027). Neither repair may use the kit's delay cells: the
+# design repair took HB1xp67 as a repeater on long wires (ECO at commit
+# ffc51f6), and the hold repair put two HB4xp67 on the port path from
+# scan_in[19], which then drove routed wire at 194 and 159 ps and missed
+# setup by 96.9 ps (third release run, commit a8e168b, runs/release-1.0.rst).
 set design_margins {}
 foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {
   set margin [eco_margin $name 0]
@@ -533,9 +536,6 @@ repair_design {*}$design_margins
 widen_new_drivers
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-}
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
@@ -600,8 +600,11 @@ puts [format "eco: %d new cells, %d moved or resized, %d nets touched" \
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
 
 # DETAILED ROUTE
-# Every signal wire is destroyed and the block is routed again from its
-# guides. The first route leaves wires that run along the M2 pin of a scan
+# Every signal wire but those of untouched clock nets is destroyed and the
+# block is routed again from its guides. The clock nets keep their wires, so
+# that the tree's latencies stay as extracted: with every clock wire routed
+# again, a scan hop that the repair had read at 5 ps or more read -5.0 ps at
+# sign-off (third release run). The first route leaves wires that run along the M2 pin of a scan
 # flop's SE input and end on an edge of its third iteration's routing
 # windows. Read back, they stop the third iteration of any later route with
 # DRT-1231 (a pin without an access point) on that pin, also with nothing
@@ -610,6 +613,9 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rp
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
     continue
   }
   set wire [$net getWire]

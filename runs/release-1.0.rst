@@ -116,6 +116,22 @@ The two slew pins lie on wires routed anew. The first run's ECO stage made the s
 every wire routed again) and ended with the flow reading +9.0 ps and
 +2.1 ps.
 
+The ECO stage changed, not yet proven
+-------------------------------------
+
+From the commit after this record, ``flow/eco.tcl`` gives the top's hold
+repair no delay cells, and its re-route keeps the wires of the clock nets
+that the repair did not touch. The stage with that change ran from this
+run's ``5_2_route.odb`` and ``eco_before.spef`` at twelve threads
+(``/var/cache/dve-probe/eco2``): its hold repair put in six BUFx2 cells
+(``hold24558`` to ``hold24563``, at the same places as the three delay
+cells above and three more), it destroyed 54,221 wires (2,458 clock nets
+kept), and its detailed route read 22,167 violations after its first
+iteration and 2,524 after its second, with no ``DRT-1231``. Its third
+iteration had not ended 80 minutes in, when this record was written, so
+its final figures, finish stage and sign-off are not known; the change is
+unproven until a run of the stage ends clean and signs off.
+
 Own checks
 ----------
 
@@ -383,6 +399,22 @@ The fixes, not run: read the SDC after the parasitics in the ECO and
 finish stages, so that their port budgets are sign-off's, and run the tree
 stage's detailed placement and mirroring in a session of their own so that
 it repeats (:doc:`repeat`). The listed misses stand in ``signoff/pending``.
+
+The ECO stage changed, not yet proven
+-------------------------------------
+
+From the commit after this record, ``flow/eco.tcl`` gives the top's hold
+repair no delay cells, and its re-route keeps the wires of the clock nets
+that the repair did not touch. The stage with that change ran from this
+run's ``5_2_route.odb`` and ``eco_before.spef`` at twelve threads
+(``/var/cache/dve-probe/eco2``): its hold repair put in six BUFx2 cells
+(``hold24558`` to ``hold24563``, at the same places as the three delay
+cells above and three more), it destroyed 54,221 wires (2,458 clock nets
+kept), and its detailed route read 22,167 violations after its first
+iteration and 2,524 after its second, with no ``DRT-1231``. Its third
+iteration had not ended 80 minutes in, when this record was written, so
+its final figures, finish stage and sign-off are not known; the change is
+unproven until a run of the stage ends clean and signs off.
 
 Own checks
 ----------
