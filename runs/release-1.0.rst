@@ -128,7 +128,8 @@ run's ``5_2_route.odb`` and ``eco_before.spef`` at twelve threads
 cells above and three more), it destroyed 54,221 wires (2,458 clock nets
 kept), and its detailed route read 22,167 violations after its first
 iteration and 2,524 after its second, with no ``DRT-1231``. Its third
-iteration had not ended 80 minutes in, when this record was written, so
+iteration had not ended 85 minutes after the stage started, when this
+record was written, so
 its final figures, finish stage and sign-off are not known; the change is
 unproven until a run of the stage ends clean and signs off.
 
@@ -412,7 +413,8 @@ run's ``5_2_route.odb`` and ``eco_before.spef`` at twelve threads
 cells above and three more), it destroyed 54,221 wires (2,458 clock nets
 kept), and its detailed route read 22,167 violations after its first
 iteration and 2,524 after its second, with no ``DRT-1231``. Its third
-iteration had not ended 80 minutes in, when this record was written, so
+iteration had not ended 85 minutes after the stage started, when this
+record was written, so
 its final figures, finish stage and sign-off are not known; the change is
 unproven until a run of the stage ends clean and signs off.
 
