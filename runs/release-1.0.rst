@@ -126,12 +126,11 @@ run's ``5_2_route.odb`` and ``eco_before.spef`` at twelve threads
 (``/var/cache/dve-probe/eco2``): its hold repair put in six BUFx2 cells
 (``hold24558`` to ``hold24563``, at the same places as the three delay
 cells above and three more), it destroyed 54,221 wires (2,458 clock nets
-kept), and its detailed route read 22,167 violations after its first
-iteration and 2,524 after its second, with no ``DRT-1231``. Its third
-iteration had not ended 85 minutes after the stage started, when this
-record was written, so
-its final figures, finish stage and sign-off are not known; the change is
-unproven until a run of the stage ends clean and signs off.
+kept), and its detailed route went from 22,167 violations after its first
+iteration to 0 after its eighth, with no ``DRT-1231`` (68 new cells, 138
+nets touched; 1 h 46 min with the repair). Its finish stage and sign-off
+were not run before this record was written, so its timing is not known;
+the change is unproven until a run signs off.
 
 Own checks
 ----------
