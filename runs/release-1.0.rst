@@ -128,9 +128,10 @@ run's ``5_2_route.odb`` and ``eco_before.spef`` at twelve threads
 cells above and three more), it destroyed 54,221 wires (2,458 clock nets
 kept), and its detailed route went from 22,167 violations after its first
 iteration to 0 after its eighth, with no ``DRT-1231`` (68 new cells, 138
-nets touched; 1 h 46 min with the repair). Its finish stage and sign-off
-were not run before this record was written, so its timing is not known;
-the change is unproven until a run signs off.
+nets touched; 1 h 46 min with the repair). Its finish stage read setup +11.6 ps
+(against -96.1 ps in the run) and hold -5.7 ps (against -5.0 ps): the
+delay cells' setup miss is gone, the hold miss is not, so keeping the clock
+wires did not cure it. Sign-off of this trial was not run.
 
 Own checks
 ----------

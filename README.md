@@ -47,7 +47,7 @@ Figures are from the third release run at commit `a8e168b` (`runs/release-1.0.rs
 
 Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The engine's recorded sign-off is that of `0cd6206`, on files that the third release run built again byte for byte (its record check passed all 19 figures).
 
-- Release 1.0: not made. Three clean `make signoff` runs (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`, and passing in the third run); `bbb66ca` stopped at the top's global route (`GRT-0232`, 51,459 cells; the engine's second SDC reading at global route, which gave that denser top, was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made, listed in `signoff/pending`: setup -96.9 ps from `scan_in[19]` into engine e0 (two HB4xp67 delay cells that the stage's hold repair judged on nets without parasitics), hold -5.0 ps at FF on one scan hop and two slew pins (335.5 ps worst) after the stage routed every wire again, clock nets included. From commit `5c8d092` the ECO stage's hold repair uses no delay cells and its re-route keeps the wires of untouched clock nets; tried on the third run's routed database, its detailed route ended with 0 violations, but its timing was not read, so the change is unproven (`runs/release-1.0.rst`).
+- Release 1.0: not made. Three clean `make signoff` runs (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`, and passing in the third run); `bbb66ca` stopped at the top's global route (`GRT-0232`, 51,459 cells; the engine's second SDC reading at global route, which gave that denser top, was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made, listed in `signoff/pending`: setup -96.9 ps from `scan_in[19]` into engine e0 (two HB4xp67 delay cells that the stage's hold repair judged on nets without parasitics), hold -5.0 ps at FF on one scan hop and two slew pins (335.5 ps worst) after the stage routed every wire again, clock nets included. From commit `5c8d092` the ECO stage's hold repair uses no delay cells and its re-route keeps the wires of untouched clock nets; tried on the third run's routed database, its route ended with 0 violations and the flow read setup +11.6 ps but hold still -5.7 ps, so the hold miss stays open (`runs/release-1.0.rst`).
 - Hold cells and the top's density: the top takes 13,932 hold cells at global route (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the misses of flat timing in the third run are the top's two paths above (setup -105.0 ps flat on the path into engine e0, hold -5.0 ps).
