@@ -602,9 +602,11 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rp
 # DETAILED ROUTE
 # Every signal wire but those of untouched clock nets is destroyed and the
 # block is routed again from its guides. The clock nets keep their wires, so
-# that the tree's latencies stay as extracted: with every clock wire routed
+# that the tree's latencies stay as extracted. With every clock wire routed
 # again, a scan hop that the repair had read at 5 ps or more read -5.0 ps at
-# sign-off (third release run). The first route leaves wires that run along the M2 pin of a scan
+# sign-off (third release run); with them kept, a trial on the same database
+# still read -5.7 ps there (runs/release-1.0.rst), so that miss has another
+# cause. The first route leaves wires that run along the M2 pin of a scan
 # flop's SE input and end on an edge of its third iteration's routing
 # windows. Read back, they stop the third iteration of any later route with
 # DRT-1231 (a pin without an access point) on that pin, also with nothing
