@@ -26,6 +26,19 @@ set block [ord::get_db_block]
 # does, which put the port budgets about 22 ps looser than sign-off's
 # (scan_out[8] read +9.0 ps here and -14.5 ps at sign-off, release run at
 # commit a015ed9, runs/release-1.0.rst).
+#
+# Nets that the repairs below change are timed by their placement wire:
+# the placement estimate is made ahead of the extraction, which then
+# replaces it on every net, and the resizer estimates again each net that
+# it changes. Without it a changed net kept its extracted wire: on the top
+# (third release run, commit a8e168b) the design repair split the net of
+# shd_engine[1]'s QN, whose far load it moved behind a new buffer, and the
+# hold repair still read the 19.7 fF of the old wire there, so that the scan
+# hop to g_drain_half[0].u_merge.main_data[255] read +21.8 ps in this stage
+# and -5.7 ps once routed and extracted. With the estimate the stage reads
+# 6.7 fF and -4.3 ps there and repairs it (runs/release-1.0.rst).
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
@@ -37,7 +50,6 @@ foreach corner {slow fast} {
 # of slew against the 320 ps limit at the top's global route.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 # The port registers of the clock plan are those of the functional mode,
 # so they are found while scan_en and test_mode are still held.
@@ -436,17 +448,21 @@ if {[llength $eco_port_pins] > 0} {
 }
 
 # NEW DRIVERS
-# The repairs below time each net that they change with no wire at all
-# (EST-0027): on the top (flow at commit 0cd6206) the design repair put a
-# BUFx2 behind scan_in[43]'s BUFx16f and sized the buffer of bist_start[0]
-# to BUFx3_R, both on nets of 140 to 170 um, and sign-off read 421 ps and
-# 328 ps of slew there against 320 ps. Timing those nets by their placement
-# wire instead stopped the setup repair with GRT-0703 (the incremental
-# global route held no segment at a changed pin), so each buffer that the
-# design repair added or resized is widened on the kit's buffer ladder, in
-# its own threshold voltage, until its drive covers the half-perimeter of
-# its net at drive_reach um per unit of drive (x2 25 um, x4 50 um, x16
-# 200 um): a BUFx16f drove 170 um at 256.7 ps on that layout.
+# Until commit 25c559c the repairs below timed each net that they changed
+# with no wire at all (EST-0027): on the top (flow at commit 0cd6206) the
+# design repair put a BUFx2 behind scan_in[43]'s BUFx16f and sized the
+# buffer of bist_start[0] to BUFx3_R, both on nets of 140 to 170 um, and
+# sign-off read 421 ps and 328 ps of slew there against 320 ps. An estimate
+# made during the incremental global route stopped the setup repair with
+# GRT-0703 (no segment at a changed pin). The placement estimate made ahead
+# of the extraction (PARASITICS above) now times those nets; each buffer
+# that the design repair added or resized is still widened on the kit's
+# buffer ladder, in its own threshold voltage, until its drive covers the
+# half-perimeter of its net at drive_reach um per unit of drive (x2 25 um,
+# x4 50 um, x16 200 um), as a floor: a BUFx16f drove 170 um at 256.7 ps on
+# that layout. With the estimate the floor widened 1 buffer of the 62 that
+# the design repair added on the third release run's database, against 60
+# without it.
 set drive_reach 12.5
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
@@ -519,8 +535,8 @@ proc widen_new_drivers {} {
 # read its hold worse than this extraction and the wires of the added
 # cells; 5 ps on the top, where sign-off and the flow read the same hold
 # (-1.8 ps, flow at commit eff05e8). Hold repair keeps setup: it may not
-# break a path that meets it, but it judges that on new nets without
-# parasitics (EST-0027). Neither repair may use the kit's delay cells: the
+# break a path that meets it, which it judges on the placement estimate of
+# the nets that it changes. Neither repair may use the kit's delay cells: the
 # design repair took HB1xp67 as a repeater on long wires (ECO at commit
 # ffc51f6), and the hold repair put two HB4xp67 on the port path from
 # scan_in[19], which then drove routed wire at 194 and 159 ps and missed
