@@ -529,6 +529,60 @@ proc widen_new_drivers {} {
   puts "eco: $widened new or resized buffers widened"
 }
 
+# SLOW DRIVERS
+# The design repair left place9125, a BUFx2 that drives 220 um of wire to
+# engine w0's quad_valid pin, at 284 ps of slew on the third release run's
+# database (commit a8e168b), over the 256 ps that the top's 20% slew margin
+# allows, and the route after it lengthened that wire from 41.0 to 48.5 fF,
+# where sign-off read 335.5 ps against 320 ps (the engine's pins carry no
+# slew limit in its views, and the repair did not act on that net). So
+# each buffer whose output reads more slew than the limit less the slew
+# margin is widened one step at a time on the buffer ladder, in its own
+# threshold voltage, until it reads no more. Only the master changes, so
+# the net keeps its extracted wire.
+set driver_slew_limit 320.0
+
+proc widen_slow_drivers {threshold} {
+  global buffer_ladder
+  set block [ord::get_db_block]
+  set widened 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set name [$inst getName]
+    set slew [get_property [get_pins $name/Y] slew_max]
+    if {$slew eq "" || $slew <= $threshold} {
+      continue
+    }
+    set start [lsearch -exact $buffer_ladder $size]
+    if {$start < 0} {
+      error "eco: $master is not on the buffer ladder"
+    }
+    set before $slew
+    foreach step [lrange $buffer_ladder [expr {$start + 1}] end] {
+      set cells [get_lib_cells -quiet */${step}_ASAP7_75t_$vt]
+      if {[llength $cells] == 0} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex $cells 0]
+      set slew [get_property [get_pins $name/Y] slew_max]
+      if {$slew <= $threshold} {
+        break
+      }
+    }
+    puts [format "eco: %s widened from %s to %s, slew %.1f to %.1f ps" $name $master \
+      [[$inst getMaster] getName] $before $slew]
+    incr widened
+  }
+  puts [format "eco: %d buffers widened for slew over %.1f ps" $widened $threshold]
+}
+
 # REPAIR
 # Limits first, then setup with the setup margin, and hold with the level's
 # margin (ECO_HOLD_MARGIN): 10 ps on the engine, the 4 ps by which sign-off
@@ -550,6 +604,7 @@ foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {
 }
 repair_design {*}$design_margins
 widen_new_drivers
+widen_slow_drivers [expr {$driver_slew_limit * (1.0 - [eco_margin ECO_SLEW_MARGIN 0] / 100.0)}]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
