@@ -529,6 +529,66 @@ proc widen_new_drivers {} {
   puts "eco: $widened new or resized buffers widened"
 }
 
+# LONG NEW NETS
+# The placement estimate reads a long net's wire at the signal layers'
+# mean resistance, and the route may take it on M2 and M3, which have up to
+# 1.4 times that. On the third release run's database (commit a8e168b) the
+# design repair split a long net along the west edge and left wire24554, a
+# BUFx16f, to drive wire9844 174 um away once legalized: its input read
+# 163.6 ps of slew in this stage and 325.2 ps once routed and extracted,
+# against 320 ps (the third release run's sign-off read 325.0 ps there).
+# So each net that the repairs made or changed, and whose driver stands more
+# than new_net_reach from one of its loads, is repaired again by the
+# resizer with new_net_reach as its longest wire: it places and sizes the
+# repeaters, and times their nets by the placement estimate (the
+# insert_buffer command left them without wire). On M2, a distributed wire
+# of 100 um reaches 2.2 x 0.5 x r c L^2 = 94 ps of slew (46.2 ohm and
+# 0.185 fF a um). On that database 29 nets of 102 to 164 um took one
+# repeater each, and wire9844's input read 51.7 ps.
+set new_net_reach 100.0
+
+proc repeat_long_new_nets {reach} {
+  global before_net
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists before_net($name)] && $before_net($name) eq [net_signature $net]} {
+      continue
+    }
+    lassign [net_sinks $net] driver sinks
+    if {$driver eq "" || [llength $sinks] == 0} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+      lappend xs $x
+      lappend ys $y
+    }
+    set far [ord::dbu_to_microns $far]
+    if {$far <= $reach} {
+      continue
+    }
+    set before [llength [$block getInsts]]
+    rsz::repair_net_cmd [get_nets $name] [expr {$reach * 1e-6}] 0.0 0.0
+    set added [expr {[llength [$block getInsts]] - $before}]
+    puts [format "eco: net %s, %.1f um from %s to its farthest of %d loads: %d repeaters" \
+      $name $far [$driver getName] [llength $sinks] $added]
+    incr count $added
+  }
+  puts "eco: $count repeaters on long new nets"
+}
+
 # SLOW DRIVERS
 # The design repair left place9125, a BUFx2 that drives 220 um of wire to
 # engine w0's quad_valid pin, at 284 ps of slew on the third release run's
@@ -603,6 +663,8 @@ foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {
   }
 }
 repair_design {*}$design_margins
+widen_new_drivers
+repeat_long_new_nets $new_net_reach
 widen_new_drivers
 widen_slow_drivers [expr {$driver_slew_limit * (1.0 - [eco_margin ECO_SLEW_MARGIN 0] / 100.0)}]
 set_case_analysis 0 [get_ports test_mode]
