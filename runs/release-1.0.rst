@@ -2,11 +2,113 @@
 Release 1.0 runs: clean ``make signoff``
 =========================================
 
-Three clean runs were made. None gave Release 1.0: the first (commit
+Four clean runs were started. None gave Release 1.0: the first (commit
 ``a015ed9``) ended with the top failing sign-off on two port paths, the
 second (commit ``bbb66ca``, with the flow fixes for those) stopped in the
-top's global route, and the third (commit ``a8e168b``) signed off the engine
-and failed the top's sign-off on paths that its ECO stage made.
+top's global route, the third (commit ``a8e168b``) signed off the engine
+and failed the top's sign-off on paths that its ECO stage made, and the
+fourth (commit ``771dcf0``) was stopped in the top's detailed route. The
+ECO stage was mended on the third run's routed top, in copies of its build
+folder (below).
+
+The ECO stage mended on the third run's layout
+==============================================
+
+Three changes to ``flow/eco.tcl``, each found on the third run's routed
+top (its ``5_2_route.odb`` and ``eco_before.spef``) in sessions that ran
+the stage up to its hold repair (``/var/cache/dve-probe/eco3`` to
+``eco5``):
+
+- ``93316a4``, the hold miss. Before the stage the scan hop from
+  ``shd_engine[1]`` to ``g_drain_half[0].u_merge.main_data[255]`` read
+  +22.6 ps at FF: the flop's QN drove 20.2 fF with 109 ps of slew. The
+  design repair moved that net's far load behind a new buffer, and the
+  session kept timing the net by its old extracted wire (19.7 fF, +21.8 ps),
+  so the hold repair left it; routed and extracted, QN drove 6.4 fF and the
+  hop read -5.7 ps in the trial and -5.0 ps at the run's sign-off. With the
+  placement estimate made ahead of the extraction, the resizer estimates
+  each net that it changes: the net read 6.7 fF and -4.3 ps, and the hold
+  repair put a BUFx2 on the hop (+14.7 ps in that session).
+- ``771dcf0``, the slew of ``place9125``. The design repair did not act
+  on the BUFx2 that drives 220 um to engine w0's ``quad_valid`` pin, at
+  284 ps against the 256 ps that the top's 20% slew margin allows (the
+  engine's pins carry no slew limit); routed again, its wire grew from
+  41.0 to 48.5 fF and sign-off read 335.5 ps. Each buffer over the limit
+  less the margin is now widened on the buffer ladder: ``place9125`` and
+  ``output1538`` became BUFx3 (190.7 and 189.5 ps).
+- ``277e6fe``, the slew at ``wire9844/A``. The design repair split a long
+  net at the west edge and left a BUFx16f driving 174 um (once legalized)
+  to ``wire9844``: 163.6 ps in the stage's estimate, 325.2 ps routed. Each
+  net that the repairs made or changed and that reaches more than 100 um
+  from its driver is repaired again by the resizer with 100 um as its
+  longest wire: 29 nets of 102 to 164 um took one repeater each, and that
+  pin read 51.7 ps in the stage.
+
+The ECO of ``771dcf0`` on the third run's layout
+------------------------------------------------
+
+A clone of ``771dcf0`` with ``build/`` a link to a copy of the third run's
+build folder ran ``make -j 3 signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--release`` from 02:37 UTC on 2026-12-26
+(``/var/cache/dve-rel4``). The scan stages ran again, since the scan
+stage's hash now holds its branch penalty (0), and wrote the same
+``3_scan.odb`` as the third run at both levels, so no later stage ran
+again before the top's ECO; the engine's GDS was written again byte for
+byte and its sign-off ran again. Twelve threads for the ECO, fourteen jobs
+for sign-off.
+
+- ECO: 62 buffers of the design repair, 2 widened for slew, 1 VT swap of
+  the setup repair (its worst from +6.4 to +12.1 ps), 3 BUFx2 of the hold
+  repair (3 endpoints under 5 ps, worst -6.4 ps, to +5.8 ps); 65 new cells,
+  138 nets touched, 54,218 wires routed again, 0 violations, no
+  ``DRT-1231``.
+- finish: setup +11.6 ps, hold +6.4 ps, 50,706 cells, one pin over the slew
+  limit (``wire9844/A`` 325.2 ps).
+- engine sign-off: SIGNOFF PASS, 30 checks.
+- top sign-off: SIGNOFF FAIL, 27 passed; failed: slack and record only
+  because nothing failed under their pending rows any more (setup, hold
+  and the record's setup figure), and electrical on one pin::
+
+    fail slew/func/SS: 1 pins over; worst wire9844/A 0.3252 ns (at most 0.32)
+
+  (and in every mode and corner, 321.3 ps at TT and FF). Setup +13.5 ps at
+  SS, hold +6.4 ps at FF (+11.1 ps at SS), in all four modes; ``clk`` port
+  skew 55.96 ps against 56.1 ps, clock slew 24.9 ps, IR drop 1.748%, DRC
+  with no violation, LVS, gatesim, crossings, mutants and every other
+  check passed; 50,706 cells, 206.2 mW (estimate).
+- own checks: scan-check OPEN (the listed placement-stage figure, 3.09%),
+  four-state and check-targets passed.
+
+The four pending rows of the top were removed at ``65e773e``.
+
+Fourth run: commit ``771dcf0`` (stopped)
+=========================================
+
+A fresh clone of ``771dcf0`` with ``build/`` a link to an empty folder ran
+``make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release`` from
+02:36:33 UTC on 2026-12-26 (``/var/cache/dve-rel5``), beside the ECO runs
+above; from about 04:40 its processes ran at the lowest priority. It was
+stopped at 05:29 in the top's detailed route: the kernel's out-of-memory
+killer had ended the detailed route of the first ECO run of ``277e6fe``
+(14.6 GB, beside this run's detailed route at 15 GB and a sign-off run),
+and this run gave way to it.
+
+- Engine: the same summaries at every stage as the third run, and the
+  same GDS, LEF and three Liberty views byte for byte.
+- Top: the same ``1_synth.v`` and ``3_place.odb`` byte for byte. Its
+  ``3_scan.odb`` differs from the third run's (and from the one that the
+  ECO runs above wrote again from the same placement) in the orientation
+  of one flop, ``g_queue[7].u_queue.g_slot[1].g_entry[1].value[140]`` (N
+  against FN); the chains are the same. From there the runs part: tree
+  setup -45.6 ps, hold +2.1 ps, 48,612 cells (48,616 in the third run);
+  global route setup +7.4 ps, hold -1.9 ps, 50,654 cells, 85.6%, overflow
+  0 (+15.2 ps, -1.3 ps, 50,641 cells).
+
+The scan stage runs its design repair, detailed placement and mirroring in
+one session, as the tree stage did before ``8d614d6``, whose mirroring
+came out otherwise in the stage's own session than from a database read
+afresh (:doc:`repeat`). The same split into two sessions was not made for
+the scan stage, so that stage does not repeat exactly.
 
 Third run: commit ``a8e168b``
 =============================

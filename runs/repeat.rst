@@ -105,3 +105,18 @@ ideal clock nets without wire. The second session therefore reads the SDC
 once without references, propagates the clocks, estimates, and reads the
 SDC again; global route does the same (``flow/route.tcl``), and the ECO and
 finishing stages read the SPEF ahead of the SDC.
+
+The top's scan stage
+====================
+
+The scan stage ran three times on the same top placement (the same
+``3_place.odb`` byte for byte): in the third release run of ``a8e168b``,
+again in a copy of that run's build folder at ``771dcf0`` (its hash now
+holds the branch penalty, 0), and in the clean run of ``771dcf0``
+(:doc:`release-1.0`, Fourth run). The first two wrote the same
+``3_scan.odb``; the third wrote one flop in another orientation
+(``g_queue[7].u_queue.g_slot[1].g_entry[1].value[140]``, N against FN),
+with the same chains. The stage runs its design repair, detailed placement
+and mirroring in one session, as the tree stage did before ``8d614d6``;
+it was not split, so the stage does not repeat exactly, and the top's
+later stages part from there (tree 48,612 cells against 48,616).
