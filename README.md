@@ -6,18 +6,18 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level and the routed engine of the third release run, a clean `make signoff` of commit `a8e168b` (`runs/release-1.0.rst`; its engine is byte for byte the picture of the first run's): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off; Release 1.0 is not made.** Three clean `make signoff` runs were made (`runs/release-1.0.rst`); each signed off the engine and none the top. The latest, of commit `a8e168b`, gave the engine SIGNOFF PASS with the release bars (30 checks, its record of `0cd6206` reproduced) and the top SIGNOFF FAIL (27 passed; failed: slack, electrical, record): setup -96.9 ps at SS from `scan_in[19]` into engine e0 and hold -5.0 ps at FF on one scan hop, in the functional, scan capture and MBIST modes (the hold also in scan shift), and two pins over the 320 ps slew limit (335.5 ps worst). All three come from its ECO stage, which put two HB4xp67 delay cells on that port path, judged on nets without parasitics, and then routed every wire again, clock nets included. The two port paths that failed the first run (commit `a015ed9`) now pass (output setup +14.0 ps, output hold +36.3 ps). The second run (commit `bbb66ca`) stopped in the top's global route. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
+**Status: not signed off; Release 1.0 is not made.** The engine is signed off (SIGNOFF PASS with the release bars, 30 checks, in every clean run). The top is not: the third clean `make signoff` (commit `a8e168b`) failed it on three misses that its ECO stage made (setup -96.9 ps, hold -5.0 ps, two slew pins). The ECO stage was mended on that run's routed top (`runs/release-1.0.rst`, The ECO stage mended on the third run's layout): at commit `771dcf0`, in a copy of the third run's build folder, the top's sign-off passed setup (+13.5 ps at SS), hold (+6.4 ps at FF), port skew, IR drop, DRC, LVS and every other check but one pin over the slew limit (`wire9844/A`, 325.2 ps against 320), which commit `277e6fe` repairs; the run of `277e6fe` is not recorded yet. A fourth clean run (commit `771dcf0`) was stopped in the top's detailed route. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
 
 ## Release 1.0
 
-Not made: the design is not signed off. The latest clean `make signoff` (release bars on) is of commit `a8e168b`, run from a fresh clone with an empty build folder from 18:10:42 UTC on 2026-12-25 (`runs/release-1.0.rst`, Third run):
+Not made: the design is not signed off. The latest completed clean `make signoff` (release bars on) is of commit `a8e168b`, run from a fresh clone with an empty build folder from 18:10:42 UTC on 2026-12-25 (`runs/release-1.0.rst`, Third run); the fourth, of `771dcf0`, was stopped in the top's detailed route (Fourth run):
 
 | level | verdict | open, with figure and cause |
 |---|---|---|
 | `dve_engine` | SIGNOFF PASS, 30 checks | none |
-| `dve` | SIGNOFF FAIL, 27 passed | setup -96.9 ps at SS from `scan_in[19]` into engine e0 (two delay cells of the ECO stage's hold repair, judged on nets without parasitics); hold -5.0 ps at FF on one scan hop and 2 pins over the 320 ps slew limit (335.5 ps worst), after the ECO stage routed every wire again; the record's setup figure with them. All are in `signoff/pending`. |
+| `dve` | SIGNOFF FAIL, 27 passed | third run: setup -96.9 ps, hold -5.0 ps and two slew pins, all made by its ECO stage. With the ECO stage of `771dcf0` on that run's layout, only one slew pin fails (`wire9844/A` 325.2 ps against 320, a long net that the stage's design repair made); `277e6fe` adds the repair for it, not yet recorded. |
 
-The own checks of that run: flat timing fails on the same two paths; scan shift, targets (utilization, channels, layers, SLVT, scan wire, IR split), four-state and clock report pass; the placement-stage scan distance (3.09% against 3%) stays listed.
+The own checks of the third run: flat timing fails on the same two paths; scan shift, targets (utilization, channels, layers, SLVT, scan wire, IR split), four-state and clock report pass; the placement-stage scan distance (3.09% against 3%) stays listed.
 
 ## Targets and results
 
@@ -47,7 +47,8 @@ Figures are from the third release run at commit `a8e168b` (`runs/release-1.0.rs
 
 Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The engine's recorded sign-off is that of `0cd6206`, on files that the third release run built again byte for byte (its record check passed all 19 figures).
 
-- Release 1.0: not made. Three clean `make signoff` runs (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`, and passing in the third run); `bbb66ca` stopped at the top's global route (`GRT-0232`, 51,459 cells; the engine's second SDC reading at global route, which gave that denser top, was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made, listed in `signoff/pending`: setup -96.9 ps from `scan_in[19]` into engine e0 (two HB4xp67 delay cells that the stage's hold repair judged on nets without parasitics), hold -5.0 ps at FF on one scan hop and two slew pins (335.5 ps worst) after the stage routed every wire again, clock nets included. From commit `5c8d092` the ECO stage's hold repair uses no delay cells and its re-route keeps the wires of untouched clock nets; tried on the third run's routed database, its route ended with 0 violations and the flow read setup +11.6 ps but hold still -5.7 ps, so the hold miss stays open (`runs/release-1.0.rst`).
+- Release 1.0: not made. Four clean `make signoff` runs were started (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`, and passing since); `bbb66ca` stopped at the top's global route (`GRT-0232`; the cause was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made (setup -96.9 ps through two delay cells, hold -5.0 ps on a scan hop whose net the stage's design repair had split while it kept timing the net by its old wire, and two slew pins); `771dcf0` was stopped in the top's detailed route. The ECO stage was mended (`93316a4`: changed nets timed by their placement estimate; `771dcf0`: slow buffers widened; `277e6fe`: long new nets repaired again with a 100 um longest wire). At `771dcf0` on the third run's layout only one slew pin failed the top (325.2 ps against 320); the run of `277e6fe` is not recorded yet. The clean run that Release 1.0 needs is still to be made.
+- Repeatability: the top's scan stage wrote one flop in another orientation in the fourth run than in the third from the same placement (its repair, detailed placement and mirroring share one session, as the tree stage's did before `8d614d6`), so clean runs part from there (`runs/repeat.rst`).
 - Hold cells and the top's density: the top takes 13,932 hold cells at global route (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the misses of flat timing in the third run are the top's two paths above (setup -105.0 ps flat on the path into engine e0, hold -5.0 ps).
