@@ -76,8 +76,16 @@ for sign-off.
   skew 55.96 ps against 56.1 ps, clock slew 24.9 ps, IR drop 1.748%, DRC
   with no violation, LVS, gatesim, crossings, mutants and every other
   check passed; 50,706 cells, 206.2 mW (estimate).
-- own checks: scan-check OPEN (the listed placement-stage figure, 3.09%),
-  four-state and check-targets passed.
+- own checks: scan-check OPEN (the listed placement-stage figure, 3.09%);
+  everything else passed. Flat timing of the chip (both levels' netlists
+  and SPEF, eight engine copies) met every mode and corner for the first
+  time: setup +13.5 ps and hold +11.1 ps at the slow corner, hold +6.4 ps
+  at the fast one in func, scan_capture and mbist, scan shift +36.2 ps and
+  +14.0 ps of hold. Shift simulation through the routed netlists: 4,023
+  bits over the engine's 4 chains and 46,954 over the top's 45, no error.
+  Routed scan distance 2.53% of 2,147,291 um of signal wire; IR split at
+  1.25 times peak 2.543% (VDD) and 2.080% (VSS) against 3%; engine 46.9%,
+  channels 11.856 um, SLVT 0.0%; clock report passed.
 
 The four pending rows of the top were removed at ``65e773e``.
 
