@@ -9,7 +9,8 @@ top's global route, the third (commit ``a8e168b``) signed off the engine
 and failed the top's sign-off on paths that its ECO stage made, and the
 fourth (commit ``771dcf0``) was stopped in the top's detailed route. The
 ECO stage was mended on the third run's routed top, in copies of its build
-folder (below).
+folder (below); with the ECO stage of ``277e6fe`` that layout gives
+SIGNOFF PASS at both levels with the release bars.
 
 The ECO stage mended on the third run's layout
 ==============================================
@@ -88,6 +89,46 @@ for sign-off.
   channels 11.856 um, SLVT 0.0%; clock report passed.
 
 The four pending rows of the top were removed at ``65e773e``.
+
+The ECO of ``277e6fe`` on the third run's layout
+------------------------------------------------
+
+A clone of ``277e6fe`` with ``build/`` a link to a copy of the folder
+above ran the same ``make -j 3 signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--release`` (``/var/cache/dve-rel6``); its first start, at
+04:49 UTC, ended in the ECO's detailed route when the kernel's
+out-of-memory killer stopped it, and it ran again from 05:29:27. Before its
+sign-off began, the clone was moved to ``65e773e``, which changes only
+``signoff/pending`` from ``277e6fe`` (the four rows above removed). No
+stage before the top's ECO ran again.
+
+- ECO: the same design repair (62 buffers), 29 repeaters on long new nets,
+  the same two buffers widened for slew, 1 VT swap of the setup repair,
+  3 BUFx2 of the hold repair (worst -6.4 ps to +5.8 ps); 94 new cells, 167
+  nets touched, 54,218 wires routed again, 0 violations after seven
+  iterations, no ``DRT-1231`` (1 h 49 min of detailed route at twelve
+  threads).
+- finish: setup +14.3 ps, hold +7.1 ps, 50,735 cells, no pin over a slew,
+  capacitance or fanout limit in the flow's reading.
+- engine sign-off: SIGNOFF PASS, 30 checks.
+- top sign-off: **SIGNOFF PASS** with the release bars, 30 checks passed
+  (not applicable: frozen, antenna, rebuilt, faults), the record check 19
+  of 19. Setup +14.5 ps at SS (output setup at ``scan_out[4]``), +126.3 ps
+  at TT; hold +7.1 ps at FF, +14.8 ps at SS, +13.6 ps at TT, in all four
+  modes; output hold +34.6 ps at FF; ``clk`` port skew 55.4 ps against
+  56.1 ps at SS (42.4 ps at TT); clock slew 24.9 ps; no pin over the slew
+  limit (worst ``place7920/A`` 294.1 ps at SS) or the capacitance limit;
+  IR drop 1.746% (12.2 mV); DRC with no violation on the windows drawn,
+  LVS, gatesim, crossings, equivalence, mutants, coverage and bench pass;
+  50,735 cells, 85.6% of the rows, 689,300 um of wire, 206.2 mW
+  (estimate, 2.0 mW a SRAM).
+
+Both levels are thus signed off on this layout: the engine of the third
+run (byte for byte that of ``0cd6206``) and the top of the third run's
+routed database with the ECO stage of ``277e6fe``. This is not Release
+1.0, which needs a clean ``make signoff`` of one commit; the fourth clean
+run showed that the top's scan stage does not repeat exactly, so a clean
+run would build another top layout from the same commit.
 
 Fourth run: commit ``771dcf0`` (stopped)
 =========================================
