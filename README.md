@@ -4,29 +4,29 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 <img src="runs/top-route.png" width="150" alt="routed top level: eight engines in two columns about the spine"> <img src="runs/engine-route.png" width="150" alt="routed engine">
 
-The pictures are the routed top level and the routed engine of the third release run, a clean `make signoff` of commit `a8e168b` (`runs/release-1.0.rst`; its engine is byte for byte the picture of the first run's): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
+The pictures are the routed top level of the third release run's database with the ECO stage of commit `277e6fe` (signed off, `runs/release-1.0.rst`) and the routed engine of the third release run (byte for byte the picture of the first run's): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: not signed off; Release 1.0 is not made.** The engine is signed off (SIGNOFF PASS with the release bars, 30 checks, in every clean run). The top is not: the third clean `make signoff` (commit `a8e168b`) failed it on three misses that its ECO stage made (setup -96.9 ps, hold -5.0 ps, two slew pins). The ECO stage was mended on that run's routed top (`runs/release-1.0.rst`, The ECO stage mended on the third run's layout): at commit `771dcf0`, in a copy of the third run's build folder, the top's sign-off passed setup (+13.5 ps at SS), hold (+6.4 ps at FF), port skew, IR drop, DRC, LVS and every other check but one pin over the slew limit (`wire9844/A`, 325.2 ps against 320), which commit `277e6fe` repairs; the run of `277e6fe` is not recorded yet. A fourth clean run (commit `771dcf0`) was stopped in the top's detailed route. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000). The RTL is frozen at commit `e503a2a` (see below).
+**Status: both levels signed off (SIGNOFF PASS with the release bars) on one layout; Release 1.0 is not made.** The engine of the third clean `make signoff` (commit `a8e168b`) and the top of that run's routed database, taken through the ECO stage of commit `277e6fe` by `make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release` in a copy of its build folder, gave SIGNOFF PASS at both levels (engine 30 checks, top 30 checks, record 19 of 19 each; `runs/release-1.0.rst`, The ECO stage mended on the third run's layout). Release 1.0 needs a clean `make signoff` of one commit, which has not been made with this ECO stage: the fourth clean run (commit `771dcf0`) was stopped in the top's detailed route, and it showed that the top's scan stage does not repeat exactly. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000), setup +14.5 ps, hold +7.1 ps. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Release 1.0
 
-Not made: the design is not signed off. The latest completed clean `make signoff` (release bars on) is of commit `a8e168b`, run from a fresh clone with an empty build folder from 18:10:42 UTC on 2026-12-25 (`runs/release-1.0.rst`, Third run); the fourth, of `771dcf0`, was stopped in the top's detailed route (Fourth run):
+Not made. No clean `make signoff` of one commit has signed off both levels. The latest completed clean run is of commit `a8e168b` (from 18:10:42 UTC on 2026-12-25, `runs/release-1.0.rst`, Third run): engine SIGNOFF PASS, top SIGNOFF FAIL on three misses of its ECO stage. That stage was mended (`93316a4`, `771dcf0`, `277e6fe`) and run on the third run's routed top in a copy of its build folder, from 05:29 UTC on 2026-12-26 at commit `277e6fe` (sign-off with the pending list of `65e773e`):
 
 | level | verdict | open, with figure and cause |
 |---|---|---|
-| `dve_engine` | SIGNOFF PASS, 30 checks | none |
-| `dve` | SIGNOFF FAIL, 27 passed | third run: setup -96.9 ps, hold -5.0 ps and two slew pins, all made by its ECO stage. With the ECO stage of `771dcf0` on that run's layout, only one slew pin fails (`wire9844/A` 325.2 ps against 320, a long net that the stage's design repair made); `277e6fe` adds the repair for it, not yet recorded. |
+| `dve_engine` | SIGNOFF PASS, 30 checks (release bars) | none |
+| `dve` | SIGNOFF PASS, 30 checks (release bars) | none in sign-off; the layout is not from a clean run of one commit |
 
-The own checks of the third run: flat timing fails on the same two paths; scan shift, targets (utilization, channels, layers, SLVT, scan wire, IR split), four-state and clock report pass; the placement-stage scan distance (3.09% against 3%) stays listed.
+The own checks of that build: see Targets and results. The fourth clean run (commit `771dcf0`) was stopped in the top's detailed route.
 
 ## Targets and results
 
-Figures are from the third release run at commit `a8e168b` (`runs/release-1.0.rst`, both levels; its engine is byte for byte the one of `0cd6206` and of the first run), the first release run at commit `a015ed9` and the earlier top build of flow commit `d27015e` that passed (`runs/top-grid-edge.rst`, `runs/signoff.csv`) where marked. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
+Figures are from the signed-off build: the third release run at commit `a8e168b` for the engine and for the top up to its detailed route, and that run's routed top taken through the ECO stage of `277e6fe` (`runs/release-1.0.rst`, The ECO stage mended on the third run's layout); the first release run at commit `a015ed9` and the earlier top build of flow commit `d27015e` (`runs/top-grid-edge.rst`, `runs/signoff.csv`) where marked. Setup is at SS with 5% OCV and 34 ps uncertainty, hold at FF with 8 ps; the engines' clock pins take 54 and 18 ps at the top, for the derate that their views leave out. Every timing figure rests on the SRAM's typical-only view, and every power and IR figure on the estimated 2.0 mW a macro, so both are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top -96.9 ps from `scan_in[19]` into engine e0 through two delay cells of the ECO stage, 1 endpoint in func, scan capture and MBIST; top output setup +14.0 ps (`scan_out[4]`; -14.5 ps in the first release run, +7.1 ps in the build of `d27015e`) | missed on one input port path |
-| hold | no violation | engine +2.9 ps; top -5.0 ps at FF on one scan hop after the ECO stage's re-route, every mode (+3.3 ps in the build of `d27015e`); output hold +36.3 ps; flat timing of the chip in the third run: setup -105.0 ps and hold -5.0 ps on the same paths, scan shift passes (`make flat-timing`) | missed at one scan input |
+| core clock, setup | 1.122 ns | engine +46.1 ps (every mode, SS); top +14.5 ps at SS in every mode, at the output `scan_out[4]` (the third run's ECO stage had put -96.9 ps on `scan_in[19]`; mended) | met |
+| hold | no violation | engine +2.9 ps; top +7.1 ps at FF in every mode (the third run's -5.0 ps on a scan hop mended); output hold +34.6 ps | met |
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells | synthesized count under the estimate by 28% |
@@ -41,17 +41,17 @@ Figures are from the third release run at commit `a8e168b` (`runs/release-1.0.rs
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`, again at both sign-offs) | met |
 | coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% | met |
-| sign-off | SIGNOFF PASS at both levels in four modes | third release run of `a8e168b`: engine SIGNOFF PASS (30 checks, release bars), top SIGNOFF FAIL (27 passed; failed: slack, electrical (2 slew pins, 335.5 ps worst against 320), record); the top's build of `d27015e` gave SIGNOFF PASS (recorded at `a9f16c4`) | not met in the release runs |
+| sign-off | SIGNOFF PASS at both levels in four modes | engine SIGNOFF PASS (30 checks, release bars) and top SIGNOFF PASS (30 checks, release bars) on the build above; no clean run of one commit has given both (`runs/release-1.0.rst`) | met on one build; Release 1.0 not made |
 
 ## Open items
 
-Recorded sign-off of the top at commit `a9f16c4` (layout of flow commit `d27015e`): SIGNOFF PASS with 29 checks passed; figures in `runs/signoff.csv`. The engine's recorded sign-off is that of `0cd6206`, on files that the third release run built again byte for byte (its record check passed all 19 figures).
+Recorded sign-off figures (`runs/signoff.csv`): the top's of commit `a9f16c4` (layout of flow commit `d27015e`), the engine's of `0cd6206`; the signed-off build above passed the record check at both levels (19 of 19 each), so the file was not renewed.
 
-- Release 1.0: not made. Four clean `make signoff` runs were started (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`, and passing since); `bbb66ca` stopped at the top's global route (`GRT-0232`; the cause was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made (setup -96.9 ps through two delay cells, hold -5.0 ps on a scan hop whose net the stage's design repair had split while it kept timing the net by its old wire, and two slew pins); `771dcf0` was stopped in the top's detailed route. The ECO stage was mended (`93316a4`: changed nets timed by their placement estimate; `771dcf0`: slow buffers widened; `277e6fe`: long new nets repaired again with a 100 um longest wire). At `771dcf0` on the third run's layout only one slew pin failed the top (325.2 ps against 320); the run of `277e6fe` is not recorded yet. The clean run that Release 1.0 needs is still to be made.
+- Release 1.0: not made. Four clean `make signoff` runs were started (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`); `bbb66ca` stopped at the top's global route (`GRT-0232`; the cause was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made (setup -96.9 ps through two delay cells; hold -5.0 ps on a scan hop whose net the stage's design repair had split while it kept timing the net by its old wire; two slew pins); `771dcf0` was stopped in the top's detailed route. The ECO stage was mended (`93316a4`: changed nets timed by their placement estimate; `771dcf0`: slow buffers widened; `277e6fe`: long new nets repaired again with a 100 um longest wire), and with it the third run's routed top signs off. A clean run of the final commit (about 5 h 50 min) is still to be made.
 - Repeatability: the top's scan stage wrote one flop in another orientation in the fourth run than in the third from the same placement (its repair, detailed placement and mirroring share one session, as the tree stage's did before `8d614d6`), so clean runs part from there (`runs/repeat.rst`).
 - Hold cells and the top's density: the top takes 13,932 hold cells at global route (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
-- The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; the misses of flat timing in the third run are the top's two paths above (setup -105.0 ps flat on the path into engine e0, hold -5.0 ps).
+- The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; flat timing of the signed-off build passes every mode and corner (`make flat-timing`).
 - Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The third release run's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included. In the build of `d27015e` and in the third release run the top's slow Liberty reads a minimum `clk` insertion rise (303.9 and 303.7 ps) above its maximum (233.7 and 234.7 ps), which no measured latency bears out; in the first release run it read 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the third release run.
 
 ## RTL freeze
