@@ -406,3 +406,36 @@ exist.
      - not run
      - 46,993 cells against 50,641 at 0 um; 10,271 hold cells against 13,932; not in the flow
      - :doc:`scan-branch`
+   * - ECO of ``771dcf0`` on the third run's routed top
+     - ``771dcf0``, copy of the third run's build folder
+     - dve
+     - sign-off with release bars
+     - +13.5 (sign-off)
+     - 0.0
+     - +6.4
+     - 0
+     - 0
+     - 50,706 cells; one slew pin (``wire9844/A`` 325.2 ps); otherwise passes (slack and record failed only on pending rows with nothing under them); flat timing passes
+     - :doc:`release-1.0`
+   * - fourth release run, clean ``make signoff``
+     - ``771dcf0``, clean clone
+     - both
+     - top detailed route (stopped)
+     - +7.4 (top global route)
+     - 0.0
+     - -1.9
+     - 0
+     - not run
+     - engine byte for byte the third run's; top scan stage wrote one flop in another orientation; 50,654 cells at global route
+     - :doc:`release-1.0`
+   * - ECO of ``277e6fe`` on the third run's routed top
+     - ``277e6fe`` (pending list of ``65e773e``), copy of the third run's build folder
+     - both
+     - sign-off with release bars
+     - +14.5 (sign-off)
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 50,735 cells; port skew 55.4 ps; IR 1.746%; engine and top SIGNOFF PASS (30 checks each)
+     - :doc:`release-1.0`
