@@ -30,13 +30,13 @@ Figures are from the signed-off build: the third release run at commit `a8e168b`
 | sustained throughput | at least 8.0 samples a cycle | 8.000 in `test=workload`, `round_robin`, `paired_beats`, `row_runs`, `slot_runs` (sign-off bench at both levels) | met (bench) |
 | uncontended quad written by E7 | 7 cycles after the input register | 287 uncontended quads written in full over the eleven bench runs, 544 samples at t+6 and 498 at t+7, none later (bench at both levels, commit `e7b47eb`); none later than t+7 in gatesim on the clean rebuild's synthesized and routed netlists (commit `eb286cd`); a write one edge late fails 9 of the 11 runs and stands as a planted fault of the engine's sign-off (`runs/write-edge.rst`) | met (bench) |
 | engine size | about 22,000 instances, ceiling 44,000 | 15,898 synthesized cells at LANES = 2 (12,337 at LANES = 1); 23,637 routed cells | synthesized count under the estimate by 28% |
-| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,706 routed cells in the third release run, 85.6% of the spine's rows; with the engines 239,802 cells against the statement's about 191,000, 13,932 of the top's being hold cells (`runs/scan-branch.rst`) | met (synthesized) |
+| top size | ceiling 30,000 synthesized cells | 29,195 synthesized cells (45 scan ports); 50,735 routed cells in the signed-off build, 85.6% of the spine's rows; with the engines 239,831 cells against the statement's about 191,000, 13,932 of the top's being hold cells (`runs/scan-branch.rst`) | met (synthesized) |
 | outline | engine at most 12,400 um2, top at most 130,000 um2 | engine 12,312.5 um2, top 127,916.8 um2 (sign-off goals passed at both levels) | met |
 | engine utilization | 46% | 46.9% routed (47.1% in the `bbb66ca` run) | met |
 | SLVT share | at most 32% of cells | 0.0% at both levels (`make check-targets`) | met |
 | channels between engines | at most 12 um | 11.856 um | met |
 | routing layers | engine M1-M6, top up to M7, power M8-M9 | engine signal wires M2-M6, top up to M7; grids on M8 and M9 | met |
-| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.291% (VDD) and 0.310% (VSS) at its M6 pins; top fed at its bumps VDD 1.744% (12.2 mV), VSS 1.357% (9.5 mV) in the third release run's sign-off; split at 1.25 times peak 2.543% (VDD) and 2.084% (VSS) (`make check-targets-final`, same run) | met |
+| static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.291% (VDD) and 0.310% (VSS) at its M6 pins; top fed at its bumps VDD 1.743% (12.2 mV), VSS 1.351% (9.5 mV); split at 1.25 times peak 2.543% (VDD) and 2.077% (VSS) (`make check-targets-final` on the signed-off build) | met |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.53% of the routed signal wire; 3.09% of placed HPWL at the placement stage (listed); shift simulation through the routed netlists of both levels, 45 chains, no error (`make scan-check-final`) | met on routed wire |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim 22 of 22 on the routed netlist at both levels, with and without an injected fault | met |
 | mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (`runs/mutants.rst`, again at both sign-offs) | met |
