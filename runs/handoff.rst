@@ -361,3 +361,29 @@ Its Liberty files again read a minimum ``clk`` insertion above the maximum
 at the slow and typical corners (and for the rising edge at the fast one),
 as the build of ``d27015e`` did and the first release run did not; how
 write_timing_model chooses these is still not traced.
+
+Views of the signed-off build
+=============================
+
+In the folder of the signed-off build (:doc:`release-1.0`, the ECO of
+``277e6fe`` on the third run's routed top), ``make handoff`` collected
+every view of both levels and ``make handoff-readback`` read them all
+back, at commit ``65e773e`` (08:27 to about 08:37 UTC); no read failed.
+What differs from the views of the third release run above:
+
+::
+
+  READBACK LINK dve: 50743 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LIB clock clk: tree path rise/fall (ps) min 303.8/315.0, max 234.6/246.4          (dve_slow.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 233.8/244.3, max 187.5/203.2          (dve_typical.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 131.3/137.8, max 162.4/178.6          (dve_fast.lib)
+  READBACK SDC dve_func.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack 14.5 ps at SS
+  READBACK SDC dve_scan_shift.sdc: ... 23156 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 4453.7 ps at SS
+  READBACK SDC dve_scan_capture.sdc: ... 9 unconstrained endpoints, 9 of them bounded by a path delay; worst setup slack 14.5 ps at SS
+  READBACK SDC dve_mbist.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack 14.5 ps at SS
+
+The engine's views and SDC read-backs print what they printed for the third
+run (worst setup 46.1 ps at SS). The top's hand-off SDC files give the
+sign-off figure, +14.5 ps. Its slow and typical Liberty files again read a
+minimum ``clk`` insertion above the maximum; the fast one does not. How
+write_timing_model chooses these is still not traced.
