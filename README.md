@@ -52,7 +52,7 @@ Recorded sign-off figures (`runs/signoff.csv`): the top's of commit `a9f16c4` (l
 - Hold cells and the top's density: the top takes 13,932 hold cells at global route (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Scan distance at the placement stage: 3.09% of placed HPWL against 3%. On the routed levels it reads 2.53% of signal wire, and `make check-targets-final` passes.
 - The engine's hold is +2.9 ps at sign-off, below the 4 to 6 ps that flat timing of a chip can read worse than a block alone; flat timing of the signed-off build passes every mode and corner (`make flat-timing`).
-- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The signed-off build's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included; no read failed. In the build of `d27015e`, the third release run and the signed-off build the top's slow Liberty reads a minimum `clk` insertion rise (303.9, 303.7 and 303.8 ps) above its maximum (233.7, 234.7 and 234.6 ps), which no measured latency bears out; in the first release run it read 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the third release run.
+- Hand-off: the Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty (`runs/handoff.rst`). The signed-off build's views of both levels were collected by `make handoff` and read back by `make handoff-readback`, SDC files included; no read failed. In the build of `d27015e`, the third release run and the signed-off build the top's slow Liberty reads a minimum `clk` insertion rise (303.9, 303.7 and 303.8 ps) above its maximum (233.7, 234.7 and 234.6 ps), which no measured latency bears out; in the first release run it read 205.4 to 235.5 ps. How write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them. The tables under `doc/tables` come from the signed-off build.
 
 ## RTL freeze
 
