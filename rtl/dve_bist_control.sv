@@ -28,11 +28,20 @@ module dve_bist_control (
 
   assign start_edge = start_toggle_synchronized ^ start_toggle_seen;
 
+  // The mask is held from the Update-DR that moves the toggle, but trst_n
+  // clears it asynchronously, as the TAP's control registers must be, and
+  // can do so while the toggle crosses. The mask is therefore sampled into
+  // start_sampled and reaches the engines one edge later through bist_start,
+  // so a sample taken as the mask clears settles before any engine reads it.
+  logic [7:0] start_sampled;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      start_sampled <= 8'd0;
       bist_start <= 8'd0;
     end else begin
-      bist_start <= start_edge ? mbist_mask : 8'd0;
+      start_sampled <= start_edge ? mbist_mask : 8'd0;
+      bist_start <= start_sampled;
     end
   end
 

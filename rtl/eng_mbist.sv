@@ -173,8 +173,12 @@ module eng_mbist (
   end
 
   // COMPLETION
-  // The results change only at completion, while bist_done is low, so the
-  // TAP can capture them once it has seen a synchronized done.
+  // The results change only at the edge that sets bist_done. A start or a
+  // core reset clears bist_done and leaves the results as they are, so the
+  // TAP, which reads them only while its synchronized copy of bist_done is
+  // high, never pairs a done bit with results that are changing or cleared.
+  // The results have no reset: until the first completion they are unknown,
+  // and the TAP reads 0 for them because bist_done is low.
   logic finishing;
   logic pipeline_busy;
 
@@ -185,14 +189,17 @@ module eng_mbist (
     if (!core_rst_n) begin
       bist_active <= 1'b0;
       bist_done <= 1'b0;
-      bist_fail <= 8'd0;
-      bist_fail_addr <= 56'd0;
     end else if (bist_start && !bist_active) begin
       bist_active <= 1'b1;
       bist_done <= 1'b0;
     end else if (finishing) begin
       bist_active <= 1'b0;
       bist_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && finishing) begin
       bist_fail <= fail;
       bist_fail_addr <= fail_address;
     end

@@ -107,7 +107,7 @@ reason = "BIST start toggle from tck into clk through dve_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["mbist_mask"]
-reason = "engine mask held in the TAP and read on the synchronized start toggle"
+reason = "engine mask held in the TAP from the Update-DR that moves the start toggle and read on the synchronized toggle; trst_n may clear it while the toggle crosses, so it is sampled into start_sampled and reaches the engines one clk edge later"
 
 # The engines' BIST outputs are named at the engine pins, as the routed
 # top's flat netlist names them; the synthesized netlist named the
@@ -120,7 +120,7 @@ reason = "engine BIST done levels from clk into tck through dve_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_engine_*.bist_fail", "u_engine_*.bist_fail_addr"]
-reason = "engine BIST results held from done until the next start, captured in tck after the synchronized done"
+reason = "engine BIST results change only at the clk edge that sets done and are held through a start and a core reset, captured in tck only while the synchronized done is high"
 
 # POWER
 [power]
