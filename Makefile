@@ -46,7 +46,7 @@ TOP_SDC := constraints/dve_func.sdc constraints/dve_common.tcl
 .PHONY: all synth engine-synth engine-lanes1 top-synth engine-place engine-abstract top-place \
 	engine-cts engine-grt engine-route engine-gds top-cts top-grt top-route top-gds \
 	top-cts-stage top-grt-stage top-route-stage top-gds-stage \
-	ci-flow ci check-floorplan images clean engine-scan top-scan scan-check four-state check-targets FORCE
+	ci-flow ci check-floorplan images clean engine-scan top-scan scan-check scan-distance four-state check-targets FORCE
 .DELETE_ON_ERROR:
 
 all: engine-place top-place
@@ -307,9 +307,13 @@ top-scan: engine-abstract $(TOP)/3_scan.odb
 
 scan-check: $(ENGINE)/3_scan.odb $(TOP)/3_scan.odb
 	openroad -python -no_init -exit scripts/check_scan.py balance --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb
-	openroad -python -no_init -exit scripts/check_scan.py distance --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --work $(BUILD)/scan_sim/dve_engine
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb --work $(BUILD)/scan_sim/dve
+
+# The distance of the placed chains, kept apart from scan-check so that a
+# pending row for it excuses nothing else.
+scan-distance: $(ENGINE)/3_scan.odb $(TOP)/3_scan.odb
+	openroad -python -no_init -exit scripts/check_scan.py distance --engine $(ENGINE)/3_scan.odb --top $(TOP)/3_scan.odb
 
 # TCK is held low in one run and high in the other through trst_n.
 four-state:
@@ -479,7 +483,7 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 SIGNOFF_VARS := CTS_SOURCE=3_scan ENGINE_VIEW_SOURCE=6_final
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := dve_engine dve
-SIGNOFF_OWN_CHECKS := scan-check four-state check-targets scan-check-final check-targets-final flat-timing clock-report
+SIGNOFF_OWN_CHECKS := scan-check scan-distance four-state check-targets scan-check-final check-targets-final flat-timing clock-report
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN_CHECKS)
 
 # Under make -n nothing has run, so the summary is left out.
