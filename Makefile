@@ -46,7 +46,7 @@ TOP_SDC := constraints/dve_func.sdc constraints/dve_common.tcl
 .PHONY: all synth engine-synth engine-lanes1 top-synth engine-place engine-abstract top-place \
 	engine-cts engine-grt engine-route engine-gds top-cts top-grt top-route top-gds \
 	top-cts-stage top-grt-stage top-route-stage top-gds-stage \
-	ci-flow ci check-floorplan images clean engine-scan top-scan scan-check scan-distance four-state check-targets FORCE
+	ci-flow ci-chains ci check-floorplan images clean engine-scan top-scan scan-check scan-distance four-state check-targets FORCE
 .DELETE_ON_ERROR:
 
 all: engine-place top-place
@@ -652,7 +652,13 @@ check-floorplan: $(ENGINE)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level engine --def $(ENGINE)/3_place.def \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(CELL_LEFS)
 
-ci-flow: $(ENGINE)/3_place.odb check-floorplan
+# The engine's chains are stitched in CI as well, then checked for balance
+# and shifted through in simulation.
+ci-flow: $(ENGINE)/3_place.odb check-floorplan ci-chains
+
+ci-chains: $(ENGINE)/3_scan.odb
+	openroad -python -no_init -exit scripts/check_scan.py balance --engine $(ENGINE)/3_scan.odb
+	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --work $(BUILD)/scan_sim/ci_engine
 
 # The function checks of each level and the flow run side by side, each
 # printing its output when it ends, to keep CI within 20 minutes. The cores
