@@ -6,7 +6,7 @@ durgapur-dve is the deferred visibility engine of an instrument-cluster GPU, bui
 
 The pictures are the routed top level of the third release run's database with the ECO stage of commit `277e6fe` (signed off, `runs/release-1.0.rst`) and the routed engine of the third release run (byte for byte the picture of the first run's): engines and SRAMs in blue, the spine's and the lanes' cells between them, the L2 bus columns as pale bands.
 
-**Status: both levels signed off (SIGNOFF PASS with the release bars) on one layout; Release 1.0 is not made.** The engine of the third clean `make signoff` (commit `a8e168b`) and the top of that run's routed database, taken through the ECO stage of commit `277e6fe` by `make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release` in a copy of its build folder, gave SIGNOFF PASS at both levels (engine 30 checks, top 30 checks, record 19 of 19 each; `runs/release-1.0.rst`, The ECO stage mended on the third run's layout). Release 1.0 needs a clean `make signoff` of one commit, which has not been made with this ECO stage: the fourth clean run (commit `771dcf0`) was stopped in the top's detailed route, and it showed that the top's scan stage does not repeat exactly. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000), setup +14.5 ps, hold +7.1 ps. The RTL is frozen at commit `e503a2a` (see below).
+**Status: the current RTL is not signed off, and Release 1.0 is not made.** The RTL changed after its freeze at commit `55f2b6a` (MBIST results held through a core reset, see RTL freeze), and no layout of it has been signed off yet. The figures below are of the last signed-off layout, made from the RTL before that change. The engine of the third clean `make signoff` (commit `a8e168b`) and the top of that run's routed database, taken through the ECO stage of commit `277e6fe` by `make -j 3 signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release` in a copy of its build folder, gave SIGNOFF PASS at both levels (engine 30 checks, top 30 checks, record 19 of 19 each; `runs/release-1.0.rst`, The ECO stage mended on the third run's layout). Release 1.0 needs a clean `make signoff` of one commit, which has not been made with this ECO stage: the fourth clean run (commit `771dcf0`) was stopped in the top's detailed route, and it showed that the top's scan stage does not repeat exactly. The engine is 87.696 x 140.400 um (12,312.5 um2 against the 12,400 um2 goal), 46.9% routed, setup +46.1 ps, hold +2.9 ps; the top is 207.792 x 615.600 um (127,917 um2 against 130,000), setup +14.5 ps, hold +7.1 ps. The RTL is frozen at commit `e503a2a` (see below).
 
 ## Release 1.0
 
@@ -56,7 +56,7 @@ Recorded sign-off figures (`runs/signoff.csv`): the top's of commit `a9f16c4` (l
 
 ## RTL freeze
 
-The RTL is frozen at commit `e503a2a` (45 scan ports): no file under `rtl/` has changed since, and none of the runs above called for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit `e503a2a` (45 scan ports). One change has been made since, at `55f2b6a`, for a report that a core reset made MBIST_STATUS read an engine as done with no failure: the engine's BIST results now change only at the edge that sets its done bit and are held through a start and a core reset, and the BIST start mask reaches the engines through one more flop, because `trst_n` can clear it while the start toggle crosses. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -76,7 +76,7 @@ The RTL is frozen at commit `e503a2a` (45 scan ports): no file under `rtl/` has 
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Nothing is copied from the kit; `build/` holds run-time copies.
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Nothing is copied from the kit; `build/` holds run-time copies.
 
 ## Running
 
@@ -86,7 +86,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 28 s on a clean clone with an empty HOME at commit `27bb072` (7 min 9 s at `d3e1a07`, beside a detailed route at twelve threads).
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through its scan stage with the floorplan check and the chain checks (balance and a shift simulation through every engine chain, `make ci-chains`), the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 28 s on a clean clone with an empty HOME at commit `27bb072` (7 min 9 s at `d3e1a07`, beside a detailed route at twelve threads).
 
 Other targets:
 
@@ -96,4 +96,4 @@ Other targets:
 - `make scan-table` and `make integration-tables`: write the chain table of `doc/scan.rst` and the outline, pin, supply, clock and sign-off tables of `doc/integration.rst` into `doc/tables/` from the routed databases named by `ROUTED_ENGINE` and `ROUTED_TOP` (and the sign-off reports and clock report), naming the run given in `RUN_NAME`.
 - `make scan-enable-delay`: times the `scan_en` tree flat from its pin to every SE pin of the chip on the routed netlists and parasitics; 4,319.5 ps at SS (2,754.6 ps at FF) on the first release run of `a015ed9` (`doc/scan.rst`).
 - Stages: `make synth`, `make engine-place`, `engine-scan`, `engine-cts`, `engine-grt`, `engine-route`, `engine-gds`, `engine-abstract`, and `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-gds`. A stage reruns only when the content of its inputs changes.
-- Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` and `scan-check-final` (chain balance, scan wirelength, shift simulation through every chain), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
+- Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` (chain balance and shift simulation through every chain of the scan databases), `make scan-distance` (scan wirelength of the placed chains), `make scan-check-final` (shift simulation through the routed netlists), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
