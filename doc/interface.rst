@@ -250,17 +250,19 @@ except ``quad_valid`` and ``quad_data`` (captured by ``eng_quad_in``) and
      - out
      - 1
      - clk
-     - level, from completion until the next start
+     - level, from completion until the next start or core reset
    * - ``bist_fail``
      - out
      - 8
      - clk
-     - fail flag of macro m in bit m
+     - fail flag of macro m in bit m, loaded at the edge that sets
+       ``bist_done`` and not reset
    * - ``bist_fail_addr``
      - out
      - 56
      - clk
-     - first failing address of macro m in [7m+6:7m], 0 if none
+     - first failing address of macro m in [7m+6:7m], 0 if none, loaded
+       and held as ``bist_fail``
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -285,7 +287,9 @@ are all 1.
 ``quad_ready`` is 1 in the next cycle only when at most two quads stay after
 the edge, so a slot taken in that cycle always finds a place. It is also 0 in
 reset, during the clear sweep, and from a BIST start (held or running) until
-the clear sweep after the BIST ends.
+the clear sweep after the BIST ends. It is first sampled 0 at the second
+edge after the edge that samples ``bist_start``, and a quad taken at the
+first of them is applied before the run, which then clears it.
 
 The engine takes no parameter at its instance and no strap. Engine i (0 to 3
 for w0 to w3, 4 to 7 for e0 to e3) owns chains 4i to 4i+3 of the top's
@@ -401,8 +405,10 @@ engine,
    + its slot of the beat on the pins (if taken) + 1 <= 4
 
 where a slot counts when it is valid and names that engine, and the 1 keeps
-room for the beat not yet seen. With quads spread over four or more tiles the
-block takes a beat every cycle, eight samples a cycle. The rate
+room for the beat not yet seen. With quads spread evenly over four or more
+tiles, as in the four required patterns (``round_robin_4``,
+``paired_beats_4``, ``row_runs_4`` and ``slot_runs_4``, specification, Queue
+sizing), the block takes a beat every cycle, eight samples a cycle. The rate
 (``samples_per_cycle``) is measured as the covered samples in the beats taken, divided by the number of ``clk``
 edges from the first to the last beat taken before the tiles end, both
 counted.
@@ -436,8 +442,8 @@ in a registered tree, round-robin per sample at each node: (w_r, e_r) for
 each row r, then rows 0 and 1 and rows 2 and 3, then the final node, which
 drives ``shd_*``. Each node keeps its grant on the input it served last, and
 moving the grant to the other input costs one cycle. The shader port moves
-one sample a cycle. A sample on ``shd_*`` stays valid and unchanged until
-``shd_ready`` takes it.
+one sample a cycle. A sample on ``drain_*`` stays valid and unchanged until
+``drain_ready`` takes it, and one on ``shd_*`` until ``shd_ready`` takes it.
 
 In the table a beat is taken at edge t, and an engine event is counted from
 the edge e at which ``eng_quad_in`` takes the tile end. Engine and shader are
@@ -465,7 +471,8 @@ idle and every ready is high.
        (engine e2)
    * - quad and tile end for one engine in the same beat, ``shd_valid``
        first sampled high
-     - bench measured t+13 (engine e2)
+     - t+13 to t+16 for a fully covered quad, by the three grants, and the
+       bench measured t+13 (engine e2)
    * - the 256 samples of one tile, no back-pressure, no other engine
        draining
      - taken on 256 consecutive edges, from e+3 at the engine port
@@ -477,7 +484,9 @@ Clear sweep
 
 After the core reset is released and after every BIST run, each engine writes
 the empty row to all 128 rows of both banks, taking 128 cycles, with
-``quad_ready`` low. The queues keep taking beats meanwhile.
+``quad_ready`` low. The queues keep taking beats meanwhile. After a core
+reset ``quad_ready`` is first sampled 1 at the 130th edge after the first
+edge that samples the engine's ``rst_n`` high.
 
 Update rule
 ===========
@@ -655,7 +664,8 @@ Engine registers
      - snapshot of ``merge``, low and high
 
 Reads of unassigned addresses and of unused bits return 0, at the top and
-in the engines, and writes to them are ignored.
+in the engines. Writes to them and to the read-only registers (ID and the
+counter halves) are ignored.
 
 Configuration crosses into ``clk`` as held data qualified by a synchronized
 toggle. Counting from the ``ring_clk`` edge at which the engine's node takes
@@ -721,17 +731,22 @@ MBIST_STATUS shifts bit 0 first.
 
 An engine's 64 bits read 0 while its done bit is 0. The start crosses from
 ``tck`` to ``clk`` through a synchronizer in the top and reaches each masked
-engine as a one-cycle ``bist_start``. Each engine runs March C- over its
-eight macros together at ``clk``, with ``quad_ready`` low, then holds
-``bist_done`` and its results until the next start and runs its clear sweep.
+engine as a one-cycle ``bist_start``. The start toggle changes at the rising
+TCK edge that leaves Update-DR, and each masked engine samples
+``bist_start`` at the fifth ``clk`` edge after it, or at the sixth when the
+synchronizer resolves late. Each engine runs March C- over its eight macros
+together at ``clk``, with ``quad_ready`` low, then sets ``bist_done`` and
+runs its clear sweep. ``bist_done`` stays set until the next start or core
+reset. The results change only at the edge that sets ``bist_done``, and a
+start or a core reset leaves them as they are.
 
 A start is taken once the engine holds no quad and no drain or clear sweep
 runs. In an idle engine the run begins three edges after the edge that
-samples ``bist_start``, and ``bist_done`` is set 780 ``clk`` edges after that
-edge. The clear sweep follows, and ``quad_ready`` is high again 910 edges
-after the start. A start that arrives during a run is held, and its run
-begins once the run under way and its clear sweep have ended, so the first
-run's results can be read until then.
+samples ``bist_start``. Counted from that edge, ``bist_done`` is first
+sampled high at the 781st edge, and after the clear sweep ``quad_ready`` is
+first sampled high at the 911th. A start that arrives during a run is held,
+and its run begins once the run under way and its clear sweep have ended, so
+the first run's results can be read until then.
 
 Resets
 ======
@@ -751,16 +766,18 @@ synchronizer (see Core reset).
    * - ``rst_n``
      - every ``clk`` register with a reset: input register, queues,
        engine pipelines and drain, counters (to 0), the ``clk`` copy of
-       CONFIG, BIST controllers and results, the drain tree, the BIST start
-       crossing
-     - SRAM contents (cleared by the sweep after release), L2 stages, ring
-       registers and snapshots, the TAP
+       CONFIG, BIST controllers and ``bist_done``, the drain tree, the BIST
+       start crossing
+     - SRAM contents (cleared by the sweep after release), BIST results
+       (read as 0 while ``bist_done`` is 0), L2 stages, ring registers and
+       snapshots, the TAP
    * - ``ring_rst_n``
      - node phase, ``ring_out_valid``, words in the ring, CONFIG (to 0)
      - every ``clk`` register, counters, the TAP
    * - ``trst_n``
      - TAP state (Test-Logic-Reset), instruction (IDCODE), MBIST mask,
-       ``tap_tdo`` and ``tap_tdo_en``
+       ``tap_tdo`` and ``tap_tdo_en``. Test-Logic-Reset entered through TMS
+       also selects IDCODE and clears the MBIST mask.
      - every ``clk`` and ``ring_clk`` register, BIST runs and results
 
 Core reset
@@ -795,9 +812,11 @@ changes close to an edge.
      - the first beat can be taken (the bench measured 4)
 
 The window from edge 3 after the fall through edge 3 after the rise is the
-delay of the synchronizer. The rasterizer must treat a beat taken at edge 1
-or 2 after the fall as lost, so ``rst_n`` is asserted only with the block
-idle or as a reset of the whole system.
+delay of the synchronizer. With ``test_mode`` 1 the pin bypasses the
+synchronizer, so each edge in the table comes two edges earlier, and
+``rast_ready`` and ``shd_valid`` follow the pin at once. The rasterizer must
+treat a beat taken at edge 1 or 2 after the fall as lost, so ``rst_n`` is
+asserted only with the block idle or as a reset of the whole system.
 
 The minimum low time of ``rst_n`` is 8 ``clk`` cycles. The assertion needs
 three edges to reach every register (two synchronizer stages and the engine's
@@ -816,8 +835,10 @@ engine has taken it, which is within 25 ns of the release and so before the
 clear sweep ends. CONFIG in the engine then equals what the ring reads back
 (the design review, DR-7). A snapshot request that meets a core reset
 completes, and returns the counters as they were at the edge it was taken,
-either before the reset or 0. A core reset during a BIST run or during its
-start crossing may cancel the run, so the done bits read 0. A later start
+either before the reset or 0. A core reset clears ``bist_done`` and keeps
+the BIST results, so MBIST_STATUS reads the engine's done bit and its 64
+result bits as 0 until a later run completes. A core reset during a run
+cancels it, one during its start crossing may cancel it, and a later start
 runs normally.
 
 Ring reset
@@ -838,18 +859,23 @@ CONFIG (0) to the engines once, so ``depth_less_equal`` and
 A ring reset clears the ring-side snapshot to 0 and returns the request
 toggle to 0. When the toggle was 1 (an odd number of snapshots since the last
 ring reset), the ``clk`` side answers that change with one more snapshot. If
-its acknowledge arrives after the release, SNAPSHOT reads busy for a few
-``ring_clk`` cycles and the ring side then holds the counters of that
-moment, and otherwise the snapshot stays 0. Counters must therefore be read
-after a SNAPSHOT write that follows the ring reset.
+its acknowledge arrives after the release, SNAPSHOT reads busy and the ring
+side then holds the counters of that moment, and otherwise the snapshot
+stays 0. Counters must therefore be read after a SNAPSHOT write that follows
+the ring reset. Busy ends at most four ``clk`` cycles and three ``ring_clk``
+cycles after the first ``ring_clk`` edge that samples ``ring_rst_n`` low,
+which at the rated clocks is within one ``ring_clk`` cycle of the release of
+a reset of minimum length.
 
 TAP reset
 ---------
 
-``trst_n`` clears the TAP asynchronously, with TCK running or stopped. Its
-minimum low time is 10 ns. The cells' minimum reset pulse at the slow corner
-is below 0.33 ns in the kit's Liberty, and the reset net reaches only the TAP
-registers, so 10 ns covers both with room to spare. The release must come at
+``trst_n`` clears the TAP asynchronously, with TCK running or stopped. The
+TAP has no power-on reset, so ``trst_n`` must be asserted at power-up,
+before or after ``rst_n``. Its minimum low time is 10 ns. The cells' minimum
+reset pulse at the slow corner is below 0.33 ns in the kit's Liberty, and
+the reset net reaches only the TAP registers, so 10 ns covers both with room
+to spare. The release must come at
 least 20 ns, half a TCK period, before the rising TCK edge at which the first
 TMS value is to be taken. TMS and TDI are ignored while ``trst_n`` is low,
 and ``tap_tdo_en`` is 0.

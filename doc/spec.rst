@@ -114,9 +114,10 @@ and the BIST start and done cross between ``tck`` and ``clk``.
 The modes are ``func``, ``scan_shift``, ``scan_capture`` and ``mbist``. Scan
 shift runs at 100 MHz with every scan clock driven in phase by the tester.
 Scan capture and memory BIST run ``clk`` at 891 MHz. The modes are told apart
-by case analysis on ``test_mode``, ``scan_en`` and the BIST select. Setup is
-timed at SS, 0.63 V, 100 C and hold also at FF, with 5% OCV, 34 ps of setup
-and 8 ps of hold uncertainty.
+by case analysis on ``test_mode`` and ``scan_en``. No pin selects memory
+BIST, which the TAP starts, so the ``mbist`` mode holds the functional values
+(both at 0). Setup is timed at SS, 0.63 V, 100 C and hold also at FF, with
+5% OCV, 34 ps of setup and 8 ps of hold uncertainty.
 
 Reset scheme
 ============
@@ -197,7 +198,7 @@ Lane 0 takes samples 0 and 2 of a quad and lane 1 samples 1 and 3, one a
 cycle, skipping uncovered samples. A quad holds ``eng_quad_in`` for the larger
 of one cycle and the covered sample count of either lane. Each engine
 therefore takes half a fully covered quad a cycle, and the block takes two
-quads a cycle when the quads are spread over four or more tiles.
+quads a cycle when the quads are spread evenly over four or more tiles.
 
 The update loop is the engine's critical path. A fragment's compare against
 the opaque depth and four layer depths, its slot choice and the list shift
@@ -640,28 +641,41 @@ where 1088 ps is the period less the setup uncertainty.
      - 560 ps out
      - 600 + 560 = 1160 >= 1118, and w3, e3 keep 638 - 528 = 110 ps for
        the top wire to the south edge
-   * - ``quad_*``, ``drain_ready``
-     - 561 ps in (50%)
-     - queue head select and merge node readies are registers in the spine
-       beside the engine
+   * - ``quad_*``
+     - 350 ps in
+     - ``eng_quad_in`` takes them without a register in front (take, entry
+       count and the skid's clock gates), while the queue head in the spine
+       is only an AND-OR of eight entries under a registered select
+   * - ``drain_ready``
+     - 350 ps in
+     - it steers the drain skid's loads and clock gates in the engine, and
+       in the spine it is two gates after the row merge node's registers
    * - ``quad_ready``
-     - 673 ps out (60%)
-     - the queue pop and the ``rast_ready`` count use it in the spine
+     - 700 ps out
+     - a register and one gate in the engine, and in the spine it feeds the
+       queue pop, the slot counts and the ``rast_ready`` decision
    * - ``drain_*`` outputs
-     - 561 ps out (50%)
-     - registered at both ends
+     - 550 ps out
+     - registers in the engine, and in the spine they feed the row merge
+       node's data select, grant and clock gate enable
    * - ``rst_n``, ``bist_start``
-     - 561 ps in (50%)
-     - registered in the engine before use
+     - 600 ps in
+     - registered in the top and in the engine, with the spine's wire to
+       the farthest engine
    * - ``bist_done``, ``bist_fail``, ``bist_fail_addr``
-     - 561 ps out (50%)
-     - held levels, read through a synchronizer in ``tck``
+     - 600 ps out
+     - held levels from registers, with the wire from the farthest engine
+       to the ``tck`` synchronizers and status register of the top
    * - ``ring_*``
-     - 2.0 ns
-     - 40% of 5 ns at each end of a hop
+     - 52% of the ``ring_clk`` period in and out (2.6 ns, 5.2 ns in scan
+       shift)
+     - registered at both ends of a hop, and 2600 + 2600 = 5200 ps against
+       5000 - 34 = 4966 ps leaves 234 ps for the wire between engines
    * - ``scan_*``
-     - 5 ns
-     - 50% of the 10 ns shift period
+     - 5.5 ns in and out in scan shift, 561 ps in the other modes
+     - in shift the top's 5 ns outside the block and 500 ps of top wire
+       between its pins and the engine, and otherwise half the ``clk``
+       period, because the chains are idle
 
 Clock and hold plan
 ===================

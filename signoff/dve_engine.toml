@@ -32,10 +32,10 @@ model = ["tb/fakeregfile_128x64.sv"]
 lib = { slow = "build/views/fakeregfile_128x64_runtime.lib", typical = "build/views/fakeregfile_128x64_runtime.lib", fast = "build/views/fakeregfile_128x64_runtime.lib" }
 
 # PORT BUDGETS
-# Derived from the top's budgets in the specification (Port budgets of the engine).
+# Derived from the top's budgets in the specification (Port budgets, Engine budgets).
 [[timing.port]]
 name = ["quad_valid", "quad_data"]
-input_ns = [0.0, 0.350]            # top queue head register and spine wiring
+input_ns = [0.0, 0.350]            # queue head select of the top (AND-OR of eight entries) and spine wiring
 
 [[timing.port]]
 name = ["quad_ready"]
@@ -43,7 +43,7 @@ output_ns = [0.0, 0.700]           # pop and the rast_ready decision in the top
 
 [[timing.port]]
 name = ["drain_ready"]
-input_ns = [0.0, 0.350]            # merge node's registered ready
+input_ns = [0.0, 0.350]            # two gates after the row merge node's registers, and spine wiring
 
 [[timing.port]]
 name = ["drain_*"]
