@@ -107,7 +107,7 @@ reason = "BIST start toggle from tck into clk through dve_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["mbist_mask"]
-reason = "engine mask held in the TAP from the Update-DR that moves the start toggle and read on the synchronized toggle; trst_n may clear it while the toggle crosses, so it is sampled into start_sampled and reaches the engines one clk edge later"
+reason = "engine mask held in the TAP from the Update-DR that moves the start toggle and read on the synchronized toggle; trst_n may clear it while the toggle crosses, so it is sampled into start_sampled and reaches the engines one clk edge later, each engine then starting or not"
 
 # The engines' BIST outputs are named at the engine pins, as the routed
 # top's flat netlist names them; the synthesized netlist named the

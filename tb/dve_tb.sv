@@ -1828,6 +1828,21 @@ module dve_tb;
     return -1;
   endfunction
 
+  // an engine's 64 MBIST_STATUS bits after a run
+  function automatic logic [63:0] march_result(int engine);
+    logic [63:0] result;
+    result = '0;
+    for (int macro = 0; macro < 8; macro++) begin
+      int address;
+      address = march_first_fail(engine, macro);
+      if (address >= 0) begin
+        result[macro] = 1'b1;
+        result[8 + 7*macro +: 7] = 7'(address);
+      end
+    end
+    return result;
+  endfunction
+
   // ENGINE BIST ALONE
   // Each engine alone runs BIST while five paired beats for it wait. Its
   // queue takes exactly four, and it takes quads again only after the six
@@ -1925,15 +1940,7 @@ module dve_tb;
       logic [63:0] result;
       logic [63:0] expected;
       result = status[8 + 64*engine +: 64];
-      expected = '0;
-      for (int macro = 0; macro < 8; macro++) begin
-        int address;
-        address = march_first_fail(engine, macro);
-        if (address >= 0) begin
-          expected[macro] = 1'b1;
-          expected[8 + 7*macro +: 7] = 7'(address);
-        end
-      end
+      expected = march_result(engine);
       if (result !== expected) begin
         fail($sformatf("engine %0d MBIST result %016h, expected %016h", engine, result, expected));
       end else begin
@@ -1948,6 +1955,117 @@ module dve_tb;
       feed_phase(20000);
       feed_phase(2000);
       wait_drained(1, 20000);
+    end
+  endtask
+
+  // MBIST STATUS THROUGH A CORE RESET
+  // A core reset is timed so that the engine clears within the two TCK
+  // periods before an MBIST_STATUS capture, while the done synchronizer still
+  // shows the finished run. Every engine must read done 1 with that run's
+  // results, or done 0 with 0.
+  localparam real TCK_PERIOD_NS = 40.006;
+  localparam int  RUN_WAIT_CYCLES = 1100;   // a run and its clear sweep, with margin
+
+  int clears_last_period;                   // engine clear between the two TCK edges before the capture
+  int clears_period_before;                 // one TCK period earlier
+
+  function automatic void status_check(logic [519:0] status, logic [7:0] mask, string place);
+    if ($isunknown(status[7:0]) || (status[7:0] & ~mask) != 8'h00) begin
+      fail($sformatf("MBIST done bits %b %s, started %b", status[7:0], place, mask));
+    end
+    for (int engine = 0; engine < 8; engine++) begin
+      logic [63:0] result;
+      logic [63:0] expected;
+      result = status[8 + 64*engine +: 64];
+      expected = (status[engine] === 1'b1) ? march_result(engine) : 64'd0;
+      if (result !== expected) begin
+        fail($sformatf("engine %0d MBIST done %b with result %016h %s, expected %016h", engine, status[engine],
+                       result, place, expected));
+      end
+    end
+  endfunction
+
+  task automatic capture_in_reset(logic [7:0] mask, real lead_ns);
+    logic [519:0] unused;
+    logic [519:0] status;
+    realtime      fall_time;
+    realtime      clear_time;
+    realtime      capture_time;
+    real          clear_lead_ns;
+    string        place;
+
+    // a finished run, MBIST_STATUS selected and the TAP in Run-Test/Idle
+    tap_shift_ir(4'b0100);
+    tap_shift_dr(8, {512'd0, mask}, unused);
+    reads_bist(mask);
+    engine_hold(mask, BIST_HOLD_CYCLES);
+    repeat (RUN_WAIT_CYCLES) @(negedge clk);
+    tap_shift_ir(4'b0101);
+
+    // Capture-DR acts at the third rising TCK edge of the scan. The engines
+    // clear at the fourth clk edge after rst_n falls, and core_reset lets
+    // rst_n fall up to one clk period after it is called.
+    @(posedge tck);
+    fork
+      tap_shift_dr(520, '0, status);
+      begin
+        #(3 * TCK_PERIOD_NS - lead_ns - period_ns / 2.0);
+        core_reset(RESET_CYCLES + $urandom_range(0, 3));
+      end
+      begin
+        @(negedge rst_n);
+        fall_time = $realtime;
+        repeat (4) @(posedge clk);
+        clear_time = $realtime;
+      end
+      begin
+        repeat (3) @(posedge tck);
+        capture_time = $realtime;
+      end
+    join
+
+    clear_lead_ns = capture_time - clear_time;
+    if (clear_lead_ns > 0.0 && clear_lead_ns < TCK_PERIOD_NS) begin
+      clears_last_period++;
+    end else if (clear_lead_ns > TCK_PERIOD_NS && clear_lead_ns < 2 * TCK_PERIOD_NS) begin
+      clears_period_before++;
+    end
+    place = $sformatf("with rst_n falling %0.3f ns and the engines clearing %0.3f ns before Capture-DR",
+                      capture_time - fall_time, clear_lead_ns);
+    note($sformatf("MBIST done %b %s", status[7:0], place));
+    status_check(status, mask, place);
+    wait (core_in_reset == 1'b0);
+  endtask
+
+  task automatic test_mbist_reset_capture();
+    logic [519:0] status;
+    logic [7:0]   mask;
+    real          leads [9];
+    read_faults();
+    if (stuck_total == 0) begin
+      fail("mbist_reset_capture needs a stuck bit (+sram_fault)");
+      return;
+    end
+    mask = 8'(1 << stuck_engine[0]);
+    tap_power_reset();
+
+    // whole read after a run
+    mbist(mask, status);
+    if (status[7:0] !== mask) begin
+      fail($sformatf("MBIST done bits %b after a run with mask %b", status[7:0], mask));
+    end
+    status_check(status, mask, "after a run");
+
+    // rst_n fall swept over the two TCK periods before the capture
+    leads = '{2.0, 12.0, 22.0, 34.0, 46.0, 58.0, 70.0, 82.0, 96.0};
+    clears_last_period = 0;
+    clears_period_before = 0;
+    foreach (leads[index]) begin
+      capture_in_reset(mask, leads[index]);
+    end
+    if (clears_last_period == 0 || clears_period_before == 0) begin
+      fail($sformatf("%0d engine clears in the last TCK period before Capture-DR and %0d in the one before, expected at least one in each",
+                     clears_last_period, clears_period_before));
     end
   endtask
 
@@ -2051,6 +2169,7 @@ module dve_tb;
         "resets_alone":   test_resets_alone();
         "reset_transfer": test_reset_transfer();
         "mbist":          test_mbist();
+        "mbist_reset_capture": test_mbist_reset_capture();
         default:          fail($sformatf("unknown test %s", test));
       endcase
     end
