@@ -71,7 +71,7 @@
       "+test=reset_transfer",
       "+test=mbist",
       "+test=mbist +sram_fault=u_engine_w2.u_bank1.u_word3.u_macro:2a:5:1 +sram_fault2=u_engine_w0.u_bank1.u_word2.u_macro:2a:5:1 +sram_fault3=u_engine_w0.u_bank1.u_word2.u_macro:13:63:1 +sram_couple=u_engine_w0.u_bank0.u_word1.u_macro:50:1c:7",
-      "+test=mbist_reset_capture +sram_fault=u_engine_w3.u_bank1.u_word3.u_macro:48:6:0"
+      "+test=mbist_reset_capture +sram_fault=u_engine_w3.u_bank1.u_word3.u_macro:48:6:0 +sram_fault2=u_engine_w2.u_bank0.u_word2.u_macro:35:17:1 +sram_fault3=u_engine_e1.u_bank1.u_word0.u_macro:5c:41:0"
     ]
   },
   "spec": "doc/spec.rst",

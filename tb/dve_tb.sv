@@ -2046,7 +2046,10 @@ module dve_tb;
       fail("mbist_reset_capture needs a stuck bit (+sram_fault)");
       return;
     end
-    mask = 8'(1 << stuck_engine[0]);
+    mask = 8'h00;
+    for (int fault = 0; fault < stuck_total; fault++) begin
+      mask |= 8'(1 << stuck_engine[fault]);
+    end
     tap_power_reset();
 
     // whole read after a run
