@@ -143,8 +143,8 @@ module dve_tap (
     end
   end
 
-  // The mask changes at the same edge as the toggle and is read in clk only
-  // after the toggle has passed the synchronizer, so it is stable by then
+  // The mask changes at the same edge as the toggle, and only trst_n can
+  // clear it while the toggle crosses, which dve_bist_control allows for
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start_toggle <= 1'b0;
