@@ -439,3 +439,14 @@ exist.
      - 0
      - 50,735 cells; port skew 55.4 ps; IR 1.746%; engine and top SIGNOFF PASS (30 checks each)
      - :doc:`release-1.0`
+   * - fifth release run
+     - ``e03261f`` (RTL of ``55f2b6a``; sign-off at ``73299b4``)
+     - both
+     - sign-off with release bars
+     - +14.8 (sign-off)
+     - 0.0
+     - +2.2
+     - 0
+     - 40 (M7.AUX.3)
+     - engine 24,854 cells, 12,373.2 um2, SIGNOFF PASS; top 51,011 cells, 128,448.6 um2, SIGNOFF FAIL on drc, clock slew at TT (63.7 ps) and record
+     - :doc:`release-1.0`

@@ -2,15 +2,114 @@
 Release 1.0 runs: clean ``make signoff``
 =========================================
 
-Four clean runs were started. None gave Release 1.0: the first (commit
+Five clean runs were started. None gave Release 1.0: the first (commit
 ``a015ed9``) ended with the top failing sign-off on two port paths, the
 second (commit ``bbb66ca``, with the flow fixes for those) stopped in the
 top's global route, the third (commit ``a8e168b``) signed off the engine
-and failed the top's sign-off on paths that its ECO stage made, and the
-fourth (commit ``771dcf0``) was stopped in the top's detailed route. The
-ECO stage was mended on the third run's routed top, in copies of its build
-folder (below); with the ECO stage of ``277e6fe`` that layout gives
-SIGNOFF PASS at both levels with the release bars.
+and failed the top's sign-off on paths that its ECO stage made, the fourth
+(commit ``771dcf0``) was stopped in the top's detailed route, and the fifth
+(commit ``e03261f``, the first of the RTL changed at ``55f2b6a``) signed
+off the engine and failed the top on an M7 shape rule, one clock pin's slew
+at TT and its record. The ECO stage was mended on the third run's routed
+top, in copies of its build folder (below); with the ECO stage of
+``277e6fe`` that layout gives SIGNOFF PASS at both levels with the release
+bars. It is of the RTL before ``55f2b6a``.
+
+Fifth run: commit ``e03261f``
+=============================
+
+A fresh clone of ``e03261f`` with ``build/`` a link to an empty folder
+(``/var/cache/dve-rel7``) ran ``make -j 3 signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--release`` from 15:09:44 UTC on 2026-12-26, with the thread
+counts of the earlier runs. It is the first run of the RTL of ``55f2b6a``
+(BIST results held through a core reset, start mask sampled through a
+second flop). While it ran, the clone was moved to later commits that
+change no stage's input: tests, documents, sign-off configuration, CI, a
+comment in ``rtl/dve_tap.sv`` (the top's ``1_synth.v`` from it is byte for
+byte the run's), and the two generated files below.
+
+- Engine: synthesized 16,512 cells (15,898 before the RTL change; ABC's
+  mapping moved with the change), placed 18,390 at 40.1%, tree setup
+  +71.9 ps and hold +7.2 ps, global route +66.6 / +13.0 ps with no
+  overflow, routed with no violation, 24,854 cells, 47.3%, setup +75.9 ps,
+  hold +6.5 ps. The flow sizes the outline from the cell area, so the
+  engine is 88.128 x 140.400 um (12,373.2 um2 against the 12,400 um2 goal;
+  87.696 um wide before). Layout done at 15:34.
+- Top: 208.656 x 615.600 um (128,448.6 um2); 29,198 synthesized cells,
+  placed 33,539 at 83.1%; 45 chains of 1,003 to 1,026 cells, 4 lockup
+  latches in its own 13; tree setup -31.5 ps, hold +5.1 ps; global route
+  +14.4 / +12.1 ps, 50,812 cells, overflow 0 (16:29); detailed route with
+  no violation (17:39, 70 min at twelve threads).
+- ECO: before it setup -2.6 ps and hold -8.3 ps (60 endpoints, from the
+  queue-3 slot registers into engine w3's ``quad_data``), 54 slew pins
+  (worst ``place8180/A`` 359.6 ps). 55 design-repair buffers, 3 VT swaps
+  for setup, 83 hold buffers by the resizer's count (worst -8.3 ps to
+  +5.0 ps), 2 hold buffers widened, 24 repeaters on long new nets; the
+  stage lists 199 new cells (120 of them named as hold buffers) and 6
+  resized, 380 nets touched, 54,239 wires routed again, no violation after the last iteration (1 h 19 min of detailed
+  route at twelve threads). Finish: setup +14.8 ps, hold +2.2 ps, 51,011
+  cells.
+
+The first sign-off pass stopped the top's sign-off at
+``bump-sources-check``: the engines are wider, so the top's M9 straps and
+bumps moved, and ``signoff/dve.sources.toml`` named the old ones. The
+engine's record check also failed on the figures that the RTL change
+moved (synthesized cells, cell area, setup), with every other check
+passing in a run of its own. ``runs/signoff.csv`` was renewed for the
+engine by ``signoff run signoff/dve_engine.toml --record`` on this
+engine (``57cb71e``), the bump file by ``make bump-sources`` (``73299b4``),
+and the same ``make`` command ran again in the folder from 19:35:14. It
+rebuilt nothing, and its sign-off and own checks ended at 20:28.
+
+- Engine: **SIGNOFF PASS** with the release bars, 30 checks, record 19 of
+  19: setup +75.9 ps at SS in every mode, hold +6.5 ps at FF, IR 0.310%,
+  24.16 mW (estimate), mutants 29 of 30 (the L2 data bit inversion that
+  cancels down each column, as before) and 20 of 20.
+- Top: **SIGNOFF FAIL** on three checks, 27 passing:
+
+  ::
+
+    FAIL  drc      fail rule/M7.AUX.3: 40 of 'M7 may not bend' at (120.18, 312.43) in dve, (125.58, 312.43) in dve,
+                   (120.18, 312.72) in dve and 37 more; stock blocks have none
+                   note: the deck ran on 261 of the die's 1302 windows
+    FAIL  clocks   fail slew/func/TT: 63.689 ps (at most 60), g_drain_half[1].u_merge.main_data[97]$_DFF_P_/CLK; 1 of 13935 pins over
+                   (the same pin in all four modes)
+    FAIL  record   fail excepted_endpoints: 5700, recorded as 5668
+
+  The DRC markers come in pairs 5.4 um apart at x = 120.2, 125.6, 190.4,
+  195.8, 201.2 and 206.6 um, on the edges y = 302.87, 303.16, 312.43 and
+  312.72 um, in the channel between the second and third rows of engines:
+  they mark steps in M7 shapes of the power grid there, not signal wires.
+  The check draws a sample of windows, so whether the signed-off build has
+  the same steps was not seen; the cause in the grid script was not traced
+  in this session. The clock pin's slew is read at TT only (SS and FF pass).
+  The excepted endpoints grew by the RTL change (``start_sampled``), so the
+  record needs renewing once the top passes.
+
+  Passing: setup +14.8 ps at SS (``g_queue[0].u_queue.read_select[1]`` to
+  engine w0's ``quad_data[100]``), output setup +15.6 ps (``scan_out[16]``),
+  hold +2.2 ps at FF (queue 3 into engine w3's ``quad_data[7]``), output
+  hold +51.9 ps, in every mode; ``clk`` port skew 38.3 ps against 56.1 ps at
+  SS; no signal pin over the slew limit (worst 288.8 ps at SS) or the
+  capacitance limit; IR 1.818% (12.7 mV); LVS, gatesim (24 of 24, with
+  ``mbist_reset_capture`` on the routed netlists), crossings, equivalence,
+  mutants, coverage and bench; 51,011 cells, 85.7%, 689,252 um of wire,
+  207.5 mW (estimate).
+
+Own checks (summary of the second pass: ``make signoff: FAIL in
+signoff-dve``): scan-check passes, now with its balance check (45 chains of
+1,003 to 1,026 cells, spread 2.24%) and both shift simulations on the scan
+databases; scan-distance OPEN (3.08% of placed HPWL, listed);
+four-state, check-targets, scan-check-final (4,023 and 46,954 bits, no
+error), check-targets-final (engine 47.3%, channels 11.856 um, scan wire
+2.50%, IR split at 1.25 times peak 2.627% and 2.387%) and clock-report
+pass. Flat timing of the chip passes every mode and corner: setup +10.7 ps
+and hold +12.1 ps at the slow corner, hold +4.7 ps at the fast one.
+
+``scripts/layout_image.py`` drew ``engine-route.png`` and ``top-route.png``
+from this run's ``6_final.def`` files. The hand-off views and the tables
+under ``doc/tables`` were not made from this run, since its top is not
+signed off.
 
 The ECO stage mended on the third run's layout
 ==============================================
