@@ -80,9 +80,14 @@ rebuilt nothing, and its sign-off and own checks ended at 20:28.
   195.8, 201.2 and 206.6 um, on the edges y = 302.87, 303.16, 312.43 and
   312.72 um, in the channel between the second and third rows of engines:
   they mark steps in M7 shapes of the power grid there, not signal wires.
-  The check draws a sample of windows, so whether the signed-off build has
-  the same steps was not seen; the cause in the grid script was not traced
-  in this session. The clock pin's slew is read at TT only (SS and FF pass).
+  These are the middle channel's two edges, where ``flow/pdn.tcl``
+  already removes the smaller of two overlapping V7 arrays (the core
+  grid's M5-to-M8 stack and the engine grid's M7-to-M8 array under one M8
+  strap). The engine is 0.432 um wider in this run, which moves its M7
+  straps against the core grid's stacks, so a stack's M7 landing that now
+  overlaps an engine strap in part is the likely cause; that was not
+  verified. The check draws a sample of windows, so whether the signed-off
+  build has such steps was not seen. The clock pin's slew is read at TT only (SS and FF pass).
   The excepted endpoints grew by the RTL change (``start_sampled``), so the
   record needs renewing once the top passes.
 

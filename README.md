@@ -47,7 +47,7 @@ Figures are from the fifth release run, commit `e03261f` with its sign-off at `7
 
 Recorded sign-off figures (`runs/signoff.csv`): the engine's of the fifth release run (renewed by `signoff run --record` at `57cb71e`), the top's of commit `a9f16c4` (layout of flow commit `d27015e`), which the fifth run's top no longer matches in its excepted endpoints.
 
-- Top sign-off of the current RTL (fifth run, `runs/release-1.0.rst`): DRC rule M7.AUX.3 (M7 may not bend) on 40 corners of the power grid's M7 shapes in the channel between the second and third rows of engines, where the grid script's shapes step; the clock pin `g_drain_half[1].u_merge.main_data[97]` at 63.7 ps of slew at TT against 60 ps; the record of the top, to be renewed with `--record` once the top passes. The DRC check draws a sample of windows, so a layout that passed it (the signed-off build) may carry the same steps. Neither the grid fix nor an ECO for the clock pin was made in this session.
+- Top sign-off of the current RTL (fifth run, `runs/release-1.0.rst`): DRC rule M7.AUX.3 (M7 may not bend) on 40 corners of the power grid's M7 shapes in the channel between the second and third rows of engines, at the channel's two edges, where the grid script already removes one of two overlapping V7 arrays (likely a core-grid stack's M7 landing now overlapping an engine's M7 strap in part, since the engines are 0.432 um wider; not verified); the clock pin `g_drain_half[1].u_merge.main_data[97]` at 63.7 ps of slew at TT against 60 ps; the record of the top, to be renewed with `--record` once the top passes. The DRC check draws a sample of windows, so a layout that passed it (the signed-off build) may carry the same steps. Neither the grid fix nor an ECO for the clock pin was made in this session.
 - Release 1.0: not made. Five clean `make signoff` runs were started (`runs/release-1.0.rst`): `a015ed9` failed the top on two port paths (fixed from `8d614d6`); `bbb66ca` stopped at the top's global route (`GRT-0232`; the cause was taken back at `a8e168b`); `a8e168b` failed the top on three misses that its ECO stage made (mended at `93316a4`, `771dcf0` and `277e6fe`, after which the third run's routed top signs off); `771dcf0` was stopped in the top's detailed route; `e03261f` (the current RTL) signed off the engine and failed the top as above. The fifth run took about 4 h 24 min to its first summary (layout 3 h 56 min, of which the top's detailed route 70 min and its ECO stage 1 h 24 min at twelve threads), and its second sign-off pass 53 min.
 - Repeatability: the top's scan stage wrote one flop in another orientation in the fourth run than in the third from the same placement (its repair, detailed placement and mirroring share one session, as the tree stage's did before `8d614d6`), so clean runs part from there (`runs/repeat.rst`).
 - Hold cells and the top's density: the top took 13,932 hold cells at global route in the third run (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
