@@ -368,6 +368,66 @@ proc repair_clock_leaves {clocks diameter reach} {
   repeat_far_copies $copies
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder left one register, g_drain_half[1].u_merge.main_data[97],
+# on a level-1 net of its gated branch beside the six leaf buffers that the
+# net drives: sign-off read 63.7 ps of clock slew at its pin at the typical
+# corner, against 60 ps, and 26.5 ps at the next register (clean run of
+# e03261f). It was the only register on such a net. A register on a net
+# that also drives the tree's buffers moves to the output net of the
+# nearest of them, preferring a leaf buffer, whose net drives no buffer;
+# that also puts it on its siblings' level. Clock gates and the engines'
+# pins stay where the plan hangs them.
+proc lower_trunk_registers {clocks} {
+  set moved 0
+  foreach clock $clocks {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set best ""
+      set best_rank ""
+      foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {[$other isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set leaf 1
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {![$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set leaf 0
+          }
+        }
+        set other_box [$inst getBBox]
+        set rank [list [expr {1 - $leaf}] \
+          [expr {abs([box_x $other_box] - [box_x $box]) + abs([box_y $other_box] - [box_y $box])}]]
+        if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0]
+            || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+          set best $inst
+          set best_rank $rank
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set from [[$iterm getNet] getName]
+      set to [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $to
+      puts [format "trunk register %s: from %s to %s, %.1f um away" [get_full_name $pin] \
+        $from [$to getName] [ord::dbu_to_microns [lindex $best_rank 1]]]
+      incr moved
+    }
+  }
+  puts "trunk registers: $moved moved onto leaf nets"
+}
+
 # FAR COPIES
 # A copy hangs on its driver's input net, which then reaches the copy's
 # group. The TAP status clock's level-2 net carried 14 leaf buffers and
@@ -593,6 +653,7 @@ proc clock_plan_after {} {
   global engine_clock_pins engine_clock_lead out_dir
   place_gate_clones
   repair_clock_leaves {tck clk ring_clk} 20 30
+  lower_trunk_registers {tck clk ring_clk}
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 

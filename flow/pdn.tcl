@@ -166,6 +166,90 @@ if {$design ne "dve_engine"} {
     }
   }
   puts "grid: $removed V7 arrays removed inside larger ones"
+
+  # STACKS AT THE ENGINES' STRAP ENDS
+  # The same stacks keep their V6 array, whose M7 landing is 54 nm wide.
+  # Where the landing lies half on the end of an engine's M7 strap, the
+  # merged M7 shape has a step: sign-off read 40 markers of M7.AUX.3 (M7 may
+  # not bend) at the middle channel's edges over the east engines, whose
+  # straps moved 0.432 um against the core grid's M5 straps when the engine
+  # grew (clean run of e03261f). Such a stack goes whole (V5 and V6 arrays
+  # and its M6 landing); its M5 strap keeps the stacks under the channel's
+  # other M8 straps.
+  proc sbox_via {sbox} {
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$sbox getTechVia]
+    }
+    return $via
+  }
+  proc sbox_overlap {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+  }
+  proc sbox_inside {a b} {
+    expr {[$a xMin] >= [$b xMin] && [$a xMax] <= [$b xMax]
+          && [$a yMin] >= [$b yMin] && [$a yMax] <= [$b yMax]}
+  }
+  # Every M7 strap, V6 and V7 array and M6 and V5 piece of both nets.
+  proc m7_shapes {block} {
+    set shapes [dict create m7 {} v5 {} v6 {} v7 {} m6 {}]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set kind [string map {M V} [[[sbox_via $sbox] getBottomLayer] getName]]
+            set kind [string tolower $kind]
+          } else {
+            set kind [string tolower [[$sbox getTechLayer] getName]]
+          }
+          if {[dict exists $shapes $kind]} {
+            dict lappend shapes $kind [list $net_name $sbox]
+          }
+        }
+      }
+    }
+    return $shapes
+  }
+  set shapes [m7_shapes $block]
+  set doomed [dict create]
+  foreach entry [dict get $shapes v6] {
+    lassign $entry net via
+    foreach strap [dict get $shapes m7] {
+      if {[sbox_overlap $via [lindex $strap 1]] && ![sbox_inside $via [lindex $strap 1]]} {
+        dict set doomed $via 1
+        foreach kind {v5 m6} {
+          foreach piece [dict get $shapes $kind] {
+            if {[lindex $piece 0] eq $net && [sbox_overlap [lindex $piece 1] $via]} {
+              dict set doomed [lindex $piece 1] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set stacks 0
+  foreach sbox [dict keys $doomed] {
+    if {[$sbox isVia] && [[[sbox_via $sbox] getBottomLayer] getName] eq "M6"} {
+      incr stacks
+    }
+    odb::dbSBox_destroy $sbox
+  }
+  puts "grid: $stacks stacks removed at engine strap ends ([dict size $doomed] shapes)"
+  # No V6 or V7 array may now lie partly on an M7 strap, of either net.
+  set shapes [m7_shapes $block]
+  foreach kind {v6 v7} {
+    foreach entry [dict get $shapes $kind] {
+      set via [lindex $entry 1]
+      foreach strap [dict get $shapes m7] {
+        if {[sbox_overlap $via [lindex $strap 1]] && ![sbox_inside $via [lindex $strap 1]]} {
+          error [format "grid: %s array of %s at (%.3f, %.3f) lies partly on an M7 strap of %s" \
+            [string toupper $kind] [lindex $entry 0] [ord::dbu_to_microns [$via xMin]] \
+            [ord::dbu_to_microns [$via yMin]] [lindex $strap 0]]
+        }
+      }
+    }
+  }
   # CELLS OFF THE STRIPS' BUS COLUMNS
   # In the strips along the die's north and south edges, the cells inside a
   # bus column had only the 18 nm M1 and M2 rails from the nearest M5 strap,
