@@ -6,7 +6,7 @@ dve,bench_samples_per_cycle,8
 dve,cell_area_um2,9285.62
 dve,core_area_um2,126143
 dve,die_area_um2,127917
-dve,excepted_endpoints,5668
+dve,excepted_endpoints,5700
 dve,exceptions,20
 dve,hold_slack_ns,0.003251
 dve,max_delays_ns,31.122
