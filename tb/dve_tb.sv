@@ -2195,3 +2195,41 @@ module dve_tb;
   end
 
 endmodule
+
+// L2 STAGE CHECK
+// Each engine must repeat its L2 input one cycle later. An error made in
+// every engine of a column cancels at the column's end, so the check is
+// bound to the engine module, whose netlist keeps these ports.
+module l2_stage_check (
+  input logic         clk,
+  input logic         l2_in_valid,
+  input logic [271:0] l2_in_data,
+  input logic         l2_out_valid,
+  input logic [271:0] l2_out_data
+);
+
+  int           known;
+  logic         last_valid;
+  logic [271:0] last_data;
+
+  always @(posedge clk) begin
+    if (known < 8) begin
+      known++;
+    end else if (l2_out_valid !== last_valid) begin
+      dve_tb.fail($sformatf("%m: l2_out_valid %b, l2_in_valid one cycle earlier %b", l2_out_valid, last_valid));
+    end else if (last_valid && l2_out_data !== last_data) begin
+      dve_tb.fail($sformatf("%m: l2_out_data differs from l2_in_data one cycle earlier"));
+    end
+    last_valid = l2_in_valid;
+    last_data = l2_in_data;
+  end
+
+endmodule
+
+bind dve_engine l2_stage_check u_l2_stage_check (
+  .clk          (clk),
+  .l2_in_valid  (l2_in_valid),
+  .l2_in_data   (l2_in_data),
+  .l2_out_valid (l2_out_valid),
+  .l2_out_data  (l2_out_data)
+);
