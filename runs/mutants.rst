@@ -146,44 +146,39 @@ data bit (``rtl/eng_l2_stage.sv`` line 28, bit 71) in all eight engines, so
 four inversions cancel down each column as before. Its draw also set aside a
 clock gate's ``scan_en`` pin and proved two mutants equivalent.
 
-L2 stage of every engine
-========================
+L2 stage of every engine (tried, taken out)
+===========================================
 
 The engine's survivor (number 12 of its draw, ``u_l2_stage.l2_out_data[71]``
-inverted) stayed alive through the fifth release run, because the bench
-checked the L2 buses only at the ends of the columns. The bench now binds a
-checker, ``l2_stage_check``, to the ``dve_engine`` module (commit
-``8c37939``). Each engine's ``l2_out_valid`` must equal its ``l2_in_valid``
-one cycle earlier, and its ``l2_out_data`` the input data of that cycle
-whenever that cycle was valid. The checker reads only the module's ports, so
-it also binds to the engine's netlist in gatesim. A path from the bench into
-``dut.u_engine_w0`` did not build in the top's gatesim, where the flattened
-top renames the engine instances.
+inverted) stays alive, because the bench sees the L2 buses only at the ends
+of the columns, where the inversions of the four engines of a column cancel.
 
-With bit 71 inverted in ``rtl/eng_l2_stage.sv`` (a scratch clone, not
-committed) the engine's bench failed the eight runs that drive the L2 buses,
-in every engine:
+A checker bound to the ``dve_engine`` module (commit ``8c37939``) compared
+each engine's ``l2_out_valid`` and ``l2_out_data`` with its inputs one cycle
+earlier. It read only the module's ports, so it also bound to the engine's
+netlist in gatesim; a path from the bench into ``dut.u_engine_w0`` had not
+built in the top's gatesim, where the flattened top renames the engine
+instances. With bit 71 inverted in ``rtl/eng_l2_stage.sv`` (a scratch
+clone, not committed) the engine's bench failed the eight runs that drive
+the L2 buses:
 
 .. code-block:: text
 
    FAIL  bench        7 of 15 items passed, 52 s
    BENCH FAIL 67.069 ns: dve_tb.dut.u_engine_w0.u_l2_stage_check: l2_out_data differs from l2_in_data one cycle earlier
 
-The runs with the checker, from a clone of ``8c37939``'s bench, at two or
-three jobs:
+With the checker, both levels' mutants read 30 of 30 (the engine's
+survivor 12 caught in ``test=paired_beats``) and 20 of 20 in control logic,
+and bench, coverage and gatesim (on the fifth release run's routed
+netlists) passed. Sign-off's design check then failed at both levels in the
+sixth release run's first sign-off pass:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - command
-     - result
-   * - ``signoff run signoff/dve_engine.toml --only mutants``
-     - 30 of 30 (survivor 12 caught in ``test=paired_beats``), control 20 of
-       20, same draw as before
-   * - ``signoff run signoff/dve.toml --only mutants``
-     - 30 of 30, control 20 of 20
-   * - ``--only bench`` and ``--only coverage``, both levels
-     - pass (engine bench 15 of 15, top bench 17 of 17)
-   * - ``--only gatesim``, both levels, on the routed netlists of the fifth
-       release run
-     - pass (engine 22 of 22, top 24 of 24)
+   FAIL  design       13 of 14 items passed, 70 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/dve_tb.sv:2229 bind dve_engine
+
+The runs named above had not included the design check. The checker was
+taken out (``e83c0d7``), and the bench at that commit is that of
+``2aa721a``. Catching the survivor needs a bench that sees one engine's L2
+output, such as an engine-level bench, which the project does not have.
