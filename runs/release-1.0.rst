@@ -2,18 +2,115 @@
 Release 1.0 runs: clean ``make signoff``
 =========================================
 
-Five clean runs were started. None gave Release 1.0: the first (commit
-``a015ed9``) ended with the top failing sign-off on two port paths, the
-second (commit ``bbb66ca``, with the flow fixes for those) stopped in the
-top's global route, the third (commit ``a8e168b``) signed off the engine
-and failed the top's sign-off on paths that its ECO stage made, the fourth
-(commit ``771dcf0``) was stopped in the top's detailed route, and the fifth
-(commit ``e03261f``, the first of the RTL changed at ``55f2b6a``) signed
-off the engine and failed the top on an M7 shape rule, one clock pin's slew
-at TT and its record. The ECO stage was mended on the third run's routed
-top, in copies of its build folder (below); with the ECO stage of
-``277e6fe`` that layout gives SIGNOFF PASS at both levels with the release
-bars. It is of the RTL before ``55f2b6a``.
+Six clean runs were started. The sixth (commit ``2aa721a``) gives
+Release 1.0: SIGNOFF PASS at both levels with the release bars, on the RTL
+changed at ``55f2b6a``. Before it, the first (commit ``a015ed9``) ended
+with the top failing sign-off on two port paths, the second (commit
+``bbb66ca``, with the flow fixes for those) stopped in the top's global
+route, the third (commit ``a8e168b``) signed off the engine and failed the
+top's sign-off on paths that its ECO stage made, the fourth (commit
+``771dcf0``) was stopped in the top's detailed route, and the fifth (commit
+``e03261f``, the first of the RTL of ``55f2b6a``) signed off the engine and
+failed the top on an M7 shape rule, one clock pin's slew at TT and its
+record. The ECO stage was mended on the third run's routed top, in copies of
+its build folder (below); with the ECO stage of ``277e6fe`` that layout gave
+SIGNOFF PASS at both levels with the release bars, on the RTL before
+``55f2b6a``.
+
+Sixth run: commit ``2aa721a``
+=============================
+
+A fresh clone of ``2aa721a`` with ``build/`` a link to an empty folder
+(``/var/cache/dve-rel8``) ran ``make -j 3 signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--release`` from 21:01:53 UTC on 2026-12-26, with the thread
+counts of the earlier runs. Its RTL is that of the fifth run. Two flow
+changes (``40e86ef``) answer the fifth run's top misses, and the top's
+record of excepted endpoints was renewed (``2aa721a``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - miss in the fifth run
+     - cause
+     - change
+   * - 40 markers of M7.AUX.3 (M7 may not bend) at the middle channel's
+       edges
+     - at the 24 places where an M8 strap crosses the end of an engine's
+       M7 strap, the core grid's M5-to-M8 stack keeps its V6 array after
+       its V7 array is removed (``1ee5b1f``); the V6 array's M7 landing,
+       54 nm wide, lay half on the strap's end (at x = 120.153 um against
+       the strap's 120.176 um), so the merged shape stepped. Read from the
+       fifth run's grid database.
+     - the grid stage removes such a stack whole (V5 and V6 arrays and the
+       M6 landing: 24 stacks, 72 shapes); the M5 strap keeps its stacks
+       under the channel's other M8 straps, and the grid check finds every
+       shape connected. The stage now stops if any V6 or V7 array lies
+       partly on an M7 strap of either net; with the removal left out it
+       stopped at (206.553, 312.427) um, VSS.
+   * - 63.7 ps of clock slew at ``g_drain_half[1].u_merge.main_data[97]``
+       at TT
+     - the tree builder hung this one register on a level-1 net of its
+       gated branch, which also drives six leaf buffers (BUFx12f) over
+       30 um; the next register read 26.5 ps. Read from the fifth run's
+       tree database: it was the only register on a net that drives the
+       tree's buffers.
+     - the clock plan moves a register on such a net to the output net of
+       the nearest leaf buffer of that net (here 4.6 um away), which also
+       puts it on its siblings' level
+   * - record: 5,700 excepted endpoints against 5,668
+     - the RTL change of ``55f2b6a`` added ``start_sampled``
+     - ``signoff run signoff/dve.toml --only exceptions --record`` on the
+       fifth run's routed top renewed that row (``2aa721a``)
+
+The engine is that of the fifth run: each of its stages gave the same
+figures (placed 18,390 cells, tree +71.9 / +7.2 ps, global route +66.6 /
++13.0 ps, 24,854 cells, routed with no violation).
+
+- Top: 29,198 synthesized cells, placed 33,539 at 83.1%; 13 chains of its
+  own of 1,025 to 1,026 cells, 4 lockup latches; tree setup -31.4 ps and
+  hold +5.1 ps, 48,850 cells (the grid stage removed 24 stacks, the clock
+  plan moved one register); global route +14.0 / +15.0 ps, 50,698 cells,
+  overflow 0 (22:19); detailed route with no violation (23:35, 1 h 12 min
+  at twelve threads).
+- ECO: before it setup -7.2 ps (6 endpoints) and hold -0.9 ps (11
+  endpoints), 57 slew pins. 53 design-repair buffers, 2 resized cells,
+  repeaters on long new nets and hold buffers; the stage lists 94 new cells
+  and 175 touched nets, 54,224 wires routed again, no violation (1 h 28 min
+  of detailed route at twelve threads, done at 01:09). Finish: setup +13.6
+  ps, hold +4.3 ps, 50,792 cells.
+
+The first sign-off pass ran with the bench of ``8c37939``, a checker bound
+to the engine module for the engine's mutant survivor (``runs/mutants.rst``),
+which no layout stage reads. Sign-off's design check failed both levels on
+it (``bench/inside``), so the pass was stopped during the top's sign-off,
+the checker was taken out (``e83c0d7``, whose bench is that of
+``2aa721a``), the clone was moved to it, and the same ``make`` command ran
+again from 01:23:21. It rebuilt nothing.
+
+- Engine: **SIGNOFF PASS** with the release bars, 30 checks, record 19 of
+  19: setup +75.9 ps at SS, hold +6.5 ps at FF, clock pin slew 32.9 ps at
+  TT, IR 0.310%, 24.16 mW (estimate), mutants 29 of 30 (survivor 12) and
+  20 of 20.
+- Top: **SIGNOFF PASS** with the release bars, 30 checks, record 19 of 19:
+
+  ::
+
+    PASS  drc          3 of 3 items passed, 1262 s
+    PASS  clocks       41 of 41 items passed, 1354 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dve: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Setup +13.1 ps at SS (output ``scan_out[28]`` from engine e3's
+  ``scan_out[0]``; +26.7 ps inside, ``scan_in[2]`` into engine w0), hold
+  +4.3 ps at FF (queue 3 into engine w3's ``quad_data[108]``), output hold
+  +38.0 ps, in every mode; ``clk`` port skew 44.4 ps against 56.1 ps at SS;
+  clock pin slew at most 29.1 ps at TT (``u_tap.status_shift[474]``); no
+  signal pin over the slew limit (worst 289.5 ps at SS) or the capacitance
+  limit; IR 1.822% (VDD, 12.8 mV) and 1.615% (VSS); DRC on 261 of the
+  die's 1302 windows; LVS, gatesim (24 of 24), crossings, equivalence,
+  mutants (30 of 30, 20 of 20), coverage and bench; 50,792 cells, 85.6%,
+  688,882 um of wire, 207.5 mW (estimate).
 
 Fifth run: commit ``e03261f``
 =============================
