@@ -160,9 +160,9 @@ pulses in phase with ``clk``.
 In the at-speed modes the chains are idle, and the scan ports are held to
 half the ``clk`` period (561 ps) to keep their paths short. The sign-off
 figures in the integration notes give the worst setup and hold slack in
-scan shift. In the signed-off build every scan port meets its budget: the
-worst at-speed path of the top ends at ``scan_out[4]`` with +14.5 ps at SS,
-and the worst setup slack in shift is 4,453 ps.
+scan shift. In the Release 1.0 build every scan port meets its budget: the
+worst at-speed path of the top ends at ``scan_out[28]`` with +13.1 ps at
+SS, and the worst setup slack in shift is 4,452 ps.
 
 The TAP pins are not timed in shift. With ``trst_n`` low the controller
 state, the instruction and the MBIST control register are held in reset, so
@@ -262,13 +262,13 @@ Checks
 scan databases, ``make scan-distance`` the distance check, and
 ``make scan-check-final`` the shift simulation on the routed databases. CI
 builds the engine's scan stage and runs the balance check and the shift
-simulation on it (``make ci-chains``). In the signed-off build the routed
+simulation on it (``make ci-chains``). In the Release 1.0 build the routed
 shift simulation passed with 4,023 bits checked over the engine's 4 chains
-and 46,954 bits over the top's 45 chains, with no error. The
-placement-stage distance check reads 3.09% of placed half-perimeter
+and 46,946 bits over the top's 45 chains, with no error. The
+placement-stage distance check reads 3.08% of placed half-perimeter
 wirelength, over its 3%, and is listed as open. On routed wire the same
-chains read 2.53% (``make check-targets-final``: 2.72% in the engine,
-2.11% in the top).
+chains read 2.50% (``make check-targets-final``: 2.66% in the engine,
+2.15% in the top).
 
 No capture pattern has been generated or simulated, so there is no fault
 coverage figure yet. Sign-off compares the scanned netlist with the RTL in

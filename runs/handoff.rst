@@ -387,3 +387,32 @@ run (worst setup 46.1 ps at SS). The top's hand-off SDC files give the
 sign-off figure, +14.5 ps. Its slow and typical Liberty files again read a
 minimum ``clk`` insertion above the maximum; the fast one does not. How
 write_timing_model chooses these is still not traced.
+
+Views of Release 1.0
+====================
+
+In the folder of the sixth release run (:doc:`release-1.0`, a clean
+``make signoff`` of ``2aa721a``), ``make handoff`` collected every view of
+both levels and ``make handoff-readback`` read them all back at commit
+``e83c0d7`` (01:13 to about 01:20 UTC on 2026-12-27, beside the first
+sign-off pass); no read failed. The main lines:
+
+::
+
+  READBACK LEF dve_engine.lef: macro dve_engine 88.128 x 140.400 um, class BLOCK, 1121 signal pins (M6 279, M4 296, M5 546), supply pins VDD VSS
+  READBACK LEF dve.lef: macro dve 208.656 x 615.600 um, class BLOCK, 1868 signal pins (M4 419, M5 1092, M6 357), supply pins VDD VSS
+  READBACK LINK dve: 50800 instances, 8 of them dve_engine, each bound to the LEF macro and to dve_engine_slow.lib
+  READBACK LIB clock clk: tree path rise/fall (ps) min 275.0/287.7, max 245.1/258.4          (dve_slow.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 215.6/227.1, max 199.0/216.4          (dve_typical.lib)
+  READBACK LIB clock clk: tree path rise/fall (ps) min 182.1/190.6, max 172.6/190.9          (dve_fast.lib)
+  READBACK SDC dve_func.sdc: ... 1 unconstrained endpoints, 1 of them bounded by a path delay; worst setup slack 13.1 ps at SS
+  READBACK SDC dve_scan_shift.sdc: ... 23156 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 4448.9 ps at SS
+  READBACK SDC dve_engine_func.sdc: ... 0 unconstrained endpoints, 0 of them bounded by a path delay; worst setup slack 75.9 ps at SS
+  READBACK GDS dve.gds: top cell dve, 208.656 x 615.600 um at (0.000, 0.000), database unit 0.00025 um
+  READBACK GDS outline matches the abstract, 208.656 x 615.600 um
+
+The top's hand-off SDC files give the sign-off figure, +13.1 ps. All three
+of its Liberty files again read a minimum ``clk`` insertion rise above the
+maximum (275.0 against 245.1 ps at the slow corner); how
+write_timing_model chooses these is still not traced. The SRAM cell is empty in both GDS
+files, and both Liberty files list VDD and VSS as plain pins, as before.

@@ -450,3 +450,14 @@ exist.
      - 40 (M7.AUX.3)
      - engine 24,854 cells, 12,373.2 um2, SIGNOFF PASS; top 51,011 cells, 128,448.6 um2, SIGNOFF FAIL on drc, clock slew at TT (63.7 ps) and record
      - :doc:`release-1.0`
+   * - sixth release run (Release 1.0)
+     - ``2aa721a`` (sign-off at ``e83c0d7``)
+     - both
+     - sign-off with release bars
+     - +13.1 (sign-off)
+     - 0.0
+     - +4.3
+     - 0
+     - 0
+     - engine 24,854 cells, 12,373.2 um2; top 50,792 cells, 128,448.6 um2, port skew 44.4 ps, IR 1.822%; engine and top SIGNOFF PASS (30 checks each)
+     - :doc:`release-1.0`

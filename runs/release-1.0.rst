@@ -112,6 +112,26 @@ again from 01:23:21. It rebuilt nothing.
   mutants (30 of 30, 20 of 20), coverage and bench; 50,792 cells, 85.6%,
   688,882 um of wire, 207.5 mW (estimate).
 
+Own checks (summary: ``make signoff: OPEN, not signed off``, both levels
+SIGNOFF PASS): scan-distance is OPEN (3.08% of placed HPWL, listed in
+``signoff/pending``); scan-check (45 chains of 1,003 to 1,026 cells,
+spread 2.24%, and both shift simulations), four-state, check-targets,
+scan-check-final (4,023 and 46,946 bits, no error), check-targets-final
+(engine 47.3%, channels 11.856 um, scan wire 2.50%, 16 SLVT cells in the
+top, IR split at 1.25 times peak 2.645% and 2.405%), flat timing and
+clock-report pass. Flat timing of the chip passes every mode and corner:
+setup +16.2 ps and hold +17.0 ps at the slow corner, hold +5.8 ps at the
+fast one. The sign-off and own checks ended at 02:22.
+
+A DRC run with another draw of windows (``signoff run signoff/dve.toml
+--only drc --seed 7``) was started on the same top after the pass.
+
+``make handoff`` and ``make handoff-readback`` ran on this build while its
+first sign-off pass ran (``runs/handoff.rst``). ``make scan-table`` and
+``make integration-tables`` wrote ``doc/tables`` from it, and
+``scripts/layout_image.py`` drew ``engine-route.png`` and
+``top-route.png`` from its ``6_final.def`` files.
+
 Fifth run: commit ``e03261f``
 =============================
 
