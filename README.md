@@ -87,7 +87,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through its scan stage with the floorplan check and the chain checks (balance and a shift simulation through every engine chain, `make ci-chains`), the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 4 min 26 s on a clean clone with an empty HOME at commit `cd1242c` (6 min 9 s at `a4546c3`, beside a release run's detailed route at twelve threads).
+It runs the sign-off bench, mutants and coverage at both levels, the engine flow through its scan stage with the floorplan check and the chain checks (balance and a shift simulation through every engine chain, `make ci-chains`), the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 9 s on a clean clone with an empty HOME at commit `bb1be7f`, beside a sign-off DRC run of six jobs (4 min 21 s at `2aa721a`).
 
 Other targets:
 
