@@ -123,8 +123,9 @@ clock-report pass. Flat timing of the chip passes every mode and corner:
 setup +16.2 ps and hold +17.0 ps at the slow corner, hold +5.8 ps at the
 fast one. The sign-off and own checks ended at 02:22.
 
-A DRC run with another draw of windows (``signoff run signoff/dve.toml
---only drc --seed 7``) was started on the same top after the pass.
+A DRC run with another draw of 261 windows (``signoff run
+signoff/dve.toml --only drc --seed 7``) on the same top after the pass
+passed too (3 of 3 items, no marker in a judged rule).
 
 ``make handoff`` and ``make handoff-readback`` ran on this build while its
 first sign-off pass ran (``runs/handoff.rst``). ``make scan-table`` and
