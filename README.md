@@ -49,7 +49,7 @@ Recorded sign-off figures (`runs/signoff.csv`): the engine's of the fifth releas
 
 - Scan distance at the placement stage: 3.08% of placed HPWL against 3% (`make scan-distance`, listed in `signoff/pending`), so `make signoff` ends OPEN. On the routed levels it reads 2.50% of signal wire, and `make check-targets-final` passes.
 - Engine mutant survivor 12 (bit 71 of `l2_out_data` inverted in `rtl/eng_l2_stage.sv`): with the mutation in all eight engines, the four inversions down each column cancel at the column's end, which is where the bench sees the L2 buses. A checker bound to the engine module caught it (engine mutants 30 of 30), but sign-off's design check fails a bench that reaches inside the design, so it was taken out (`runs/mutants.rst`). Catching it needs a bench that sees one engine's L2 output.
-- DRC samples windows: sign-off ran the deck on 261 of the top's 1,302 windows, and a run with another draw (`--seed 7`) on 261 more passed too. The grid stage now stops if any V6 or V7 array lies partly on an M7 strap, the cause of the fifth run's markers.
+- DRC samples windows: sign-off ran the deck on 261 of the top's 1,302 windows, and a run with another draw of 261 windows (`--seed 7`) passed too. The grid stage now stops if any V6 or V7 array lies partly on an M7 strap, the cause of the fifth run's markers.
 - Repeatability: the top's scan stage wrote one flop in another orientation in the fourth run than in the third from the same placement (its repair, detailed placement and mirroring share one session, as the tree stage's did before `8d614d6`), so clean runs can part from there (`runs/repeat.rst`). The fifth and sixth runs gave the same engine figures at every stage.
 - Hold cells and the instance count: the top took 13,932 hold cells at global route in the third run (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%, and the chip counts 249,624 routed cells against the statement's about 191,000. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Hand-off views: collected by `make handoff` and read back by `make handoff-readback` on the sixth run's build, SDC files included; no read failed (`runs/handoff.rst`). The Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty. The top's Liberty files read a minimum `clk` insertion rise above the maximum (275.0 against 245.1 ps at the slow corner); how write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them.
