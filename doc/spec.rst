@@ -128,9 +128,11 @@ the others running.
 * ``rst_n`` is asserted and released through ``dve_sync`` in
   ``dve_reset_sync``, so both its edges reach the logic synchronous to
   ``clk``. In ``test_mode`` the pin bypasses the synchronizer. The
-  synchronized reset resets every ``clk`` flip-flop synchronously, and it is
-  ANDed into ``rast_ready`` and ``shd_valid`` so that neither port takes or
-  offers a beat at the edge where the logic behind it resets. Each engine
+  synchronized reset resets every ``clk`` flip-flop that has a reset
+  synchronously (the interface description, Resets, lists what it leaves:
+  among them the BIST results and the L2 stages), and it is ANDed into
+  ``rast_ready`` and ``shd_valid`` so that neither port takes or offers a
+  beat at the edge where the logic behind it resets. Each engine
   registers its ``rst_n`` once and forces ``quad_ready`` and ``drain_valid``
   low from that register. The engine runs its clear sweep after release.
 * ``ring_rst_n`` is synchronous to ``ring_clk`` and timed with the ring's
