@@ -421,10 +421,11 @@ define expect_failure
 	@echo "DETECTED $(1): $$(grep -m1 -F -e '$(3)' $(CHECKS)/failures/$(1).log)"
 endef
 
-# A four-state case is a patch on a copy of the RTL.
-four_state_case = rm -rf $(CHECKS)/failures/$(1)/rtl && cp -r rtl $(CHECKS)/failures/$(1)/rtl && \
-  patch -s -d $(CHECKS)/failures/$(1) -p1 < tests/cases/$(1).patch && \
-  scripts/four_state.sh $(CHECKS)/failures/$(1)/rtl $(CHECKS)/failures/$(1)/run
+# A four-state or one-lane case is a patch on a copy of the RTL.
+patched_rtl = rm -rf $(CHECKS)/failures/$(1)/rtl && cp -r rtl $(CHECKS)/failures/$(1)/rtl && \
+  patch -s -d $(CHECKS)/failures/$(1) -p1 < tests/cases/$(1).patch
+four_state_case = $(call patched_rtl,$(1)) && scripts/four_state.sh $(CHECKS)/failures/$(1)/rtl $(CHECKS)/failures/$(1)/run
+lanes1_case = $(call patched_rtl,$(1)) && scripts/bench_lanes1.sh $(CHECKS)/failures/$(1)/rtl $(CHECKS)/failures/$(1)/run workload
 
 own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	$(call expect_failure,flat_timing_violation,$(PYTHON) scripts/flat_timing.py timing \
@@ -473,6 +474,7 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 	$(call expect_failure,four_state_l2_valid_gated,$(call four_state_case,four_state_l2_valid_gated),FOUR STATE ERROR)
 	$(call expect_failure,four_state_bist_control_unreset,$(call four_state_case,four_state_bist_control_unreset),FOUR STATE ERROR)
 	$(call expect_failure,four_state_tdo_enable_unreset,$(call four_state_case,four_state_tdo_enable_unreset),FOUR STATE ERROR)
+	$(call expect_failure,quad_in_lane_select_inverted,$(call lanes1_case,quad_in_lane_select_inverted),BENCH LANES=1 FAIL: test=workload)
 
 # SIGN-OFF
 # The whole build stitches the chains ahead of the clock tree and places the
@@ -483,7 +485,7 @@ own-check-failures: $(MACRO_LIB) $(BUILD)/lib/.unzipped
 SIGNOFF_VARS := CTS_SOURCE=3_scan ENGINE_VIEW_SOURCE=6_final
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := dve_engine dve
-SIGNOFF_OWN_CHECKS := scan-check scan-distance four-state check-targets scan-check-final check-targets-final flat-timing clock-report
+SIGNOFF_OWN_CHECKS := scan-check scan-distance four-state bench-lanes1 check-targets scan-check-final check-targets-final flat-timing clock-report
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN_CHECKS)
 
 # Under make -n nothing has run, so the summary is left out.
@@ -647,6 +649,14 @@ handoff-readback: $(BUILD)/lib/.unzipped
 	  --blocks dve_engine > $(READBACK_WORK)/dve_gds.log 2>&1 || { cat $(READBACK_WORK)/dve_gds.log; exit 1; }
 	@cat $(READBACK_WORK)/dve_gds.log
 
+# ONE-LANE BENCH
+# The bench's function runs with the engines at LANES = 1, which the sign-off
+# bench can't set.
+LANES1_TESTS := workload distance mbist
+
+bench-lanes1:
+	scripts/bench_lanes1.sh rtl $(BUILD)/bench_lanes1 $(LANES1_TESTS)
+
 # CONTINUOUS INTEGRATION
 check-floorplan: $(ENGINE)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level engine --def $(ENGINE)/3_place.def \
@@ -660,21 +670,32 @@ ci-chains: $(ENGINE)/3_scan.odb
 	openroad -python -no_init -exit scripts/check_scan.py balance --engine $(ENGINE)/3_scan.odb
 	$(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE)/3_scan.odb --work $(BUILD)/scan_sim/ci_engine
 
-# The function checks of each level and the flow run side by side, each
-# printing its output when it ends, to keep CI within 20 minutes. The cores
-# are shared out between them.
+# The function checks of each level, the one-lane bench and the flow run side
+# by side, each printing its output when it ends, to keep CI within 20
+# minutes. The cores are shared out between them. The planted faults come
+# last, because sign-off copies the build folder for them, which the flow is
+# still writing until then.
 CI_CORES := 6
 
-.PHONY: ci-engine ci-top ci-layout
+.PHONY: ci-engine ci-top ci-layout ci-faults ci-faults-engine ci-faults-top bench-lanes1
 
 ci: $(MACRO_LIB)
-	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-engine ci-top ci-layout
+	$(MAKE) -j 4 --output-sync=target --no-print-directory ci-engine ci-top ci-layout bench-lanes1
+	$(MAKE) -j 2 --output-sync=target --no-print-directory ci-faults
 
 ci-engine:
 	signoff run signoff/dve_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
 
 ci-top:
 	signoff run signoff/dve.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
+
+ci-faults: ci-faults-engine ci-faults-top
+
+ci-faults-engine:
+	signoff run signoff/dve_engine.toml --only faults -j $(CI_CORES) --out $(BUILD)/signoff/faults_dve_engine
+
+ci-faults-top:
+	signoff run signoff/dve.toml --only faults -j $(CI_CORES) --out $(BUILD)/signoff/faults_dve
 
 # check-floorplan reads a DEF that only the placement makes, so the flow's
 # own targets are made one at a time.

@@ -127,3 +127,10 @@ reason = "engine BIST results change only at the clk edge that sets done and are
 workload = "test=workload"
 from_ns = "feed_start_ns"             # fragment feeding only, drains and set-up left out
 to_ns = "feed_end_ns"
+
+# FAULTS
+# A merge node that moves its grant to an idle input after each sample halves
+# a lone tile's drain, which only the bench's drain rate check sees.
+[[fault]]
+patch = "tests/cases/drain_grant_moves_to_idle.patch"
+fails = "bench"

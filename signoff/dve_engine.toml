@@ -150,3 +150,17 @@ to_ns = "feed_end_ns"
 [[fault]]
 patch = "tests/cases/write_edge_late.patch"
 fails = "bench"
+
+# A BIST start that leaves bist_done set shows only in a second run without a
+# core reset between, which the MBIST runs make.
+[[fault]]
+patch = "tests/cases/mbist_done_kept_at_start.patch"
+fails = "bench"
+
+# The sample select below shows only with one lane, so the one-lane bench
+# catches it.
+[[fault]]
+name = "one_lane_select"
+patch = "tests/cases/quad_in_lane_select_inverted.patch"
+command = "scripts/bench_lanes1.sh rtl build/bench_lanes1_fault workload"
+says = "BENCH LANES=1 FAIL: test=workload"

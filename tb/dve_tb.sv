@@ -354,6 +354,12 @@ module dve_tb;
   localparam int BIST_HOLD_CYCLES = 6 * 128 + SWEEP_CYCLES + 128;
   localparam int ENGINE_HELD = 32'h3FFF_FFFF;
 
+  // A bench built with one-lane engines runs with +lanes=1. Its single lane
+  // takes the covered samples of a quad in the order 0 to 3, one a cycle,
+  // from the same first read as a two-lane engine's lanes, so the k-th
+  // covered sample (k from 0) is written at E6 + k, t+9 at the latest.
+  int lanes;
+
   typedef struct packed {
     int         bank;
     int         row;
@@ -361,6 +367,7 @@ module dve_tb;
     int         later;                     // first later slot for the engine, or -1
     logic [3:0] words;                     // macros written so far
     int         latest;
+    int         bound;                     // last edge allowed for the write
   } write_watch;
 
   write_watch watches [8][$];
@@ -429,6 +436,7 @@ module dve_tb;
           watch.later = -1;
           watch.words = 4'b0000;
           watch.latest = 0;
+          watch.bound = (lanes == 1) ? WRITE_FIRST_EDGE + covered : WRITE_LAST_EDGE;
           watches[engine].push_back(watch);
           covered++;
         end
@@ -477,7 +485,7 @@ module dve_tb;
       edges = cycle - watch.taken;
       if (watch.bank != bank || watch.row != row || watch.words[word] || edges <= 0) begin
         index++;
-      end else if (edges <= WRITE_LAST_EDGE) begin
+      end else if (edges <= watch.bound) begin
         watch.words[word] = 1'b1;
         if (edges > watch.latest) begin
           watch.latest = edges;
@@ -497,7 +505,7 @@ module dve_tb;
         watches[engine].delete(index);
       end else begin
         fail($sformatf("engine %0d bank %0d word %0d row %0d written %0d edges after its uncontended quad's beat, bound %0d",
-                       engine, bank, word, row, edges, WRITE_LAST_EDGE));
+                       engine, bank, word, row, edges, watch.bound));
         sample_closed(engine, watch.taken, 1'b0);
         watches[engine].delete(index);
         return;
@@ -530,8 +538,14 @@ module dve_tb;
     for (int engine = 0; engine < 8; engine++) begin
       open += watches[engine].size();
     end
-    note($sformatf("%0d uncontended quads watched, %0d with every covered sample written; samples written at t+6 %0d, t+7 %0d, discarded or unresolved %0d",
-                   quads_watched, quads_written, samples_at[6], samples_at[7], samples_dropped + open));
+    if (lanes == 1) begin
+      note($sformatf("%0d uncontended quads watched, %0d with every covered sample written; samples written at t+6 %0d, t+7 %0d, t+8 %0d, t+9 %0d, discarded or unresolved %0d",
+                     quads_watched, quads_written, samples_at[6], samples_at[7], samples_at[8], samples_at[9],
+                     samples_dropped + open));
+    end else begin
+      note($sformatf("%0d uncontended quads watched, %0d with every covered sample written; samples written at t+6 %0d, t+7 %0d, discarded or unresolved %0d",
+                     quads_watched, quads_written, samples_at[6], samples_at[7], samples_dropped + open));
+    end
     for (int edges = 0; edges < 16; edges++) begin
       if (edges < WRITE_FIRST_EDGE && samples_at[edges] != 0) begin
         note($sformatf("%0d samples written at t+%0d", samples_at[edges], edges));
@@ -738,7 +752,68 @@ module dve_tb;
         check_row();
       end
     end
+    lone_edge();
     shd_ready <= ($urandom_range(0, 99) < ready_share);
+  endfunction
+
+  // LONE TILE DRAIN
+  // With shd_ready held high and no other engine draining, the 256 samples
+  // of a tile are taken at shd_* on 256 consecutive edges, because each merge
+  // node keeps its grant on the input it served last. While lone_watch is
+  // set every tile drained must be such a tile.
+  localparam int TILE_SAMPLES = 256;
+
+  logic lone_watch;
+  int   lone_engine;         // engine of the tile under way, or -1
+  int   lone_first;          // edge that took its sample 0
+  logic lone_shared;         // another engine's sample or shd_ready low since then
+  int   lone_checked;
+  int   lone_expected;
+
+  function automatic void lone_edge();
+    int engine;
+    int edges;
+    if (!lone_watch || !judge || core_in_reset) begin
+      lone_engine = -1;
+      return;
+    end
+    if (lone_engine >= 0 && shd_ready !== 1'b1) begin
+      lone_shared = 1'b1;
+    end
+    if (shd_valid !== 1'b1 || shd_ready !== 1'b1 || $isunknown({shd_engine, shd_sample})) begin
+      return;
+    end
+    engine = int'(shd_engine);
+    if (shd_sample == 8'd0) begin
+      lone_engine = engine;
+      lone_first = cycle;
+      lone_shared = 1'b0;
+    end else if (engine != lone_engine) begin
+      lone_shared = 1'b1;
+    end
+    if (engine == lone_engine && shd_last === 1'b1) begin
+      edges = cycle - lone_first + 1;
+      if (lone_shared) begin
+        fail($sformatf("engine %0d tile %0d,%0d shared shd_* with another engine or shd_ready low where a lone tile drains",
+                       engine, shd_tile_x, shd_tile_y));
+      end else if (edges != TILE_SAMPLES) begin
+        fail($sformatf("engine %0d lone tile %0d,%0d: its %0d samples were taken at shd_* over %0d edges, expected %0d consecutive edges",
+                       engine, shd_tile_x, shd_tile_y, TILE_SAMPLES, edges, TILE_SAMPLES));
+      end
+      lone_checked++;
+      lone_engine = -1;
+    end
+  endfunction
+
+  // closes a window of lone tiles, which must have drained every tile it fed
+  function automatic void lone_close(string place);
+    lone_watch = 1'b0;
+    note($sformatf("%0d lone tiles drained on consecutive edges %s", lone_checked, place));
+    if (lone_checked != lone_expected) begin
+      fail($sformatf("%0d lone tiles checked %s, expected %0d", lone_checked, place, lone_expected));
+    end
+    lone_checked = 0;
+    lone_expected = 0;
   endfunction
 
   // One process samples the rasterizer and shader ports, so the cycle count
@@ -1151,11 +1226,15 @@ module dve_tb;
     feed_phase(20000);
     measure = 1'b0;
     rate = real'(measured_samples) / real'(last_taken - first_taken + 1);
-    $display("FIGURE samples_per_cycle %0.3f", rate);
+    if (lanes == 1) begin
+      note($sformatf("%s sustained %0.3f samples per cycle with one lane, not judged", name, rate));
+    end else begin
+      $display("FIGURE samples_per_cycle %0.3f", rate);
+    end
     $display("FIGURE feed_start_ns %0.1f", first_taken_ns);
     $display("FIGURE feed_end_ns %0.1f", last_taken_ns);
     note($sformatf("%0d samples in %0d cycles", measured_samples, last_taken - first_taken + 1));
-    if (rate < 8.0) begin
+    if (rate < 8.0 && lanes != 1) begin
       fail($sformatf("%s sustained %0.3f samples per cycle, below 8.0", name, rate));
     end
     feed_phase(2000);
@@ -1232,12 +1311,14 @@ module dve_tb;
   task automatic test_distance();
     int lone;
     int with_quad;
+    int quad_extra;
     ready_rule();
     l2_single_beat();
     set_config(3, 16'h0002);
     set_config(7, 16'h0002);
     repeat (20) @(negedge clk);
     start_case("distance");
+    lone_watch = 1'b1;
     feed_phase(5000);
     wait_drained(0, 5000);
     check_counters(3, counts[3]);
@@ -1261,9 +1342,13 @@ module dve_tb;
     wait_drained(2, 2000);
     with_quad = first_valid_cycle - last_taken_cycle;
     note($sformatf("quad and tile end: first shd_valid %0d cycles after their beat", with_quad));
-    if (with_quad > lone + QUAD_LATENCY_EXTRA) begin
-      fail($sformatf("quad then tile end drains after %0d cycles, bound %0d", with_quad, lone + QUAD_LATENCY_EXTRA));
+    // one lane writes the fourth sample of a full quad two edges later
+    quad_extra = (lanes == 1) ? QUAD_LATENCY_EXTRA + 2 : QUAD_LATENCY_EXTRA;
+    if (with_quad > lone + quad_extra) begin
+      fail($sformatf("quad then tile end drains after %0d cycles, bound %0d", with_quad, lone + quad_extra));
     end
+    lone_expected = phase_total[2] / TILE_SAMPLES;
+    lone_close("in the distance case");
     l2_single_beat();
     check_identifier();
 
@@ -1637,6 +1722,7 @@ module dve_tb;
     start_case(value[0] ? "probe_le1" : "probe_le0");
     feed_phase(3000);
     wait_drained(0, 3000);
+    lone_expected += phase_total[0] / TILE_SAMPLES;
     if (value[1]) begin
       running_opaque += int'(counts[5][31:0]);
     end
@@ -1670,6 +1756,7 @@ module dve_tb;
     start_case("probe_w0");
     feed_phase(6000);
     wait_drained(0, 6000);
+    lone_expected += phase_total[0] / TILE_SAMPLES;
     check_counters(0, counts[0]);
 
     tap_shift_dr(8, {512'd0, 8'h01}, unused);
@@ -1686,6 +1773,7 @@ module dve_tb;
 
   task automatic test_reset_transfer();
     running_opaque = 0;
+    lone_watch = 1'b1;
     for (int domain = 0; domain < 3; domain++) begin
       for (int step = 0; step < 18; step++) begin
         probe(domain, 34.0 + step * period_ns, 1'b0);
@@ -1700,30 +1788,48 @@ module dve_tb;
     for (int step = 0; step < 9; step++) begin
       bist_probe(step);
     end
+    lone_close("in the reset probes");
   endtask
 
   // MBIST
   localparam int MARCH_CYCLES = 6 * 128;   // six March C- elements over 128 rows
   localparam int QUEUE_BEATS = 4;          // paired beats that fill a stalled engine's queue
+  localparam logic [7:0] RERUN_MASK = 8'h05;  // engines with stuck bits in the fault run
 
-  task automatic mbist(logic [7:0] mask, output logic [519:0] status);
+  // Engines in done_before have finished a run, so the read soon after the
+  // start also covers their results, up to the last of them.
+  task automatic mbist(logic [7:0] mask, logic [7:0] done_before, output logic [519:0] status);
     logic [519:0] unused;
     int polls;
+    int length;
     tap_shift_ir(4'b0100);
     tap_shift_dr(8, {512'd0, mask}, unused);
     reads_bist(mask);
     engine_hold(mask, BIST_HOLD_CYCLES);
 
-    // a run takes longer than the two shifts, so no started engine is done yet
+    // A run takes longer than the instruction shift and the capture, so no
+    // started engine is done yet and its 64 bits read 0.
+    length = 8;
+    for (int engine = 0; engine < 8; engine++) begin
+      if (mask[engine] && done_before[engine]) begin
+        length = 8 + 64 * (engine + 1);
+      end
+    end
     tap_shift_ir(4'b0101);
-    tap_shift_dr(8, '0, status);
+    tap_shift_dr(length, '0, status);
     if ((status[7:0] & mask) !== 8'h00) begin
       fail($sformatf("MBIST done bits %b soon after a start with mask %b", status[7:0], mask));
+    end
+    for (int engine = 0; engine < 8; engine++) begin
+      if (mask[engine] && status[8 + 64*engine +: 64] !== 64'd0) begin
+        fail($sformatf("engine %0d MBIST result %016h soon after a start, expected 0 until done", engine,
+                       status[8 + 64*engine +: 64]));
+      end
     end
     #5000.0;
     polls = 0;
     status = '0;
-    while (status[7:0] !== mask && polls < 4) begin
+    while ((status[7:0] & mask) !== mask && polls < 4) begin
       tap_shift_dr(520, '0, status);
       polls++;
     end
@@ -1932,7 +2038,7 @@ module dve_tb;
       end
     end
 
-    mbist(8'hFF, status);
+    mbist(8'hFF, 8'h00, status);
     if (status[7:0] !== 8'hFF) begin
       fail($sformatf("MBIST done bits %b", status[7:0]));
     end
@@ -1947,6 +2053,13 @@ module dve_tb;
         note($sformatf("engine %0d MBIST result %016h", engine, result));
       end
     end
+
+    // second start without a core reset between
+    mbist(RERUN_MASK, 8'hFF, status);
+    if (status[7:0] !== 8'hFF) begin
+      fail($sformatf("MBIST done bits %b after a second run of %b without a core reset", status[7:0], RERUN_MASK));
+    end
+    status_check(status, 8'hFF, "after a second run without a core reset");
     check_identifier();
 
     // traffic after the clear sweep; a faulty engine may store a wrong bit
@@ -2053,7 +2166,7 @@ module dve_tb;
     tap_power_reset();
 
     // whole read after a run
-    mbist(mask, status);
+    mbist(mask, 8'h00, status);
     if (status[7:0] !== mask) begin
       fail($sformatf("MBIST done bits %b after a run with mask %b", status[7:0], mask));
     end
@@ -2128,6 +2241,10 @@ module dve_tb;
     ready_share = 100;
     watch_first_valid = 1'b0;
     first_valid_cycle = 0;
+    lone_watch = 1'b0;
+    lone_engine = -1;
+    lone_checked = 0;
+    lone_expected = 0;
     judge = 1'b0;
     held_valid = 1'b0;
     l2_mode = 0;
@@ -2157,6 +2274,13 @@ module dve_tb;
       test = "workload";
     end
     note($sformatf("test %s, clk period %0.3f ns", test, period_ns));
+    lanes = 2;
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes == 1) begin
+      note("engines with one lane");
+    end else if (lanes != 2) begin
+      fail($sformatf("+lanes=%0d, expected 1 or 2", lanes));
+    end
 
     if (test == "resets_together") begin
       test_resets_together();
