@@ -422,7 +422,10 @@ the macro captures the write of its lane's first sample at t+6 and of the
 second at t+7. Lane 0 takes samples 0 and 2, lane 1 samples 1 and 3, one a
 cycle, and skips uncovered samples. A quad stays in ``eng_quad_in`` for the
 larger of one cycle and the covered samples of either lane. With ``LANES`` 1
-the single lane takes the covered samples in the order 0, 1, 2, 3.
+the single lane takes the covered samples in the order 0, 1, 2, 3, one a
+cycle. The macro captures the write of the first covered sample at t+6 and
+of each later one an edge after the one before, so the fourth sample of a
+full quad is written at t+9.
 
 Tile end and drain
 ------------------
@@ -475,7 +478,8 @@ idle and every ready is high.
        bench measured t+13 (engine e2)
    * - the 256 samples of one tile, no back-pressure, no other engine
        draining
-     - taken on 256 consecutive edges, from e+3 at the engine port
+     - taken on 256 consecutive edges, from e+3 at the engine port, and
+       on 256 consecutive edges at ``shd_*`` with ``shd_ready`` high
 
 The bench checks upper bounds only.
 

@@ -40,6 +40,14 @@ tiles and the seven-cycle write (the design review, DR-2). The trial run
 recorded in runs/ synthesized the engine to 15,898 cells with two lanes and
 12,337 with one (see `Size`_).
 
+The sign-off bench runs the engines as built, with two lanes. The same bench
+also runs one-lane engines, built from a copy of ``dve_engine.sv`` whose
+default is 1 (``make bench-lanes1``, runs test=workload, test=distance and
+test=mbist with ``+lanes=1``). There it checks every row, counter and MBIST
+result as before, holds the writes of an uncontended quad to t+6 to t+9
+(interface description, Pipeline), and reports the sample rate without
+judging it.
+
 Each level has its own sign-off configuration, ``signoff/dve.toml`` and
 ``signoff/dve_engine.toml``, which include the locked limits
 ``signoff/dve.limits.toml`` and ``signoff/dve_engine.limits.toml``.

@@ -461,3 +461,14 @@ exist.
      - 0
      - engine 24,854 cells, 12,373.2 um2; top 50,792 cells, 128,448.6 um2, port skew 44.4 ps, IR 1.822%; engine and top SIGNOFF PASS (30 checks each)
      - :doc:`release-1.0`
+   * - bench faults
+     - ``29c89f6``
+     - both
+     - RTL, bench and faults checks, one-lane bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 planted faults caught
+     - :doc:`bench-faults`

@@ -39,8 +39,8 @@ Figures are from the sixth release run, commit `2aa721a` with its sign-off pass 
 | static IR drop | 3% at 1.25 times peak, split 0.4% engine and 2.0% top | engine 0.287% (VDD) and 0.310% (VSS) at its M6 pins; top fed at its bumps VDD 1.822% (12.8 mV), VSS 1.615% (11.3 mV); split at 1.25 times peak 2.645% (VDD) and 2.405% (VSS) (`make check-targets-final`) | met |
 | scan chains | balanced within 5%, 3% of wirelength | 45 chains of 1,003 to 1,026 cells (spread 2.24%); scan distance 2.50% of the routed signal wire; 3.08% of placed HPWL at the placement stage (listed under `scan-distance`); shift simulation through the scan and the routed netlists of both levels, 45 chains, no error (`make scan-check`, `make scan-check-final`) | met on routed wire |
 | MBIST through the TAP | March C-, first failing address per macro | gatesim on the routed netlists: engine 22 of 22, top 24 of 24, with and without injected faults, and with a core reset timed against an MBIST_STATUS capture (`mbist_reset_capture`) | met |
-| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20; the engine's survivor is listed under Open items (`runs/mutants.rst`) | met |
-| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7% | met |
+| mutants | 26 of 30 and 14 of 20 in control logic | top 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20; the engine's survivor is listed under Open items (`runs/mutants.rst`); the same in CI at `29c89f6`, with the bench additions of `runs/bench-faults.rst` | met |
+| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 99.7%, the same in CI at `29c89f6` | met |
 | sign-off | SIGNOFF PASS at both levels in four modes | engine and top SIGNOFF PASS, 30 checks each, release bars, all four modes; `clk` port skew 44.4 ps against 56.1 ps, clock pin slew at most 29.1 ps against 60 ps | met |
 
 ## Open items
@@ -53,6 +53,7 @@ Recorded sign-off figures (`runs/signoff.csv`): the engine's of the fifth releas
 - Repeatability: the top's scan stage wrote one flop in another orientation in the fourth run than in the third from the same placement (its repair, detailed placement and mirroring share one session, as the tree stage's did before `8d614d6`), so clean runs can part from there (`runs/repeat.rst`). The fifth and sixth runs gave the same engine figures at every stage.
 - Hold cells and the instance count: the top took 13,932 hold cells at global route in the third run (9,882 on scan hops between clock-gate branches) in a spine whose rows stand at 85.6%, and the chip counts 249,624 routed cells against the statement's about 191,000. Ordering the chains with a 2 um cost on links between branches gave 10,271 hold cells and 46,993 cells at global route, for scan distance at about 2.86% of routed wire; tried to global route only, not in the flow (`runs/scan-branch.rst`).
 - Hand-off views: collected by `make handoff` and read back by `make handoff-readback` on the sixth run's build, SDC files included; no read failed (`runs/handoff.rst`). The Liberty views carry VDD and VSS as plain pins, and the kit's SRAM has no layout, so its cell in the GDS is empty. The top's Liberty files read a minimum `clk` insertion rise above the maximum (275.0 against 245.1 ps at the slow corner); how write_timing_model chooses these was not traced. In scan shift a chip-level STA with the hand-off SDC leaves the registers behind clock gates untimed (OpenSTA passes no edge through a gate whose enable is held at 1); sign-off times them.
+- Bench: three one-line faults that no CI test saw (a BIST start leaving `bist_done` set, a drain merge node moving its grant to an idle input, and a lane select that only one-lane engines show) are now caught, each a `[[fault]]` of sign-off, and `make bench-lanes1` runs the bench with one-lane engines (`runs/bench-faults.rst`). The bench as changed at `29c89f6` has run on the RTL only, not yet in gatesim on the synthesized and routed netlists, which need a full build. Weaknesses listed there and not fixed: with two lanes every write is held to t+7, though each lane's first sample is written at t+6; the lone tile end's latency bound is 16 edges against t+8 to t+11; the bench prints at most 30 failure messages; and the one-lane runs include none of the four-tile patterns that would show the one-lane rate.
 - Earlier runs: five clean `make signoff` runs before the sixth did not give Release 1.0 (`runs/release-1.0.rst`).
 
 ## RTL freeze
@@ -87,7 +88,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the sign-off bench, mutants and coverage at both levels, the engine flow through its scan stage with the floorplan check and the chain checks (balance and a shift simulation through every engine chain, `make ci-chains`), the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, the three parts side by side. CI took 5 min 9 s on a clean clone with an empty HOME at commit `bb1be7f`, beside a sign-off DRC run of six jobs (4 min 21 s at `2aa721a`).
+It runs the sign-off bench, mutants and coverage at both levels, the bench with one-lane engines (`make bench-lanes1`), the engine flow through its scan stage with the floorplan check and the chain checks (balance and a shift simulation through every engine chain, `make ci-chains`), the top's synthesis, and `signoff run --early` on the placed engine and the synthesized top, these four parts side by side, and then sign-off's faults check at both levels (`make ci-faults`), which plants each `[[fault]]` in a copy of the project. CI took 8 min 50 s on a clean clone with an empty HOME at commit `29c89f6`.
 
 Other targets:
 
@@ -97,4 +98,4 @@ Other targets:
 - `make scan-table` and `make integration-tables`: write the chain table of `doc/scan.rst` and the outline, pin, supply, clock and sign-off tables of `doc/integration.rst` into `doc/tables/` from the routed databases named by `ROUTED_ENGINE` and `ROUTED_TOP` (and the sign-off reports and clock report), naming the run given in `RUN_NAME`.
 - `make scan-enable-delay`: times the `scan_en` tree flat from its pin to every SE pin of the chip on the routed netlists and parasitics; 4,319.5 ps at SS (2,754.6 ps at FF) on the first release run of `a015ed9` (`doc/scan.rst`).
 - Stages: `make synth`, `make engine-place`, `engine-scan`, `engine-cts`, `engine-grt`, `engine-route`, `engine-gds`, `engine-abstract`, and `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-gds`. A stage reruns only when the content of its inputs changes.
-- Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` (chain balance and shift simulation through every chain of the scan databases), `make scan-distance` (scan wirelength of the placed chains), `make scan-check-final` (shift simulation through the routed netlists), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
+- Own checks (each seen to fail on its bad input in `tests/cases/`, `make own-check-failures`): `make scan-check` (chain balance and shift simulation through every chain of the scan databases), `make scan-distance` (scan wirelength of the placed chains), `make scan-check-final` (shift simulation through the routed netlists), `make four-state` (no control output unknown after reset, TCK held low and high through `trst_n`), `make bench-lanes1` (the bench's runs test=workload, test=distance and test=mbist with the engines at `LANES` = 1), `make check-targets` and `check-targets-final` (SLVT share, utilization, channels, layers, the IR split at 1.25 times peak), `make flat-timing` (both levels' netlists and parasitics in one sta session per mode and corner) and `make clock-report` (latency and skew per clock).
